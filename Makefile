@@ -9,9 +9,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 CLOCK_PERIOD := 926
-STAGE_TIMEOUT := 5400
+STAGE_TIMEOUT := 10800
 PYTHON := python3
 YOSYS := yosys
 OPENROAD := openroad -threads $(NUM_THREADS) -no_init -exit
@@ -27,15 +27,20 @@ RTL_ALL := rtl/idf_pkg.sv $(filter-out rtl/idf_pkg.sv,$(sort $(wildcard rtl/*.sv
 CORE_RTL ?= $(if $(wildcard designs/idf_core.json),$(call json_files,designs/idf_core.json),$(RTL_ALL))
 TOP_RTL ?= $(if $(wildcard design.json),$(call json_files,design.json),$(RTL_ALL))
 
-# Constraints
-CORE_SDC := constraints/idf_core_func.sdc
-CORE_SDC_FILES := $(CORE_SDC) constraints/idf_core_common.sdc constraints/idf_core_budget_v1.sdc
-TOP_SDC := constraints/idf_top_func.sdc
-TOP_SDC_FILES := $(TOP_SDC) constraints/idf_top_common.sdc
-
 # Partition views seen by the top
+# The top's floorplan and placement need only the partition's outline and pins, which the placed
+# partition already has. Its timing views come from the routed partition unless
+# CORE_VIEW_SOURCE names an earlier stage (5_cts), so that the top can start before the
+# partition is routed.
+CORE_VIEW_SOURCE ?= 6_final
 CORE_LEF := $(CORE)/idf_core.lef
 CORE_LIB := $(CORE)/idf_core_ss.lib
+CORE_FAST_LIB := $(CORE)/idf_core_ff.lib
+CORE_TYPICAL_LIB := $(CORE)/idf_core_tt.lib
+CORE_GDS := $(CORE)/6_final.gds
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
 
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; openroad -version 2>/dev/null)
 
@@ -57,68 +62,37 @@ define run
 	  { tail -40 $(1)/logs/$(3).log; echo "FAIL $(3), log in $(1)/logs/$(3).log"; exit 1; }
 endef
 
-.PHONY: all ci core-synth core-floorplan core-pdn core-place core-check core-ir \
-  core-abstract top-synth top-floorplan top-pdn top-place top-check top-ir ci-flow clean FORCE
+# One OpenROAD stage: level folder $(1), output name $(2), input database $(3), script $(4),
+# further inputs $(5) and environment $(6)
+define stage
+$(1)/$(2).hash: FORCE | $(1)/$(3).odb $(5)
+	$$(call stamp,$(1)/$(3).odb $(4) flow/platform.tcl $(5),$(NUM_THREADS) $(6))
+$(1)/$(2).odb: $(1)/$(2).hash
+	$$(call run,$(1),env OUT_DIR=$(1) $(6) $$(OPENROAD) $(4),$(2))
+endef
 
-all: core-check core-ir top-check top-ir
+# Level settings
+CORE_ENV := DESIGN=idf_core SDC_FILE=constraints/idf_core_flow.sdc BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS=
+TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(CORE_LEF) \
+  BLOCK_LIBS=$(CORE_LIB) BLOCK_FAST_LIBS=$(CORE_FAST_LIB)
+CORE_FLOW_SDC := constraints/idf_core_flow.sdc constraints/idf_core_common.sdc constraints/idf_core_budget_v1.sdc
+TOP_FLOW_SDC := constraints/idf_top_flow.sdc constraints/idf_top_common.sdc constraints/idf_top_ports.sdc
+CORE_SCAN := SCAN_CHAINS=12 SCAN_FIRST_CHAIN=0 SCAN_MAX_FLOPS=1200
+TOP_SCAN := SCAN_CHAINS=10 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200
+TOP_VIEWS := $(CORE_LEF) $(CORE_LIB) $(CORE_FAST_LIB)
 
-# Partition
-core-synth: $(CORE)/1_synth.v
-core-floorplan: $(CORE)/2_floorplan.odb
-core-pdn: $(CORE)/3_pdn.odb
-core-place: $(CORE)/4_place.odb
-core-check: $(CORE)/reports/check_floorplan.txt
-core-ir: $(CORE)/reports/ir.txt
-core-abstract: $(CORE_LEF) $(CORE_LIB)
+.PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \
+  core-final core-views top-synth top-floorplan top-place top-check top-ir top-cts top-route top-final \
+  ci-flow clean FORCE
 
+all: core-final core-views top-final
+
+# Synthesis, by level
 $(CORE)/1_synth.hash: FORCE
 	$(call stamp,$(CORE_RTL) flow/synth.tcl flow/platform.tcl,idf_core $(CORE_RTL) $(CLOCK_PERIOD))
 $(CORE)/1_synth.v: $(CORE)/1_synth.hash
 	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) RTL_FILES="$(CORE_RTL)" BLACKBOXES= \
 	  CLOCK_PERIOD=$(CLOCK_PERIOD) $(YOSYS) -c flow/synth.tcl,1_synth)
-
-$(CORE)/2_floorplan.hash: FORCE | $(CORE)/1_synth.v
-	$(call stamp,$(CORE)/1_synth.v flow/floorplan.tcl flow/floorplan_idf_core.tcl flow/layers_idf_core.tcl \
-	  flow/platform.tcl,$(NUM_THREADS))
-$(CORE)/2_floorplan.odb: $(CORE)/2_floorplan.hash
-	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) BLOCK_LEFS= BLOCK_LIBS= \
-	  $(OPENROAD) flow/floorplan.tcl,2_floorplan)
-
-$(CORE)/3_pdn.hash: FORCE | $(CORE)/2_floorplan.odb
-	$(call stamp,$(CORE)/2_floorplan.odb flow/pdn.tcl flow/platform.tcl,$(NUM_THREADS))
-$(CORE)/3_pdn.odb: $(CORE)/3_pdn.hash
-	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) $(OPENROAD) flow/pdn.tcl,3_pdn)
-
-$(CORE)/4_place.hash: FORCE | $(CORE)/3_pdn.odb
-	$(call stamp,$(CORE)/3_pdn.odb flow/place.tcl flow/layers_idf_core.tcl flow/platform.tcl \
-	  $(CORE_SDC_FILES),$(NUM_THREADS))
-$(CORE)/4_place.odb: $(CORE)/4_place.hash
-	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) SDC_FILE=$(CORE_SDC) BLOCK_LEFS= BLOCK_LIBS= \
-	  $(OPENROAD) flow/place.tcl,4_place)
-
-$(CORE)/reports/check_floorplan.txt: $(CORE)/4_place.odb scripts/check_floorplan.tcl FORCE
-	$(call run,$(CORE),env DESIGN=idf_core ODB=$< $(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
-	@cp $(CORE)/logs/check_floorplan.log $@
-	@grep -E '^(PASS|FAIL|NOTE)' $@
-
-$(CORE)/ir.hash: FORCE | $(CORE)/4_place.odb
-	$(call stamp,$(CORE)/4_place.odb flow/ir.tcl flow/platform.tcl $(CORE_SDC_FILES),$(NUM_THREADS))
-$(CORE)/reports/ir.txt: $(CORE)/ir.hash
-	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) SDC_FILE=$(CORE_SDC) BLOCK_LIBS= \
-	  $(OPENROAD) flow/ir.tcl,ir)
-
-$(CORE)/abstract.hash: FORCE | $(CORE)/4_place.odb
-	$(call stamp,$(CORE)/4_place.odb flow/abstract.tcl flow/platform.tcl $(CORE_SDC_FILES),$(NUM_THREADS))
-$(CORE_LEF) $(CORE_LIB) &: $(CORE)/abstract.hash
-	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) SDC_FILE=$(CORE_SDC) $(OPENROAD) flow/abstract.tcl,abstract)
-
-# Top level
-top-synth: $(TOP)/1_synth.v
-top-floorplan: $(TOP)/2_floorplan.odb
-top-pdn: $(TOP)/3_pdn.odb
-top-place: $(TOP)/4_place.odb
-top-check: $(TOP)/reports/check_floorplan.txt
-top-ir: $(TOP)/reports/ir.txt
 
 $(TOP)/1_synth.hash: FORCE
 	$(call stamp,$(TOP_RTL) flow/synth.tcl flow/platform.tcl,idf_top $(TOP_RTL) $(CLOCK_PERIOD))
@@ -126,35 +100,101 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES=idf_core \
 	  CLOCK_PERIOD=$(CLOCK_PERIOD) $(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(TOP)/2_floorplan.hash: FORCE | $(TOP)/1_synth.v $(CORE_LEF) $(CORE_LIB)
+# Floorplan, by level
+$(CORE)/2_floorplan.hash: FORCE | $(CORE)/1_synth.v
+	$(call stamp,$(CORE)/1_synth.v flow/floorplan.tcl flow/floorplan_idf_core.tcl flow/layers_idf_core.tcl \
+	  flow/platform.tcl,$(NUM_THREADS))
+$(CORE)/2_floorplan.odb: $(CORE)/2_floorplan.hash
+	$(call run,$(CORE),env OUT_DIR=$(CORE) $(CORE_ENV) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+$(TOP)/2_floorplan.hash: FORCE | $(TOP)/1_synth.v $(TOP_VIEWS)
 	$(call stamp,$(TOP)/1_synth.v $(CORE_LEF) flow/floorplan.tcl flow/floorplan_idf_top.tcl \
 	  flow/layers_idf_top.tcl flow/platform.tcl,$(NUM_THREADS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
-	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) BLOCK_LEFS=$(CORE_LEF) \
-	  BLOCK_LIBS=$(CORE_LIB) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
+	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
-$(TOP)/3_pdn.hash: FORCE | $(TOP)/2_floorplan.odb
-	$(call stamp,$(TOP)/2_floorplan.odb flow/pdn.tcl flow/platform.tcl,$(NUM_THREADS))
-$(TOP)/3_pdn.odb: $(TOP)/3_pdn.hash
-	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) $(OPENROAD) flow/pdn.tcl,3_pdn)
+# Scan flops, grid, placement and stitching, clock tree, routing and final views, by level
+$(eval $(call stage,$(CORE),2_1_scan,2_floorplan,flow/scan_swap.tcl,,$(CORE_ENV) IN_ODB=$(CORE)/2_floorplan.odb OUT_ODB=$(CORE)/2_1_scan.odb))
+$(eval $(call stage,$(CORE),3_pdn,2_1_scan,flow/pdn.tcl,,$(CORE_ENV)))
+$(eval $(call stage,$(CORE),4_1_global,3_pdn,flow/place_global.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
+$(eval $(call stage,$(CORE),4_2_scan,4_1_global,flow/scan_stitch.tcl,,$(CORE_ENV) $(CORE_SCAN) IN_ODB=$(CORE)/4_1_global.odb OUT_ODB=$(CORE)/4_2_scan.odb))
+$(eval $(call stage,$(CORE),4_place,4_2_scan,flow/place.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
+$(eval $(call stage,$(CORE),5_1_cts,4_place,flow/cts.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
+$(eval $(call stage,$(CORE),5_cts,5_1_cts,flow/cts_repair.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
+$(eval $(call stage,$(CORE),5_2_grt,5_cts,flow/global_route.tcl,$(CORE_FLOW_SDC) flow/layers_idf_core.tcl,$(CORE_ENV)))
+$(eval $(call stage,$(CORE),5_3_route,5_2_grt,flow/detail_route.tcl,flow/layers_idf_core.tcl,$(CORE_ENV)))
+$(eval $(call stage,$(CORE),6_final,5_3_route,flow/final.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
 
-$(TOP)/4_place.hash: FORCE | $(TOP)/3_pdn.odb
-	$(call stamp,$(TOP)/3_pdn.odb $(CORE_LIB) flow/place.tcl flow/layers_idf_top.tcl \
-	  flow/platform.tcl $(TOP_SDC_FILES),$(NUM_THREADS))
-$(TOP)/4_place.odb: $(TOP)/4_place.hash
-	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_LEFS=$(CORE_LEF) \
-	  BLOCK_LIBS=$(CORE_LIB) $(OPENROAD) flow/place.tcl,4_place)
+$(eval $(call stage,$(TOP),2_1_scan,2_floorplan,flow/scan_swap.tcl,,$(TOP_ENV) IN_ODB=$(TOP)/2_floorplan.odb OUT_ODB=$(TOP)/2_1_scan.odb))
+$(eval $(call stage,$(TOP),3_pdn,2_1_scan,flow/pdn.tcl,,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),4_1_global,3_pdn,flow/place_global.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP),4_2_scan,4_1_global,flow/scan_stitch.tcl,,$(TOP_ENV) $(TOP_SCAN) IN_ODB=$(TOP)/4_1_global.odb OUT_ODB=$(TOP)/4_2_scan.odb))
+$(eval $(call stage,$(TOP),4_place,4_2_scan,flow/place.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP),5_1_cts,4_place,flow/cts.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP),5_cts,5_1_cts,flow/cts_repair.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP),5_2_grt,5_cts,flow/global_route.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),5_3_route,5_2_grt,flow/detail_route.tcl,flow/layers_idf_top.tcl,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),6_final,5_3_route,flow/final.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
 
+$(CORE)/6_final.gds: $(CORE)/6_final.odb flow/gds.sh
+	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) BLOCK_LEFS= BLOCK_GDS= flow/gds.sh,6_gds)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(CORE_GDS) flow/gds.sh
+	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) BLOCK_LEFS=$(CORE_LEF) BLOCK_GDS=$(CORE_GDS) \
+	  flow/gds.sh,6_gds)
+
+# Partition views
+# Each Liberty view is written in a session of its own, since with several corners loaded the
+# fast view gets the slow corner's clock-to-output.
+$(CORE)/views.hash: FORCE | $(CORE)/$(CORE_VIEW_SOURCE).odb
+	$(call stamp,$(CORE)/$(CORE_VIEW_SOURCE).odb flow/abstract.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(CORE_VIEW_SOURCE))
+$(CORE_LEF) $(CORE_LIB) &: $(CORE)/views.hash
+	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=slow \
+	  $(OPENROAD) flow/abstract.tcl,abstract_slow)
+$(CORE_FAST_LIB): $(CORE)/views.hash
+	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=fast \
+	  $(OPENROAD) flow/abstract.tcl,abstract_fast)
+$(CORE_TYPICAL_LIB): $(CORE)/views.hash
+	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=typical \
+	  $(OPENROAD) flow/abstract.tcl,abstract_typical)
+
+# Targets by level
+core-synth: $(CORE)/1_synth.v
+core-floorplan: $(CORE)/2_floorplan.odb
+core-place: $(CORE)/4_place.odb
+core-cts: $(CORE)/5_cts.odb
+core-route: $(CORE)/5_3_route.odb
+core-final: $(CORE)/6_final.gds
+core-views: $(CORE_LEF) $(CORE_LIB) $(CORE_FAST_LIB) $(CORE_TYPICAL_LIB)
+core-check: $(CORE)/reports/check_floorplan.txt
+core-ir: $(CORE)/reports/ir.txt
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/5_3_route.odb
+top-final: $(TOP)/6_final.gds
+top-check: $(TOP)/reports/check_floorplan.txt
+top-ir: $(TOP)/reports/ir.txt
+
+# Floorplan and scan checks on the placed levels
+$(CORE)/reports/check_floorplan.txt: $(CORE)/4_place.odb scripts/check_floorplan.tcl FORCE
+	$(call run,$(CORE),env DESIGN=idf_core ODB=$< $(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
+	@cp $(CORE)/logs/check_floorplan.log $@
+	@grep -E '^(PASS|FAIL|NOTE)' $@
 $(TOP)/reports/check_floorplan.txt: $(TOP)/4_place.odb scripts/check_floorplan.tcl FORCE
 	$(call run,$(TOP),env DESIGN=idf_top ODB=$< $(OPENROAD) scripts/check_floorplan.tcl,check_floorplan)
 	@cp $(TOP)/logs/check_floorplan.log $@
 	@grep -E '^(PASS|FAIL|NOTE)' $@
 
+# Static drop on the placed levels
+$(CORE)/ir.hash: FORCE | $(CORE)/4_place.odb
+	$(call stamp,$(CORE)/4_place.odb flow/ir.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(NUM_THREADS))
+$(CORE)/reports/ir.txt: $(CORE)/ir.hash
+	$(call run,$(CORE),env OUT_DIR=$(CORE) $(CORE_ENV) $(OPENROAD) flow/ir.tcl,ir)
 $(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb
-	$(call stamp,$(TOP)/4_place.odb $(CORE_LIB) flow/ir.tcl flow/platform.tcl $(TOP_SDC_FILES),$(NUM_THREADS))
+	$(call stamp,$(TOP)/4_place.odb $(CORE_LIB) flow/ir.tcl flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
 $(TOP)/reports/ir.txt: $(TOP)/ir.hash
-	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_LIBS=$(CORE_LIB) \
-	  $(OPENROAD) flow/ir.tcl,ir)
+	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/ir.tcl,ir)
 
 # Continuous integration
 # The flow part takes the partition through placement with its checks and synthesizes the top.
@@ -162,7 +202,7 @@ $(TOP)/reports/ir.txt: $(TOP)/ir.hash
 ci-flow: core-check top-synth
 
 ci: ci-flow
-	signoff run signoff/idf_top.toml --only lock,design,bench,mutants
+	signoff run signoff/idf_top.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/idf_core.toml --early $(CORE)/4_place.odb
 	signoff run signoff/idf_top.toml -D core_views=rtl --early $(TOP)/1_synth.v
 

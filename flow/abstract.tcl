@@ -1,25 +1,40 @@
-# Partition views for the top: abstract and slow-corner timing model
+# Partition views for the top: abstract and one corner's timing model
 source [file dirname [info script]]/platform.tcl
 
 set out_dir $::env(OUT_DIR)
+set corner $::env(VIEW_CORNER)
+set source_odb $::env(SOURCE_ODB)
 
-read_db $out_dir/4_place.odb
-foreach lib [concat $slow_libs $macro_libs] {
+read_db $source_odb
+set libs [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
+foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
 
 # The model is written without the port drivers, because it would otherwise count the clock
-# port's driver, loaded by every register before the tree exists, into every arc.
+# port's driver into every arc.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
-# The clock stays ideal until the tree is built, so its nets carry no wire RC here.
+# Parasitics
+# A routed partition is extracted. An earlier stage is estimated from placement, with the clock
+# on M5 as the tree will be routed.
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -resistance 0 -capacitance 0
-estimate_parasitics -placement
+if {[string match *6_final* $source_odb]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-write_abstract_lef -bloat_occupied_layers $out_dir/idf_core.lef
-write_timing_model -library_name idf_core_ss $out_dir/idf_core_ss.lib
+set suffix [dict get {slow ss fast ff typical tt} $corner]
+write_timing_model -library_name idf_core_$suffix $out_dir/idf_core_$suffix.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/idf_core.lef
+}

@@ -1,11 +1,11 @@
-# Static IR drop of the placed design at the slow corner
+# Static IR drop of the placed design at the typical corner, whose power the drop limit takes
 source [file dirname [info script]]/platform.tcl
 
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 
 read_db $out_dir/4_place.odb
-foreach lib [concat $slow_libs $macro_libs $::env(BLOCK_LIBS)] {
+foreach lib [concat $typical_libs $macro_libs $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
 read_constraints $::env(SDC_FILE)
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # Sources and limit
 # The partition is fed over its M6 pins. The top is fed from VDD and VSS bumps, each on a
 # 50 um pitch and interleaved, standing on the M9 straps of their own net.
-set supply 0.63
+set supply 0.70
 if {$design eq "idf_core"} {
   set limit_pct 1.0
   set source_args {}

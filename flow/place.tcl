@@ -1,10 +1,10 @@
-# Placement: timing-driven global placement, repair at the slow corner, legalization
+# Placement: repair at the slow corner and legalization, after the scan chains are stitched
 source [file dirname [info script]]/platform.tcl
 
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/3_pdn.odb
+read_db $out_dir/4_2_scan.odb
 foreach lib [concat $slow_libs $macro_libs $::env(BLOCK_LIBS)] {
   read_liberty $lib
 }
@@ -15,17 +15,6 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Port buffers
-remove_buffers
-buffer_ports
-
-# Global placement
-# The target density sits 12 points above the cells' share of the area left free by macros
-# and blockages, so the placer spreads them evenly instead of packing them.
-set density [expr {min(0.9, max(0.6, [gpl::get_global_placement_uniform_density] + 0.12))}]
-puts [format "Placement density %.2f" $density]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # Repair at the slow corner
 estimate_parasitics -placement

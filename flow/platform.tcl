@@ -30,18 +30,44 @@ proc corner_libs {corner} {
   set files {}
   foreach tag $vt_tags {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*]]
+      # The fast corner's SIMPLE group comes in two releases, and the platform names the first.
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_*.lib*]] 0]
     }
   }
   return $files
 }
 
 set slow_libs [corner_libs SS]
+set typical_libs [corner_libs TT]
 set fast_libs [corner_libs FF]
 set slow_seq_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib] 0]
 
+# Slow and fast corners for the stages from the clock tree on
+# The partition's views come from env BLOCK_LIBS (slow) and BLOCK_FAST_LIBS. The macros have a
+# typical view only, which both corners read.
+proc read_corner_libraries {} {
+  global slow_libs fast_libs macro_libs
+  define_corners slow fast
+  foreach lib [concat $slow_libs $macro_libs $::env(BLOCK_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  set block_fast_libs [expr {[info exists ::env(BLOCK_FAST_LIBS)] ? $::env(BLOCK_FAST_LIBS) : ""}]
+  foreach lib [concat $fast_libs $macro_libs $block_fast_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
 # Cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$tag
+  }
+}
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
@@ -62,4 +88,47 @@ proc read_constraints {file} {
   if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $text warning]} {
     error "constraints: $warning"
   }
+}
+
+# Slack and size after a stage, with the worst paths at both corners
+proc write_stage_reports {out_dir stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report $out_dir/reports/$stage.txt
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} >> $report
+  report_clock_skew >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+  set core [$block getCoreArea]
+  set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![$master isBlock]} {
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set handle [open $out_dir/reports/${stage}_summary.txt w]
+  puts $handle "stage $stage"
+  puts $handle "cells $cells"
+  puts $handle [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts $handle [format "utilization_pct %.1f" [expr {100.0 * $used / $core_um2}]]
+  foreach corner {slow fast} {
+    puts $handle [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] max]]]
+    puts $handle [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] min]]]
+  }
+  puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $handle
+  puts [exec cat $out_dir/reports/${stage}_summary.txt]
 }

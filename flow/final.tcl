@@ -1,0 +1,27 @@
+# Fill, supplies and the final views
+source [file dirname [info script]]/platform.tcl
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/5_3_route.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extracted slack, for the run table
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_stage_reports $out_dir final
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file normalize $out_dir/reports/6_final.png]

@@ -1,0 +1,34 @@
+# Global routing and timing repair on its parasitics
+source [file dirname [info script]]/platform.tcl
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/5_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layers_$design.tcl
+set_dont_use $dont_use_cells
+
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_stage_reports $out_dir global_route_before_repair
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 100 -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+write_stage_reports $out_dir global_route
+
+write_db $out_dir/5_2_grt.odb
