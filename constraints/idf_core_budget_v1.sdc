@@ -30,9 +30,15 @@ set_output_delay {*}$outside -min 0 $west_outputs
 # Reset and test controls, west edge
 # The top's reset register drives all four slots, the farthest about 400 um away, so the top's
 # side is about 330 ps here. scan_en and test_mode are constant in this mode.
-set control_inputs [get_ports {rst_n scan_en test_mode}]
+set control_inputs [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside -max 580 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
+
+# The layout flow leaves scan_en free and gives it the whole cycle (flow_scan_enable_delay),
+# since the enable only changes while the clock runs at the shift period.
+set scan_enable_delay [expr {[info exists flow_scan_enable_delay] ? $flow_scan_enable_delay : 580}]
+set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Scan, west edge
 # The chains run straight to the top's scan pins below the slot's column, so the partition sees

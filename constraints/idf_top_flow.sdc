@@ -9,6 +9,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan_en is left free here, unlike in the sign-off modes, so that repair also sees the shift
 # paths through the scan inputs and fixes their hold. test_mode is tied low as in operation.
 set_case_analysis 0 [get_ports test_mode]
+set flow_scan_enable_delay 0
 
 source [file dirname [info script]]/idf_top_common.sdc
 

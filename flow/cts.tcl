@@ -34,11 +34,14 @@ puts "Clock pins held off the tree: [llength $held_pins]"
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock pins onto the register tree
-# Each pin joins the leaf net whose buffer lies nearest to it.
-set leaf_nets {}
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf buffer of the register tree, so that it is clocked with the registers. A pin
+# hung straight on a leaf net came out 75 ps late and slowed that leaf's registers too. A
+# BUFx12 drives the 25 fF clock pin in about 50 ps at the slow corner, like a leaf buffer.
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -48,18 +51,19 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] || [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       incr registers
     }
   }
   if {$driver ne "NULL" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
-    lassign [$driver getLocation] x y
-    lappend leaf_nets [list $net $x $y]
+    lappend leaf_buffers $driver
   }
 }
-if {[llength $held_pins] > 0 && [llength $leaf_nets] == 0} {
-  error "no leaf net of the register tree found"
+if {[llength $held_pins] > 0 && [llength $leaf_buffers] == 0} {
+  error "no leaf buffer of the register tree found"
 }
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set index 0
 foreach entry $held_pins {
   lassign $entry iterm root_net
   set box [$iterm getBBox]
@@ -67,18 +71,40 @@ foreach entry $held_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaf_nets {
-    lassign $leaf net x y
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $buffer
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "Clock pin %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  set feed [[$best findITerm A] getNet]
+
+  # The new buffer stands 2 um outside the macro edge nearest to the pin.
+  set macro_box [[$iterm getInst] getBBox]
+  set step [expr {2 * $dbu}]
+  set gaps [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMax] - $pin_x}] \
+    [expr {$pin_y - [$macro_box yMin]}] [expr {[$macro_box yMax] - $pin_y}]]
+  set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  set x [lindex [list [expr {[$macro_box xMin] - $step - [$macro_buffer_master getWidth]}] \
+    [expr {[$macro_box xMax] + $step}] $pin_x $pin_x] $side]
+  set y [lindex [list $pin_y $pin_y [expr {[$macro_box yMin] - $step - [$macro_buffer_master getHeight]}] \
+    [expr {[$macro_box yMax] + $step}]] $side]
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "Clock pin %s/clk on its own buffer fed from %s, %.1f um from leaf buffer %s" \
+    [[$iterm getInst] getName] [$feed getName] [expr {double($best_distance) / $dbu}] [$best getName]]
 }
+global_connect
 
 # Legalization of the tree buffers
 set_propagated_clock [all_clocks]

@@ -25,7 +25,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -max_passes 100 -skip_last_gasp
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use $hold_cells
 
 detailed_placement

@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 100 -skip_last_gasp
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -67,7 +67,10 @@ foreach tag $vt_tags {
   }
 }
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells for hold repair
+# The larger ones add over 100 ps at the slow corner, which broke setup where a hold path shares
+# its start with a long one.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
@@ -124,11 +127,11 @@ proc write_stage_reports {out_dir stage} {
   puts $handle [format "slvt_pct %.1f" [expr {100.0 * $slvt / max(1, $cells)}]]
   puts $handle [format "utilization_pct %.1f" [expr {100.0 * $used / $core_um2}]]
   foreach corner {slow fast} {
-    puts $handle [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] max]]]
-    puts $handle [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_corner [sta::find_corner $corner] min]]]
+    puts $handle [format "setup_wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+    puts $handle [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
   }
-  puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $handle [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  puts $handle [format "hold_tns_ps %.1f" [total_negative_slack -min]]
   close $handle
   puts [exec cat $out_dir/reports/${stage}_summary.txt]
 }

@@ -253,11 +253,19 @@ foreach chain [lsort -integer [dict keys $orders]] {
       $out_term disconnect
       remove_dead_drivers $out_net
     }
+    # Synthesis may tie several scan outputs through one net that bears the first port's name.
+    # That net keeps its other ports under a new name.
     set port_net [$block findNet $port_name]
+    if {$port_net ne "NULL" && ([llength [$port_net getITerms]] > 0 || [llength [$port_net getBTerms]] > 0)} {
+      set other_driver [net_driver $port_net]
+      if {$other_driver eq "NULL" || ![string match TIE* [[$other_driver getMaster] getName]]} {
+        error "scan_stitch: net $port_name is in use"
+      }
+      $port_net rename "${port_name}_tie"
+      set port_net "NULL"
+    }
     if {$port_net eq "NULL"} {
       set port_net [odb::dbNet_create $block $port_name]
-    } elseif {[llength [$port_net getITerms]] > 0 || [llength [$port_net getBTerms]] > 0} {
-      error "scan_stitch: net $port_name is in use"
     }
     $out_term connect $port_net
     set last_flop [lindex $order end 0]

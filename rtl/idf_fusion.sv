@@ -256,11 +256,14 @@ module idf_fusion
     end
   end
 
-  // Stage registers load once a period at most, so each bank has its own clock gate
+  // Stage registers load once a period at most, so each bank has its own clock gate.
+  // Stage 0 loads at every advance, taken or not, because its valid bit already says whether it
+  // holds a match. That keeps the entry checks off the gate's enable, which the gate samples
+  // about 200 ps ahead of the registers' clock.
   for (genvar k = 0; k < STAGES; k++) begin : g_stage_gate
     idf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (stage_load[k]),
+      .enable    (k == 0 ? advance : stage_load[k]),
       .scan_en   (scan_en),
       .gated_clk (stage_clock[k])
     );
