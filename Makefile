@@ -39,6 +39,13 @@ CORE_FAST_LIB := $(CORE)/idf_core_ff.lib
 CORE_TYPICAL_LIB := $(CORE)/idf_core_tt.lib
 CORE_GDS := $(CORE)/6_final.gds
 
+# The views that the top's stages read. They may name a frozen copy elsewhere (TOP_CORE_DIR), so
+# that the top runs on while the partition is rebuilt.
+TOP_CORE_DIR ?= $(CORE)
+TOP_CORE_LEF := $(TOP_CORE_DIR)/idf_core.lef
+TOP_CORE_LIB := $(TOP_CORE_DIR)/idf_core_ss.lib
+TOP_CORE_FAST_LIB := $(TOP_CORE_DIR)/idf_core_ff.lib
+
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
@@ -73,13 +80,13 @@ endef
 
 # Level settings
 CORE_ENV := DESIGN=idf_core SDC_FILE=constraints/idf_core_flow.sdc BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS=
-TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(CORE_LEF) \
-  BLOCK_LIBS=$(CORE_LIB) BLOCK_FAST_LIBS=$(CORE_FAST_LIB)
+TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(TOP_CORE_LEF) \
+  BLOCK_LIBS=$(TOP_CORE_LIB) BLOCK_FAST_LIBS=$(TOP_CORE_FAST_LIB)
 CORE_FLOW_SDC := constraints/idf_core_flow.sdc constraints/idf_core_common.sdc constraints/idf_core_budget_v1.sdc
 TOP_FLOW_SDC := constraints/idf_top_flow.sdc constraints/idf_top_common.sdc constraints/idf_top_ports.sdc
 CORE_SCAN := SCAN_CHAINS=12 SCAN_FIRST_CHAIN=0 SCAN_MAX_FLOPS=1200
 TOP_SCAN := SCAN_CHAINS=10 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200
-TOP_VIEWS := $(CORE_LEF) $(CORE_LIB) $(CORE_FAST_LIB)
+TOP_VIEWS := $(TOP_CORE_LEF) $(TOP_CORE_LIB) $(TOP_CORE_FAST_LIB)
 
 .PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \
   core-final core-views top-synth top-floorplan top-place top-check top-ir top-cts top-route top-final \
@@ -108,7 +115,7 @@ $(CORE)/2_floorplan.odb: $(CORE)/2_floorplan.hash
 	$(call run,$(CORE),env OUT_DIR=$(CORE) $(CORE_ENV) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
 
 $(TOP)/2_floorplan.hash: FORCE | $(TOP)/1_synth.v $(TOP_VIEWS)
-	$(call stamp,$(TOP)/1_synth.v $(CORE_LEF) flow/floorplan.tcl flow/floorplan_idf_top.tcl \
+	$(call stamp,$(TOP)/1_synth.v $(TOP_CORE_LEF) flow/floorplan.tcl flow/floorplan_idf_top.tcl \
 	  flow/layers_idf_top.tcl flow/platform.tcl,$(NUM_THREADS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl,2_floorplan)
@@ -139,7 +146,7 @@ $(eval $(call stage,$(TOP),6_final,5_3_route,flow/final.tcl,$(TOP_FLOW_SDC) $(TO
 $(CORE)/6_final.gds: $(CORE)/6_final.odb flow/gds.sh
 	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) BLOCK_LEFS= BLOCK_GDS= flow/gds.sh,6_gds)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CORE_GDS) flow/gds.sh
-	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) BLOCK_LEFS=$(CORE_LEF) BLOCK_GDS=$(CORE_GDS) \
+	$(call run,$(TOP),env DESIGN=idf_top OUT_DIR=$(TOP) BLOCK_LEFS=$(TOP_CORE_LEF) BLOCK_GDS=$(CORE_GDS) \
 	  flow/gds.sh,6_gds)
 
 # Partition views
@@ -192,7 +199,7 @@ $(CORE)/ir.hash: FORCE | $(CORE)/4_place.odb
 $(CORE)/reports/ir.txt: $(CORE)/ir.hash
 	$(call run,$(CORE),env OUT_DIR=$(CORE) $(CORE_ENV) $(OPENROAD) flow/ir.tcl,ir)
 $(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb
-	$(call stamp,$(TOP)/4_place.odb $(CORE_LIB) flow/ir.tcl flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
+	$(call stamp,$(TOP)/4_place.odb $(TOP_CORE_LIB) flow/ir.tcl flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
 $(TOP)/reports/ir.txt: $(TOP)/ir.hash
 	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/ir.tcl,ir)
 
