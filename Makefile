@@ -203,6 +203,42 @@ $(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb
 $(TOP)/reports/ir.txt: $(TOP)/ir.hash
 	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/ir.tcl,ir)
 
+# Sign-off: every level to GDS, signoff on the partition and then the top, then our own checks.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_CORNERS := slow fast typical
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,$(SIGNOFF_CORNERS),build/flat/$(mode)/$(corner)/ports.txt))
+LEVEL_REPORTS := $(foreach level,$(CORE) $(TOP),$(foreach corner,$(SIGNOFF_CORNERS),$(level)/reports/clock_func_$(corner).txt) \
+  $(addprefix $(level)/reports/,check_floorplan_final.txt chains.txt scan_shift.txt reset_xcheck.txt))
+.PHONY: signoff-levels signoff-checks
+signoff: all
+	@status=0; $(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
+signoff-levels:
+	@status=0; signoff run signoff/idf_core.toml || status=1; signoff run signoff/idf_top.toml || status=1; exit $$status
+signoff-checks: $(FLAT_REPORTS) $(LEVEL_REPORTS)
+build/flat/%/ports.txt: FORCE
+	$(call run,build/flat/$*,env MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) OUT_DIR=build/flat/$* \
+	  sta -no_init -exit scripts/flat_timing.tcl,flat_timing)
+# Level $(1), design $(2), chain reports needed $(3), scan settings $(4), more netlists for shift $(5) and reset $(6)
+define level_checks
+$(1)/reports/clock_func_%.txt: FORCE
+	$$(call run,$(1),env DESIGN=$(2) ODB=$(1)/6_final.odb CORNER=$$* OUT_DIR=$(1)/reports $$(OPENROAD) scripts/clock_report.tcl,clock_$$*)
+$(1)/reports/check_floorplan_final.txt: FORCE
+	$$(call run,$(1),env DESIGN=$(2) ODB=$(1)/6_final.odb $$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan_final)
+	@cp $(1)/logs/check_floorplan_final.log $$@
+$(1)/reports/chains.txt: $(3) FORCE
+	$$(call run,$(1),env IN_ODB=$(1)/6_final.odb $(4) CHAIN_REPORT_OUT=$$@ $$(OPENROAD) scripts/chain_report.tcl,chain_report)
+$(1)/reports/scan_shift.txt: $(1)/reports/chains.txt FORCE
+	$$(call run,$(1),$$(PYTHON) scripts/scan_shift_sim.py --netlist $(1)/6_final.v $(5) --chains $$< --work $(1)/scan_shift,scan_shift_sim)
+	@cp $(1)/logs/scan_shift_sim.log $$@
+$(1)/reports/reset_xcheck.txt: FORCE
+	$$(call run,$(1),$$(PYTHON) scripts/reset_xcheck.py --netlist $(1)/6_final.v $(6) --work $(1)/reset_xcheck,reset_xcheck)
+	@cp $(1)/logs/reset_xcheck.log $$@
+endef
+$(eval $(call level_checks,$(CORE),idf_core,,$(CORE_SCAN),,--design designs/idf_core.json))
+$(eval $(call level_checks,$(TOP),idf_top,$(CORE)/reports/chains.txt,$(TOP_SCAN) BLOCK_CHAIN_REPORTS=idf_core=$(CORE)/reports/chains.txt,\
+  --block-netlist $(CORE)/6_final.v,--netlist $(CORE)/6_final.v --design design.json))
+
 # Continuous integration
 # The flow part takes the partition through placement with its checks and synthesizes the top.
 # signoff then holds the bench and each level's constraints to the limits.

@@ -75,16 +75,24 @@ proc scan_source {net parity} {
 }
 
 # Net at the far end of a buffer tree
+# Roots are kept by net, because an enable net can reach thousands of flops.
+set buffer_roots [dict create]
 proc buffer_root {net} {
+  if {[dict exists $::buffer_roots $net]} {
+    return [dict get $::buffer_roots $net]
+  }
+  set root $net
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set input [[$iterm getInst] findITerm A]
       if {[$input getNet] ne "NULL"} {
-        return [buffer_root [$input getNet]]
+        set root [buffer_root [$input getNet]]
+        break
       }
     }
   }
-  return $net
+  dict set ::buffer_roots $net $root
+  return $root
 }
 
 proc chain_file {path} {

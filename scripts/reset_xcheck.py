@@ -8,9 +8,11 @@ import os
 import re
 from pathlib import Path
 
-from scan_shift_sim import fail, run, write_models
+from scan_shift_sim import fail, run, top_ports, write_models
 
-CONTROL_PATTERNS = "*_valid *_ready *_last *_sof *_eol *_end cfg_ack scan_out"
+# scan_out is left out: once the chains are stitched it shows the last flop of its chain, which
+# holds data and has no reset.
+CONTROL_PATTERNS = "*_valid *_ready *_last *_sof *_eol *_end cfg_ack"
 
 MEMORY_MODEL = """\
 module {name} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
@@ -53,57 +55,6 @@ def memory_models(path, sources):
             handle.write(MEMORY_MODEL.format(name=name, bits_msb=bits - 1, address_msb=address - 1,
                                              words_msb=2 ** address - 1))
     return sorted(names)
-
-
-def balanced(text, start):
-    """Text inside the parentheses that open at start."""
-    depth = 0
-    for index in range(start, len(text)):
-        depth += {"(": 1, ")": -1}.get(text[index], 0)
-        if depth == 0:
-            return text[start + 1:index]
-    fail("unbalanced parentheses in a module header")
-
-
-def top_ports(sources, top):
-    """Ports of the top module as (direction, range text, name), from ANSI RTL or a netlist."""
-    for source in sources:
-        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(source).read_text(), flags=re.DOTALL)
-        match = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
-        if not match:
-            continue
-        position = match.end()
-        while True:
-            rest = text[position:]
-            imported = re.match(r"\s*import\s+[^;]+;", rest)
-            parameters = re.match(r"\s*#\s*\(", rest)
-            if imported:
-                position += imported.end()
-            elif parameters:
-                position += parameters.end() - 1
-                position += len(balanced(text, position)) + 2
-            else:
-                break
-        opening = text.index("(", position)
-        header = balanced(text, opening)
-        ports = []
-        if re.search(r"\b(input|output)\b", header):
-            direction = None
-            for entry in header.split(","):
-                found = re.match(r"\s*(input|output)?\s*(?:wire|logic|reg)?\s*(\[[^\]]+\])?\s*(\w+)\s*$", entry)
-                if not found:
-                    fail(f"cannot read the port '{entry.strip()}' of {top}")
-                direction = found.group(1) or direction
-                ports.append((direction, found.group(2) or "", found.group(3)))
-        else:
-            body = text[opening:text.index("endmodule", opening)]
-            for direction, bits, names in re.findall(r"^\s*(input|output)\s*(\[[^\]]+\])?\s*([^;]+);", body,
-                                                     re.MULTILINE):
-                ports += [(direction, bits, name.strip()) for name in names.split(",")]
-        if not ports:
-            fail(f"cannot read the ports of {top} in {source}")
-        return ports
-    fail(f"no module {top} in the sources")
 
 
 def main():

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched database through every chain."""
+"""Scan shift simulation of a stitched level through every chain, from its database or its netlist."""
 
 import argparse
 import os
@@ -142,6 +142,98 @@ def write_stubs(path, block_pins, defined):
             handle.write("endmodule\n\n")
 
 
+def lef_pins(lef_files, names):
+    """Signal pins of the named LEF macros as master -> [(direction, pin)]."""
+    pins = {}
+    for lef in lef_files:
+        text = Path(lef).read_text()
+        for macro, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s", text, re.MULTILINE | re.DOTALL):
+            if macro not in names or macro in pins:
+                continue
+            entries = []
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s", body, re.MULTILINE | re.DOTALL):
+                if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.MULTILINE):
+                    continue
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin_body, re.MULTILINE)
+                entries.append((direction.group(1) if direction else "INOUT", pin))
+            pins[macro] = entries
+    return pins
+
+
+def instantiated(text):
+    """Names of the modules that a netlist instantiates."""
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+    names = set(re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.MULTILINE))
+    return names - keywords
+
+
+def balanced(text, start):
+    """Text inside the parentheses that open at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"(": 1, ")": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[start + 1:index]
+    fail("unbalanced parentheses in a module header")
+
+
+def top_ports(sources, top):
+    """Ports of the top module as (direction, range text, name), from ANSI RTL or a netlist."""
+    for source in sources:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(source).read_text(), flags=re.DOTALL)
+        match = re.search(rf"\bmodule\s+{re.escape(top)}\b", text)
+        if not match:
+            continue
+        position = match.end()
+        while True:
+            rest = text[position:]
+            imported = re.match(r"\s*import\s+[^;]+;", rest)
+            parameters = re.match(r"\s*#\s*\(", rest)
+            if imported:
+                position += imported.end()
+            elif parameters:
+                position += parameters.end() - 1
+                position += len(balanced(text, position)) + 2
+            else:
+                break
+        opening = text.index("(", position)
+        header = balanced(text, opening)
+        ports = []
+        if re.search(r"\b(input|output)\b", header):
+            direction = None
+            for entry in header.split(","):
+                found = re.match(r"\s*(input|output)?\s*(?:wire|logic|reg)?\s*(\[[^\]]+\])?\s*(\w+)\s*$", entry)
+                if not found:
+                    fail(f"cannot read the port '{entry.strip()}' of {top}")
+                direction = found.group(1) or direction
+                ports.append((direction, found.group(2) or "", found.group(3)))
+        else:
+            body = text[opening:text.index("endmodule", opening)]
+            for direction, bits, names in re.findall(r"^\s*(input|output)\s*(\[[^\]]+\])?\s*([^;]+);", body,
+                                                     re.MULTILINE):
+                ports += [(direction, bits, name.strip()) for name in names.split(",")]
+        if not ports:
+            fail(f"cannot read the ports of {top} in {source}")
+        return ports
+    fail(f"no module {top} in the sources")
+
+
+def port_bits(ports):
+    """Ports from top_ports as (direction, bit name) pairs, as the database lists them."""
+    bits = []
+    for direction, bit_range, name in ports:
+        kind = direction.upper()
+        found = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", bit_range.strip()) if bit_range else None
+        if bit_range and not found:
+            fail(f"cannot read the range {bit_range} of port {name}")
+        if found:
+            first, last = int(found.group(1)), int(found.group(2))
+            bits += [(kind, f"{name}[{bit}]") for bit in range(min(first, last), max(first, last) + 1)]
+        else:
+            bits.append((kind, name))
+    return bits
+
+
 def write_testbench(path, top, ports, chains, cycles, args):
     buses = bus_ports(ports)
     for name in (args.clock, args.scan_en, args.scan_in, args.scan_out):
@@ -206,10 +298,17 @@ def write_testbench(path, top, ports, chains, cycles, args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", required=True, help="stitched database of the level")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb", help="stitched database of the level, written out as a netlist")
+    source.add_argument("--netlist", help="final netlist of the level, fill and tap cells included")
     parser.add_argument("--chains", required=True, help="chain report with chain, length and parity")
     parser.add_argument("--block-odb", action="append", default=[],
                         help="database of a hardened block whose netlist is simulated inside the level")
+    parser.add_argument("--block-netlist", action="append", default=[],
+                        help="final netlist of a hardened block that is simulated inside the level")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF of macros without a model, which get an empty stub (the kit's are searched too)")
+    parser.add_argument("--top", help="top module of the netlist (default: the one that no other instantiates)")
     parser.add_argument("--work", required=True, help="folder for the netlists, testbench and logs")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--reset", default="rst_n")
@@ -222,32 +321,58 @@ def main():
     parser.add_argument("--flop-delay", default="0.02", help="clock-to-output delay of the flop models in ns")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    if args.odb and args.block_netlist or args.netlist and args.block_odb:
+        fail("give a database with block databases, or a netlist with block netlists")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     chains = read_chains(args.chains)
+    models = write_models(work / "models", args.flop_delay)
+    modelled = set()
+    for model in models:
+        modelled.update(re.findall(r"^\s*module\s+(\S+?)\s*[(;]", model.read_text(), re.MULTILINE))
 
     # Netlists
     netlists = []
     ports = []
     block_pins = {}
-    for index, odb in enumerate([args.odb] + args.block_odb):
-        if not Path(odb).is_file():
-            fail(f"{odb} does not exist")
-        netlist = work / f"netlist_{index}.v"
-        port_file = work / f"ports_{index}.txt"
-        export_netlist(Path(odb).resolve(), netlist.resolve(), port_file.resolve(), work, args.timeout)
-        netlists.append(netlist)
-        for line in port_file.read_text().splitlines():
-            fields = line.split()
-            if fields[0] == "port" and index == 0:
-                ports.append((fields[1], fields[2]))
-            elif fields[0] == "block":
-                block_pins.setdefault(fields[1], []).append((fields[2], fields[3]))
+    if args.odb:
+        for index, odb in enumerate([args.odb] + args.block_odb):
+            if not Path(odb).is_file():
+                fail(f"{odb} does not exist")
+            netlist = work / f"netlist_{index}.v"
+            port_file = work / f"ports_{index}.txt"
+            export_netlist(Path(odb).resolve(), netlist.resolve(), port_file.resolve(), work, args.timeout)
+            netlists.append(netlist)
+            for line in port_file.read_text().splitlines():
+                fields = line.split()
+                if fields[0] == "port" and index == 0:
+                    ports.append((fields[1], fields[2]))
+                elif fields[0] == "block":
+                    block_pins.setdefault(fields[1], []).append((fields[2], fields[3]))
+    else:
+        for netlist in [args.netlist] + args.block_netlist:
+            if not Path(netlist).is_file():
+                fail(f"{netlist} does not exist")
+            netlists.append(Path(netlist))
+    texts = [netlist.read_text() for netlist in netlists]
     defined = set()
-    for netlist in netlists:
-        defined.update(re.findall(r"^module\s+(\S+)", netlist.read_text(), re.MULTILINE))
-    top = re.search(r"^module\s+(\S+)", netlists[0].read_text(), re.MULTILINE).group(1)
+    for text in texts:
+        defined.update(re.findall(r"^module\s+(\S+)", text, re.MULTILINE))
+    used = set().union(*(instantiated(text) for text in texts))
+    candidates = sorted(set(re.findall(r"^module\s+(\S+)", texts[0], re.MULTILINE)) - used)
+    top = args.top or (candidates[0] if len(candidates) == 1 else None)
+    if top is None:
+        fail(f"cannot tell the top module of {netlists[0]} among {candidates}, give --top")
+    if args.netlist:
+        ports = port_bits(top_ports([netlists[0]], top))
+        missing = sorted(used - defined - modelled)
+        lef_dir = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
+        lefs = args.lef + [str(lef_dir / f"{name}.lef") for name in missing if (lef_dir / f"{name}.lef").is_file()]
+        block_pins = lef_pins(lefs, set(missing))
+        unknown = [name for name in missing if name not in block_pins]
+        if unknown:
+            fail(f"no model, netlist or LEF for {', '.join(unknown[:10])}")
 
     # Every scan output needs a chain
     scan_bits = sorted(int(m.group(1)) for _, name in ports
@@ -268,7 +393,6 @@ def main():
             handle.write(format(generator.getrandbits(width), f"0{width}b") + "\n")
 
     # Build and run
-    models = write_models(work / "models", args.flop_delay)
     write_stubs(work / "stubs.v", block_pins, defined)
     write_testbench(work / "scan_shift_tb.v", top, ports, chains, cycles, args)
     sources = [work / "scan_shift_tb.v"] + netlists + [work / "stubs.v"] + models

@@ -1,0 +1,10 @@
+# Constraints of the two-level timing case
+create_clock -name clk -period 926 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay -clock clk -max 300 [get_ports {cand_in scan_in[*]}]
+set_input_delay -clock clk -min 60 [get_ports {cand_in scan_in[*]}]
+set_output_delay -clock clk -max 300 [get_ports {ready_out[*] scan_out[*]}]
+set_output_delay -clock clk -min 0 [get_ports {ready_out[*] scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]

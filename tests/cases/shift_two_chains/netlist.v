@@ -1,0 +1,38 @@
+// Two scan chains in a final netlist with fill, tap and decap cells, for scripts/scan_shift_sim.py
+module shift_demo (clk, rst_n, scan_en, test_mode, data_in, data_out, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input test_mode;
+  input data_in;
+  output data_out;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire clk_leaf;
+  wire q0_n;
+  wire q1_n;
+  wire q1;
+  wire q2_n;
+  wire q3_n;
+  wire q4_n;
+  wire d3;
+  wire sram_ce;
+  BUFx4_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));
+  SDFHx1_ASAP7_75t_R flop_0 (.CLK(clk_leaf), .D(data_in), .SE(scan_en), .SI(scan_in[0]), .QN(q0_n));
+  SDFHx1_ASAP7_75t_L flop_1 (.CLK(clk_leaf), .D(q0_n), .SE(scan_en), .SI(q0_n), .QN(q1_n));
+  INVx1_ASAP7_75t_R chain_inverter (.A(q1_n), .Y(q1));
+  SDFHx1_ASAP7_75t_SL flop_2 (.CLK(clk_leaf), .D(q1), .SE(scan_en), .SI(q1), .QN(q2_n));
+  BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(q2_n), .Y(scan_out[0]));
+  AND2x2_ASAP7_75t_R data_gate (.A(rst_n), .B(data_in), .Y(d3));
+  SDFHx1_ASAP7_75t_R flop_3 (.CLK(clk_leaf), .D(d3), .SE(scan_en), .SI(scan_in[1]), .QN(q3_n));
+  SDFHx1_ASAP7_75t_R flop_4 (.CLK(clk_leaf), .D(q3_n), .SE(scan_en), .SI(q3_n), .QN(q4_n));
+  BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(q4_n), .Y(scan_out[1]));
+  INVx1_ASAP7_75t_R data_inverter (.A(q4_n), .Y(data_out));
+  TIELOx1_ASAP7_75t_R sram_tie (.L(sram_ce));
+  fakeram_256x64 tile_memory (.clk(clk_leaf), .ce_in(sram_ce), .we_in(sram_ce));
+  TAPCELL_ASAP7_75t_R TAP_0 ();
+  TAPCELL_ASAP7_75t_R TAP_1 ();
+  DECAPx2_ASAP7_75t_L FILLER_0 ();
+  FILLER_ASAP7_75t_SL FILLER_1 ();
+  FILLERxp5_ASAP7_75t_R FILLER_2 ();
+endmodule

@@ -1,0 +1,30 @@
+// A valid flag with a synchronous reset in a final netlist with fill and tap cells, for scripts/reset_xcheck.py
+module xcheck_demo (clk, rst_n, scan_en, test_mode, in_valid, in_data, out_valid, out_data, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input test_mode;
+  input in_valid;
+  input [1:0] in_data;
+  output out_valid;
+  output [1:0] out_data;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire clk_leaf;
+  wire valid_next;
+  wire valid_n;
+  wire data0_n;
+  wire data1_n;
+  BUFx4_ASAP7_75t_R clock_buffer (.A(clk), .Y(clk_leaf));
+  AND2x2_ASAP7_75t_R valid_reset (.A(rst_n), .B(in_valid), .Y(valid_next));
+  SDFHx1_ASAP7_75t_R valid_reg (.CLK(clk_leaf), .D(valid_next), .SE(scan_en), .SI(scan_in[0]), .QN(valid_n));
+  INVx1_ASAP7_75t_L valid_inverter (.A(valid_n), .Y(out_valid));
+  SDFHx1_ASAP7_75t_R data0_reg (.CLK(clk_leaf), .D(in_data[0]), .SE(scan_en), .SI(valid_n), .QN(data0_n));
+  SDFHx1_ASAP7_75t_R data1_reg (.CLK(clk_leaf), .D(in_data[1]), .SE(scan_en), .SI(data0_n), .QN(data1_n));
+  INVx1_ASAP7_75t_R data0_inverter (.A(data0_n), .Y(out_data[0]));
+  INVx1_ASAP7_75t_R data1_inverter (.A(data1_n), .Y(out_data[1]));
+  BUFx2_ASAP7_75t_SL scan_out_buffer (.A(data1_n), .Y(scan_out[0]));
+  TAPCELL_ASAP7_75t_R TAP_0 ();
+  DECAPx4_ASAP7_75t_SL FILLER_0 ();
+  FILLER_ASAP7_75t_L FILLER_1 ();
+endmodule
