@@ -128,3 +128,37 @@ run that covers it. A check that has not run on the design yet is marked as such
      - A short configuration packet is committed with the missing registers unchanged, and the
        error is counted and reported at the end of the frame.
      - bench runs lengths and reset_in (a short configuration followed by a full one)
+
+Surviving mutants
+-----------------
+
+The mutant check draws 30 mutants over all modules and catches 25 (bar 26). The five survivors
+were traced by hand and by a bound monitor on the gather queues outside the bench, over all
+eleven runs and about 25 further cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Finding
+     - Test
+   * - ``inflight_empty`` dropped from the drain condition of the search unit (``u_core3``)
+     - Every gather request is booked by a lane, and a lane goes idle only after it has loaded
+       every word it booked, so idle lanes already imply nothing in flight.
+     - none possible under legal traffic
+   * - commit decode inverted in the partition configuration (``u_core0``)
+     - The router writes a packet's registers and then always commits, and takes a configuration
+       only after every unit has swapped to the previous one, so no swap falls between them.
+     - none possible under legal traffic
+   * - bit 2 of ``markers_ahead``
+     - A slot holds two tiles and inbound tiles come in band, window and slot order, so no slot
+       runs more than one band ahead. The monitor saw at most 1.
+     - none possible under the processing order
+   * - bank bit of slot 3's fourth gather queue entry
+     - The queue grows only while its head loses arbitration during a burst. Slot 3 reached four
+       entries for at most one cycle a band in the cases tried, and the mutant passed in both.
+     - open, no legal sequence found
+   * - slot-3 priority at bank 1
+     - It only delays grants. The order between slots shows at the partition gather ports, which
+       the bench does not drive, and the specification fixes no cycle count at the top's pins.
+     - open, a delay only

@@ -395,6 +395,21 @@ buffer is 1,536 flops. The mapper runs one candidate every 16 cycles on one 45 x
 and variance and fusion one match every 16 cycles on shift-and-add multipliers. ``LANES`` is 3,
 the value in 3 to 6 that is nearest the planned size.
 
+The estimate cannot be reached with the units at their specified size. Each unit synthesized
+alone (``scripts/size_unit_table.sh``) gives the search unit 56,589 cells (the score unit of one
+lane, with its five squarers, 6,389), the tile unit with fusion 21,102, the mapper 17,217 and the
+configuration copies 6,188. The flops alone, with one load-enable cell for each of the 9,912 that
+hold their value, come to about 23,300 cells. The three score units (19,200) and the mapper bring
+that to about 60,000 before the word buffer, the gather client and fusion are counted, so even
+the 52,000 limit is out of reach without cutting function. Three reductions were tried: four lanes
+to three with narrower lane windows (144,805 to 102,271 cells), the booking queue in the search
+unit, and clock gates in place of the load-enable cells of wide registers (100,008 to 94,839, not
+taken). The last one was set aside because every gate takes its clock about 200 ps ahead of the
+registers once the tree is built, and the first such gate in the fusion unit already missed its
+enable by 104 ps. At the top the required flops (gather return registers and repeaters, the
+selector window and queues, candidate repeaters and port registers) are 6,236 and the 8:1 return
+select another 3,072 cells, so its 30,000 plan is also out of reach.
+
 The partition outline follows from the synthesized area at 54%: 205.6 x 138.2 um. The top (run
 top-1) is 642.8 x 427.7 um with 58,608 cells of its own, so the whole engine is about 460,000
 placed cells. These figures are from placement, before scan, clock trees and routing.
