@@ -79,7 +79,10 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
-  set used [expr {$used + [area_um2 $inst]}]
+  # Fill and decap cells of a final database take up what is free, so they are not counted.
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set used [expr {$used + [area_um2 $inst]}]
+  }
 }
 item [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 set placed_utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
@@ -407,6 +410,7 @@ if {$design eq "idf_core"} {
   item $blocked keepout_placement "hard placement blockage over the keep-out"
 
   set shapes {}
+  set wire_shapes {}
   set wired 0
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -425,8 +429,33 @@ if {$design eq "idf_core"} {
         }
       }
     }
-    if {[$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
       incr wired
+      set bounds [$wire getBBox]
+      if {[overlap $keepout [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]]} {
+        set path_itr [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+          while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+              set via [$shape getTechVia]
+              if {$via eq "NULL"} {
+                set via [$shape getVia]
+              }
+              set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+              set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level >= 1 && $level <= 5 && [overlap $keepout [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+              lappend wire_shapes "[$net getName] M$level"
+            }
+          }
+        }
+      }
     }
   }
   foreach row [$block getRows] {
@@ -436,8 +465,8 @@ if {$design eq "idf_core"} {
     }
   }
   item [expr {[llength $shapes] == 0}] keepout_shapes "[llength $shapes] rows or grid shapes on M1-M5 [lrange $shapes 0 3]"
-  # Signal wires only come with routing, and this script does not walk them.
-  item [expr {$wired == 0}] keepout_wires "$wired routed signal nets, none expected before routing"
+  item [expr {[llength $wire_shapes] == 0}] keepout_wires \
+    "[llength $wire_shapes] routed shapes on M1-M5 of $wired routed nets [lrange $wire_shapes 0 3]"
 }
 
 # Scan chains
