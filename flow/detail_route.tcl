@@ -7,9 +7,7 @@ set out_dir $::env(OUT_DIR)
 read_db $out_dir/5_2_grt.odb
 source [file dirname [info script]]/layers_$design.tcl
 
-set top_layer [expr {$design eq "idf_core" ? "M6" : "M7"}]
-detailed_route -output_drc $out_dir/reports/route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1 -or_seed 1
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1 -or_seed 1
 
 # A routed database with shorts or spacing faults is kept for inspection, and the stage fails.
 write_db $out_dir/5_3_route.odb
