@@ -493,21 +493,29 @@ if {[llength $scan_flops] == 0} {
     set length 0
     set visited [dict create]
     while {$net ne "NULL"} {
+      # The next stage's SI pin may sit behind buffers that repair put on a loaded QN net, so
+      # the walk searches the buffer tree below the net and takes the SI pin it finds there.
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set cell [[$inst getMaster] getName]
-        if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $cell] && ![dict exists $visited [$inst getName]]} {
-          dict set visited [$inst getName] 1
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
+      set frontier [list $net]
+      while {[llength $frontier] > 0 && $next eq "NULL"} {
+        set search [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$search getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set cell [[$inst getMaster] getName]
+          if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+            incr length
+            set next [[$inst findITerm QN] getNet]
+            break
+          } elseif {[regexp {^(BUF|INV|HB)} $cell] && ![dict exists $visited [$inst getName]]} {
+            dict set visited [$inst getName] 1
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+              }
             }
           }
         }
