@@ -78,6 +78,11 @@ $(1)/$(2).odb: $(1)/$(2).hash
 	$$(call run,$(1),env OUT_DIR=$(1) $(6) $$(OPENROAD) $(4),$(2))
 endef
 
+# The final stage starts from the routed database. The ECO stage (5_4_eco) is left out until its
+# incremental detailed routing works: on the partition it reported over a million violations
+# halfway through its first pass.
+FINAL_SOURCE ?= 5_3_route
+
 # Level settings
 CORE_ENV := DESIGN=idf_core SDC_FILE=constraints/idf_core_flow.sdc BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS=
 TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(TOP_CORE_LEF) \
@@ -130,7 +135,8 @@ $(eval $(call stage,$(CORE),5_1_cts,4_place,flow/cts.tcl,$(CORE_FLOW_SDC),$(CORE
 $(eval $(call stage,$(CORE),5_cts,5_1_cts,flow/cts_repair.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
 $(eval $(call stage,$(CORE),5_2_grt,5_cts,flow/global_route.tcl,$(CORE_FLOW_SDC) flow/layers_idf_core.tcl,$(CORE_ENV)))
 $(eval $(call stage,$(CORE),5_3_route,5_2_grt,flow/detail_route.tcl,flow/layers_idf_core.tcl,$(CORE_ENV)))
-$(eval $(call stage,$(CORE),6_final,5_3_route,flow/final.tcl,$(CORE_FLOW_SDC),$(CORE_ENV)))
+$(eval $(call stage,$(CORE),5_4_eco,5_3_route,flow/eco.tcl,$(CORE_FLOW_SDC) flow/layers_idf_core.tcl,$(CORE_ENV)))
+$(eval $(call stage,$(CORE),6_final,$(FINAL_SOURCE),flow/final.tcl,$(CORE_FLOW_SDC),$(CORE_ENV) FINAL_SOURCE=$(FINAL_SOURCE)))
 
 $(eval $(call stage,$(TOP),2_1_scan,2_floorplan,flow/scan_swap.tcl,,$(TOP_ENV) IN_ODB=$(TOP)/2_floorplan.odb OUT_ODB=$(TOP)/2_1_scan.odb))
 $(eval $(call stage,$(TOP),3_pdn,2_1_scan,flow/pdn.tcl,,$(TOP_ENV)))
@@ -141,7 +147,8 @@ $(eval $(call stage,$(TOP),5_1_cts,4_place,flow/cts.tcl,$(TOP_FLOW_SDC) $(TOP_VI
 $(eval $(call stage,$(TOP),5_cts,5_1_cts,flow/cts_repair.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
 $(eval $(call stage,$(TOP),5_2_grt,5_cts,flow/global_route.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),5_3_route,5_2_grt,flow/detail_route.tcl,flow/layers_idf_top.tcl,$(TOP_ENV)))
-$(eval $(call stage,$(TOP),6_final,5_3_route,flow/final.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
+$(eval $(call stage,$(TOP),5_4_eco,5_3_route,flow/eco.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),6_final,$(FINAL_SOURCE),flow/final.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV) FINAL_SOURCE=$(FINAL_SOURCE)))
 
 $(CORE)/6_final.gds: $(CORE)/6_final.odb flow/gds.sh
 	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) BLOCK_LEFS= BLOCK_GDS= flow/gds.sh,6_gds)

@@ -41,7 +41,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![string match SDF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] != 1 || ![string match SDF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set load [lindex $loads 0]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/platform.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 
-read_db $out_dir/5_3_route.odb
+read_db $out_dir/$::env(FINAL_SOURCE).odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
