@@ -139,7 +139,7 @@ $(eval $(call stage,$(CORE),5_4_eco,5_3_route,flow/eco.tcl,$(CORE_FLOW_SDC) flow
 $(eval $(call stage,$(CORE),6_final,$(FINAL_SOURCE),flow/final.tcl,$(CORE_FLOW_SDC),$(CORE_ENV) FINAL_SOURCE=$(FINAL_SOURCE)))
 
 $(eval $(call stage,$(TOP),2_1_scan,2_floorplan,flow/scan_swap.tcl,,$(TOP_ENV) IN_ODB=$(TOP)/2_floorplan.odb OUT_ODB=$(TOP)/2_1_scan.odb))
-$(eval $(call stage,$(TOP),3_pdn,2_1_scan,flow/pdn.tcl,,$(TOP_ENV)))
+$(eval $(call stage,$(TOP),3_pdn,2_1_scan,flow/pdn.tcl,flow/bumps.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),4_1_global,3_pdn,flow/place_global.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
 $(eval $(call stage,$(TOP),4_2_scan,4_1_global,flow/scan_stitch.tcl,,$(TOP_ENV) $(TOP_SCAN) IN_ODB=$(TOP)/4_1_global.odb OUT_ODB=$(TOP)/4_2_scan.odb))
 $(eval $(call stage,$(TOP),4_place,4_2_scan,flow/place.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV)))
@@ -205,8 +205,9 @@ $(CORE)/ir.hash: FORCE | $(CORE)/4_place.odb
 	$(call stamp,$(CORE)/4_place.odb flow/ir.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(NUM_THREADS))
 $(CORE)/reports/ir.txt: $(CORE)/ir.hash
 	$(call run,$(CORE),env OUT_DIR=$(CORE) $(CORE_ENV) $(OPENROAD) flow/ir.tcl,ir)
-$(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb
-	$(call stamp,$(TOP)/4_place.odb $(TOP_CORE_LIB) flow/ir.tcl flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
+$(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb $(CORE)/reports/ir.txt
+	$(call stamp,$(TOP)/4_place.odb $(TOP_CORE_LIB) flow/ir.tcl flow/bumps.tcl $(CORE)/reports/ir.txt \
+	  flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
 $(TOP)/reports/ir.txt: $(TOP)/ir.hash
 	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/ir.tcl,ir)
 
