@@ -219,6 +219,21 @@ foreach chain [lsort -integer [dict keys $orders]] {
     error "scan_stitch: ${scan_in_port}\[$chain\] already drives [llength $loads] pins"
   }
 
+  # Without a port buffer the pin would drive the first flop straight, and hold repair has no
+  # cell to delay there, so the chain gets a buffer of its own beside the first flop.
+  if {$buffer eq "NULL" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    set first_flop [lindex $order 0 0]
+    regexp {_(R|L|SL)$} [[$first_flop getMaster] getName] -> vt
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt] "${scan_in_port}_buffer_$chain"]
+    set buffered [odb::dbNet_create $block "${scan_in_port}_buffered_$chain"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $buffered
+    lassign [$first_flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $buffered
+  }
+
   set wire 0
   set previous_x $pin_x
   set previous_y $pin_y
