@@ -10,6 +10,10 @@ gds = "build/idf_core/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# The partition is tested where it stands, in the top's bench, which also needs the top's banks.
+[[macro]]
+name = "fakeram7_256x256"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/idf_core_func.sdc"]
@@ -62,3 +66,19 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Inputs that no output depends on
+[[allow]]
+what = "unread_input"
+names = ["cand_data[43]"]
+reason = "the top bit of the direction code only gives the sign of (lx, ly), which flips gl, and fusion uses gl squared; the search takes its direction from the mapped segment"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[90]", "cand_data[91]", "cand_data[92]", "cand_data[93]", "cand_data[94]", "cand_data[95]"]
+reason = "bits above the band field of a candidate are unused and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_in_last"]
+reason = "the router sends every tile as exactly 256 beats, so the partition counts beats and needs no last flag"
