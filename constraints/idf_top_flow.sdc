@@ -9,7 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # scan_en is left free here, unlike in the sign-off modes, so that repair also sees the shift
 # paths through the scan inputs and fixes their hold. test_mode is tied low as in operation.
 set_case_analysis 0 [get_ports test_mode]
-set flow_scan_enable_delay 0
+# scan_en only changes while the clock runs at the 10 ns shift period, and the shift mode gives
+# it a 2.5 ns input budget. Its tree to about 8,600 SE pins and four partitions takes about a
+# whole functional cycle, so here it gets the same 7.5 ns, moved onto the 926 ps clock. Sign-off
+# times it in the shift mode itself.
+set flow_scan_enable_delay [expr {2500 - (10000 - 926)}]
 
 source [file dirname [info script]]/idf_top_common.sdc
 

@@ -358,6 +358,16 @@ DMA pins. Top signals use M2 to M7. M8 and M9 carry the chip's supply grid, with
 each on a 50 um pitch, interleaved. Of the 3% drop limit the top takes 2.0% and the partition 1.0%.
 SRAM power is taken as 8 mW for a 256x256 and 3 mW for a 256x64.
 
+The VDD bumps stand on a 50 um grid whose first bump is 25 um in from the die's lower-left corner,
+and the VSS grid is offset by 25 um in x and in y. Each bump has a 16 um pad. Under them the top's
+grid has 2 um M8 and M9 straps every 6 um, VSS and VDD in turn, M7 strap pairs every 10.8 um on the
+slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
+
+Each tile stream has a repeater beside its slot's pins. The inbound stream and the outbound streams
+of slots 1 to 3 also pass a relay on the way to the router, so a tile beat takes one or two more
+cycles between the router and a slot. The repeaters and relays are held in placement regions by
+the slots' tile pins and between the first two bank pairs.
+
 The outlines and the chain counts are recomputed from the trial synthesis. ``runs/`` records each
 figure with the run that made it.
 

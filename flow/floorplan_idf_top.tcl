@@ -56,6 +56,93 @@ foreach {name x y orientation} $slots {
 set slot_channel [expr {$east_column - $west_column - $slot_width}]
 puts [format "Slot channel %.3f um" $slot_channel]
 
+# Repeater regions
+# A repeater's nets pull it equally towards both ends, so the placer leaves it anywhere along its
+# wire. Regions hold each slot's tile repeaters in the margin beside its tile pins, the west
+# slots' candidate repeaters beside their west pins, and the tile relays on the way to the
+# router. Flops are matched by name. A flop that drives a repeater's
+# input takes that input's name, so in_data, in_valid and out_ready flops belong to the stage
+# on the other side.
+proc pin_box {inst pattern} {
+  global dbu
+  set box {}
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    set pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$box eq {}} {
+      set box $pin
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $pin 0])}] [expr {min([lindex $box 1], [lindex $pin 1])}] \
+        [expr {max([lindex $box 2], [lindex $pin 2])}] [expr {max([lindex $box 3], [lindex $pin 3])}]]
+    }
+  }
+  return [lmap value $box {expr {double($value) / $dbu}}]
+}
+
+proc hold_in_region {name box patterns} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    set neighbour [expr {[string match {*.in_data\[*} $inst_name] || [string match {*.in_valid$*} $inst_name] || \
+      [string match {*.out_ready$*} $inst_name]}]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name] && !($neighbour && [string match {*.\*} $pattern])} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "Region %-12s %4d flops in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+  if {$count == 0} {
+    error "region $name holds no flop"
+  }
+}
+
+set tile_depth [expr {$edge_margin - $core_margin - 1.0}]
+set tile_reach 30.0
+set west_reach 30.0
+foreach {name x y orientation} $slots slot {0 1 2 3} {
+  set inst [$block findInst $name]
+  lassign [pin_box $inst tile_*] pin_x0 pin_y0 pin_x1 pin_y1
+  if {$orientation eq "R0"} {
+    set tile_box [list [expr {$pin_x0 - $tile_reach}] [expr {$pin_y1 + 0.5}] \
+      [expr {$pin_x1 + $tile_reach}] [expr {$pin_y1 + $tile_depth}]]
+  } else {
+    set tile_box [list [expr {$pin_x0 - $tile_reach}] [expr {$pin_y0 - $tile_depth}] \
+      [expr {$pin_x1 + $tile_reach}] [expr {$pin_y0 - 0.5}]]
+  }
+  hold_in_region tile_slot$slot $tile_box [list \
+    "g_slot\\\[$slot\\\].u_tile_in_repeater.*" \
+    "g_slot\\\[$slot\\\].u_tile_out_repeater.*" \
+    "g_slot\\\[$slot\\\].clipped_repeater*" \
+    "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_data*" \
+    "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_valid*"]
+
+  # The east slots' west pins face the slot channel, whose rows are too short for a region, so
+  # their candidate repeaters are left to the placer.
+  if {$x < $east_column} {
+    lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
+    set west_box [list [expr {$x - $west_reach}] [expr {$pin_y0 - 5.0}] [expr {$x - 0.5}] [expr {$pin_y1 + 5.0}]]
+    hold_in_region west_slot$slot $west_box [list "g_slot\\\[$slot\\\].u_cand_repeater.*"]
+  }
+}
+
+# Relays
+# Slot 1's outbound relay sits by the router in the north-east corner of the west region. The
+# shared inbound relay and the relays of the south slots sit between the first two bank pairs,
+# which splits their wires to the router and to the far slots about evenly.
+set relay_north [list [expr {$west_column - 90.0}] [expr {$die_height - $edge_margin - 20.0}] \
+  [expr {$west_column - 5.0}] [expr {$die_height - $core_margin - 0.5}]]
+hold_in_region relays_north $relay_north [list "g_slot\\\[1\\\].g_far.*"]
+
 # Keep-out for the thermal sensor and process monitor
 # No cells, macros or M1 to M5 shapes, supply grid included, enter the 24 um box.
 set keepout_x [expr {$die_width / 3.0 - $keepout_size / 2}]
@@ -118,6 +205,15 @@ foreach {left_bank right_bank} $banks pair_left $pair_lefts {
   place_block [$block findInst $right_bank] [expr {$left_x + $bank_width + $bank_channel}] $bank_y R0
 }
 
+# Relays between the first two bank pairs, above the keep-out
+# Cells outside a region may not stay in it, so the region is a strip narrow enough for the
+# legalizer to move them out sideways.
+set relay_centre [expr {([lindex $pair_lefts 0] + $pair_width + [lindex $pair_lefts 1]) / 2}]
+set relay_middle [list [expr {$relay_centre - 12.0}] [expr {$keepout_y + $keepout_size + 2.0}] \
+  [expr {$relay_centre + 12.0}] [expr {$north_row - 1.0}]]
+hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*" \
+  "g_slot\\\[2\\\].g_far.*" "g_slot\\\[3\\\].g_far.*"]
+
 # Line buffers
 # Two mirrored pairs stacked at the west edge, beside the pixel pins and the selector.
 set buffer_channel 14.0
@@ -167,3 +263,4 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
   -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 
 source [file dirname [info script]]/layers_idf_top.tcl
+

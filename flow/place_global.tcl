@@ -22,8 +22,13 @@ buffer_ports
 
 # Global placement
 # The target density sits 12 points above the cells' share of the area left free by macros
-# and blockages, so the placer spreads them evenly instead of packing them.
+# and blockages, so the placer spreads them evenly instead of packing them. The top's cells fill
+# only a few percent of its free area, so there the target is set high instead, which keeps each
+# unit in a tight cluster rather than smeared along the wires between its neighbours.
 set density [expr {min(0.9, max(0.6, [gpl::get_global_placement_uniform_density] + 0.12))}]
+if {$design eq "idf_top"} {
+  set density 0.8
+}
 puts [format "Placement density %.2f" $density]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 

@@ -220,8 +220,18 @@ module idf_dma_outbound
   end
 
   // A tile counts its clipped steps once its last beat is sent
+  // The count is kept from the header, because the slot's pins may already show the next tile's
+  // count while this tile's last beats are still in the repeaters.
+  logic [16:0] packet_clipped;
+
+  always_ff @(posedge clk) begin
+    if (phase == OUT_IDLE && accept) begin
+      packet_clipped <= tile_clipped[grant];
+    end
+  end
+
   assign clipped_valid = phase == OUT_BODY && accept && offer_last;
-  assign clipped_value = tile_clipped[active];
+  assign clipped_value = packet_clipped;
 
   // Output stage with a spare register, so that both ready outputs can come from flops
   logic         spare_valid;

@@ -35,11 +35,11 @@ module idf_dma_router
   output logic [31:0]             part_cfg_data,
   input  logic [SLOTS-1:0]        part_cfg_ack,
 
-  // Tiles to the partitions
+  // Tiles to the partitions, one beat for the slot whose valid is set
   output logic [SLOTS-1:0]        tile_in_valid,
-  input  logic [SLOTS-1:0]        tile_in_ready,
-  output logic [SLOTS-1:0][127:0] tile_in_data,
-  output logic [SLOTS-1:0]        tile_in_last,
+  input  logic                    tile_in_ready,
+  output logic [127:0]            tile_in_data,
+  output logic                    tile_in_last,
 
   // Tiles from the partitions
   input  logic [SLOTS-1:0]        tile_out_valid,
@@ -55,8 +55,6 @@ module idf_dma_router
   // Inbound parser
   logic         tile_length_error;
   logic         config_error;
-  logic [127:0] tile_data;
-  logic         tile_last;
   logic [7:0]   write_addr;
   logic [31:0]  write_data;
 
@@ -75,9 +73,9 @@ module idf_dma_router
     .selector_swapped  (selector_swapped),
     .part_cfg_ack      (part_cfg_ack),
     .tile_valid        (tile_in_valid),
-    .tile_ready        (tile_in_ready),
-    .tile_data         (tile_data),
-    .tile_last         (tile_last),
+    .tile_ready        ({SLOTS{tile_in_ready}}),
+    .tile_data         (tile_in_data),
+    .tile_last         (tile_in_last),
     .tile_length_error (tile_length_error),
     .config_error      (config_error)
   );
@@ -87,14 +85,6 @@ module idf_dma_router
   assign cfg_data = write_data;
   assign part_cfg_addr = write_addr;
   assign part_cfg_data = write_data;
-
-  // Only the slot with tile_in_valid takes the shared beat
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      tile_in_data[s] = tile_data;
-      tile_in_last[s] = tile_last;
-    end
-  end
 
   // Status counters
   logic [31:0] tile_length_errors;

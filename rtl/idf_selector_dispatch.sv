@@ -43,11 +43,7 @@ module idf_selector_dispatch
   logic [2:0]             window;
   logic [3:0]             line;
   logic [4:0]             column;
-  logic [7:0][3:0]        delta;
-  logic [7:0]             left_of_epipole;
-  logic signed [11:0]     margin_horizontal;
-  logic signed [11:0]     margin_vertical;
-  logic                   below;
+  logic [7:0][2:0]        direction;
 
   // Per-pixel change of a across the group
   // Only an offset in -8..-1 makes the distance fold within the group, and
@@ -86,8 +82,44 @@ module idf_selector_dispatch
     return 12'(value);
   endfunction
 
-  // Candidate pick
+  // Direction code of every pixel of the entering group
+  // The codes are found as the group enters, so that a candidate's cycle holds only the pick and
+  // the reference muxes.
+  logic [7:0][2:0] enter_direction;
+
+  always_comb begin
+    logic signed [11:0] enter_horizontal;
+    logic signed [11:0] enter_vertical;
+    logic signed [12:0] horizontal_sum;
+    logic signed [12:0] vertical_sum;
+    logic signed [3:0]  change;
+    logic               left;
+    enter_horizontal = saturate_margin(enter_margin_horizontal);
+    enter_vertical = saturate_margin(enter_margin_vertical);
+    for (int i = 0; i < 8; i++) begin
+      change = enter_delta[i];
+      left = enter_left[i];
+      horizontal_sum = 13'(enter_horizontal) + 13'(change) * 13'sd70;
+      vertical_sum = 13'(enter_vertical) + 13'(change) * 13'sd169;
+      if (horizontal_sum > 0) begin
+        enter_direction[i] = left ? 3'd4 : 3'd0;
+      end else if (vertical_sum < 0) begin
+        enter_direction[i] = enter_below ? 3'd6 : 3'd2;
+      end else if (!left && !enter_below) begin
+        enter_direction[i] = 3'd1;
+      end else if (left && !enter_below) begin
+        enter_direction[i] = 3'd3;
+      end else if (left) begin
+        enter_direction[i] = 3'd5;
+      end else begin
+        enter_direction[i] = 3'd7;
+      end
+    end
+  end
+
+  // Candidate pick, lowest column first
   logic [2:0] pick;
+  logic [2:0] code;
 
   always_comb begin
     pick = '0;
@@ -98,32 +130,7 @@ module idf_selector_dispatch
     end
   end
 
-  // Direction code of the picked pixel
-  logic signed [12:0] horizontal_sum;
-  logic signed [12:0] vertical_sum;
-  logic [2:0]         code;
-  logic               left;
-
-  always_comb begin
-    logic signed [3:0] change;
-    change = delta[pick];
-    left = left_of_epipole[pick];
-    horizontal_sum = 13'(margin_horizontal) + 13'(change) * 13'sd70;
-    vertical_sum = 13'(margin_vertical) + 13'(change) * 13'sd169;
-    if (horizontal_sum > 0) begin
-      code = left ? 3'd4 : 3'd0;
-    end else if (vertical_sum < 0) begin
-      code = below ? 3'd6 : 3'd2;
-    end else if (!left && !below) begin
-      code = 3'd1;
-    end else if (left && !below) begin
-      code = 3'd3;
-    end else if (left) begin
-      code = 3'd5;
-    end else begin
-      code = 3'd7;
-    end
-  end
+  assign code = direction[pick];
 
   // Ray samples around the picked pixel, one and two steps along each code
   logic [7:0][7:0] ray_one;
@@ -196,7 +203,9 @@ module idf_selector_dispatch
 
   // Work left after this cycle
   // The window may shift under us at the end of the next cycle when at most
-  // one item is left and its queues are sure to have room then.
+  // one item is left and its queues are sure to have room then. The pick is
+  // the lowest set bit, so clearing it is mask & (mask - 1), which needs no
+  // pick decode on the way to done_next.
   logic start_after;
   logic end_after;
   logic [7:0] mask_after;
@@ -205,10 +214,7 @@ module idf_selector_dispatch
   always_comb begin
     candidate_sent = !start_pending && mask != 0 && push[slot];
     start_after = start_pending && !all_room;
-    mask_after = mask;
-    if (candidate_sent) begin
-      mask_after[pick] = 1'b0;
-    end
+    mask_after = candidate_sent ? mask & (mask - 8'd1) : mask;
     end_after = end_pending && !(!start_pending && mask == 0 && all_room);
 
     done_next = 1'b0;
@@ -246,11 +252,7 @@ module idf_selector_dispatch
       window <= enter_window;
       line <= enter_line;
       column <= enter_column;
-      delta <= enter_delta;
-      left_of_epipole <= enter_left;
-      margin_horizontal <= saturate_margin(enter_margin_horizontal);
-      margin_vertical <= saturate_margin(enter_margin_vertical);
-      below <= enter_below;
+      direction <= enter_direction;
     end
   end
 

@@ -1,7 +1,9 @@
 // Inverse-depth filter engine: candidate selection, the new-frame band and its gather, the DMA
 // router, and four search partitions. Every port is registered at the pin. The streams between
 // the top's units and the partitions run from a register on one side to a register on the other.
-// The gather and the candidate streams have repeater stages of their own.
+// The gather and candidate streams have repeater stages of their own. Each tile stream has a
+// repeater beside its slot's pins and, unless the slot is the router's neighbour, a relay on the
+// way to the router, so that no wire across the die ends in logic.
 module idf_top
   import idf_pkg::*;
 (
@@ -184,9 +186,9 @@ module idf_top
   logic [31:0]             part_cfg_data;
   logic [SLOTS-1:0]        part_cfg_ack;
   logic [SLOTS-1:0]        route_in_valid;
-  logic [SLOTS-1:0]        route_in_ready;
-  logic [SLOTS-1:0][127:0] route_in_data;
-  logic [SLOTS-1:0]        route_in_last;
+  logic                    route_in_ready;
+  logic [127:0]            route_in_data;
+  logic                    route_in_last;
   logic [SLOTS-1:0]        route_out_valid;
   logic [SLOTS-1:0]        route_out_ready;
   logic [SLOTS-1:0][127:0] route_out_data;
@@ -246,6 +248,35 @@ module idf_top
   logic [SLOTS-1:0][31:0] slot_cfg_data;
   logic [SLOTS-1:0] slot_cfg_ack;
 
+  // Inbound tile relay
+  // One relay serves every slot, because the router sends one packet at a time. It carries the
+  // one-hot slot, so that each slot's repeater takes only its own beats.
+  logic                    relay_in_valid;
+  logic                    relay_in_ready;
+  logic [SLOTS-1:0]        relay_in_slot;
+  logic [127:0]            relay_in_data;
+  logic                    relay_in_last;
+  logic [SLOTS-1:0]        repeater_in_ready;
+
+  idf_skid #(.WIDTH(SLOTS + 129)) u_tile_in_relay (
+    .clk       (clk),
+    .rst_n     (rst_n_top),
+    .in_valid  (route_in_valid != '0),
+    .in_ready  (route_in_ready),
+    .in_data   ({route_in_valid, route_in_last, route_in_data}),
+    .out_valid (relay_in_valid),
+    .out_ready (relay_in_ready),
+    .out_data  ({relay_in_slot, relay_in_last, relay_in_data})
+  );
+
+  assign relay_in_ready = (relay_in_slot & repeater_in_ready) != '0;
+
+  // Outbound tiles beside each slot, before the relays
+  logic [SLOTS-1:0]        repeater_out_valid;
+  logic [SLOTS-1:0]        repeater_out_ready;
+  logic [SLOTS-1:0][127:0] repeater_out_data;
+  logic [SLOTS-1:0]        repeater_out_last;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     // Two more candidate entries beside each slot, so that one slow slot stalls the selector later
     idf_skid #(.WIDTH(96)) u_cand_repeater (
@@ -259,15 +290,66 @@ module idf_top
       .out_data  (slot_cand_data[slot])
     );
 
-    assign slot_tile_in_valid[slot] = route_in_valid[slot];
-    assign route_in_ready[slot] = slot_tile_in_ready[slot];
-    assign slot_tile_in_data[slot] = route_in_data[slot];
-    assign slot_tile_in_last[slot] = route_in_last[slot];
-    assign route_out_valid[slot] = slot_tile_out_valid[slot];
-    assign slot_tile_out_ready[slot] = route_out_ready[slot];
-    assign route_out_data[slot] = slot_tile_out_data[slot];
-    assign route_out_last[slot] = slot_tile_out_last[slot];
-    assign route_out_clipped[slot] = slot_tile_out_clipped[slot];
+    // Tile repeaters beside the slot
+    idf_skid #(.WIDTH(129)) u_tile_in_repeater (
+      .clk       (clk),
+      .rst_n     (rst_n_top),
+      .in_valid  (relay_in_valid && relay_in_slot[slot]),
+      .in_ready  (repeater_in_ready[slot]),
+      .in_data   ({relay_in_last, relay_in_data}),
+      .out_valid (slot_tile_in_valid[slot]),
+      .out_ready (slot_tile_in_ready[slot]),
+      .out_data  ({slot_tile_in_last[slot], slot_tile_in_data[slot]})
+    );
+
+    idf_skid #(.WIDTH(129)) u_tile_out_repeater (
+      .clk       (clk),
+      .rst_n     (rst_n_top),
+      .in_valid  (slot_tile_out_valid[slot]),
+      .in_ready  (slot_tile_out_ready[slot]),
+      .in_data   ({slot_tile_out_last[slot], slot_tile_out_data[slot]}),
+      .out_valid (repeater_out_valid[slot]),
+      .out_ready (repeater_out_ready[slot]),
+      .out_data  ({repeater_out_last[slot], repeater_out_data[slot]})
+    );
+
+    // The clipped count is steady over a tile, so plain registers carry it. The router reads it
+    // with the tile's header, when at most four beats of the tile have left the slot.
+    logic [16:0] clipped_repeater;
+
+    always_ff @(posedge clk) begin
+      clipped_repeater <= slot_tile_out_clipped[slot];
+    end
+
+    // Outbound relays on the way to the router
+    // Slot 0 is close enough to the router to go without one. The clipped count of a relayed
+    // slot takes a second register, which is still no later than the tile's first beat.
+    if (slot == 0) begin : g_near
+      assign route_out_valid[slot] = repeater_out_valid[slot];
+      assign repeater_out_ready[slot] = route_out_ready[slot];
+      assign route_out_data[slot] = repeater_out_data[slot];
+      assign route_out_last[slot] = repeater_out_last[slot];
+      assign route_out_clipped[slot] = clipped_repeater;
+    end else begin : g_far
+      logic [16:0] clipped_relay;
+
+      always_ff @(posedge clk) begin
+        clipped_relay <= clipped_repeater;
+      end
+
+      assign route_out_clipped[slot] = clipped_relay;
+
+      idf_skid #(.WIDTH(129)) u_tile_out_relay (
+        .clk       (clk),
+        .rst_n     (rst_n_top),
+        .in_valid  (repeater_out_valid[slot]),
+        .in_ready  (repeater_out_ready[slot]),
+        .in_data   ({repeater_out_last[slot], repeater_out_data[slot]}),
+        .out_valid (route_out_valid[slot]),
+        .out_ready (route_out_ready[slot]),
+        .out_data  ({route_out_last[slot], route_out_data[slot]})
+      );
+    end
 
     // The configuration bus is registered beside each slot to limit its fanout
     always_ff @(posedge clk) begin

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one build of a level up to the stage it reached. Timing is at the SS corner (0.63 V,
-100 C) with 5% derates and 28 ps setup uncertainty, ideal clocks and placement parasitics.
-Scan flops are not swapped in yet in any of these runs. A short record of each run that decided
+100 C) with 5% derates and 28 ps setup uncertainty. Placement rows have ideal clocks and
+placement parasitics; routed rows give signoff's figures on extracted parasitics. Runs before
+core-4 and top-2 have no scan flops. A short record of each run that decided
 something follows the table.
 
 .. list-table::
@@ -65,5 +66,40 @@ something follows the table.
      - not run
      - 642.8 x 427.7 um die, 51.9%
 
-Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1) and
+   * - core-4
+     - idf_core
+     - f05c1a6 (final and GDS rerun with 7f322c1)
+     - routed, GDS, signoff
+     - 111,084 placed (100,008 synthesized, 13,365 scan flops)
+     - -10.6 (signoff, SS)
+     - -0.015
+     - -51.7 SS, -24.6 FF (signoff)
+     - 0
+     - 0 router; kit deck see record
+     - 203.9 x 138.2 um die, 54.6% at floorplan, 61.3% routed
+   * - top-2
+     - idf_top
+     - f05c1a6, partition views from core-4's clock tree
+     - clock tree; global route stopped
+     - 88,782 (48,947 synthesized, 8,627 scan flops)
+     - -439.9 (clock tree)
+     - -1,120,944
+     - -165 FF
+     - over 20,000 congested cells at 10 passes
+     - not run
+     - 654.9 x 436.3 um die, 51.4%
+   * - top-3c
+     - idf_top
+     - tile repeaters and relays, selector dispatch, regions
+     - placement
+     - 99,086 placed (11,855 scan flops)
+     - -317.1
+     - -168,400
+     - not run
+     - not run
+     - not run
+     - 654.9 x 436.3 um die, 53.0% placed
+
+Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
+(core-4, top-2, top-3) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
