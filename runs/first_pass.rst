@@ -89,6 +89,25 @@ registers is not explained yet: the bench passes on the RTL and ``equiv`` proves
 netlist equal to the synthesized one, so the difference lies between the RTL and synthesis, and
 the gate simulation that would show it has not run.
 
+A second run on the rerun final database and GDS (``--only routing,drc,lvs,structure,bench,power,
+ir,slack,clocks,electrical``, since the first had run every check) passed routing, drc, lvs,
+structure, bench, power (55.2 mW on the workload) and ir. Slack, clocks and electrical fail as
+before, with the same figures. The rtl and gatesim checks were not run again.
+
+::
+
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  clocks       8 of 10 items passed
+  SIGNOFF FAIL idf_core (not signed off): 7 passed; failed: slack, clocks, electrical
+
+The own checks on the final database passed: the floorplan check (61.3% placed, every pin side,
+layer and macro item), the chain report (12 chains, each ending on its scan_out), SLVT 5.9% at
+each corner, the scan shift simulation (12 chains in 1,241 shift cycles, Icarus on the final
+netlist) and the four-state reset simulation (7 control outputs known after an 8-cycle reset).
+
 Top level (top-2)
 -----------------
 

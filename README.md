@@ -25,6 +25,7 @@ changes. Nothing is signed off. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | Clock | 926 ps (1.08 GHz) | partition: setup -10.6 ps on 2 endpoints at SS after routing (signoff); top: -317 ps at placement | core-4, top-3c |
 | Placement slack with scan | within about -46 ps | partition -10.5 ps; top -317 ps (missed) | core-4, top-3c |
+| Sign-off of the partition | SIGNOFF PASS | FAIL on slack, clock-pin slew and scan-input buffers; routing, DRC, LVS, IR and power pass | core-4 |
 | Hold | SS, TT, FF | partition: -51.7 ps SS, -24.6 ps FF on 3 to 8 scan-input endpoints (signoff) | core-4 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; the partition's budget v1 in its SDC; no flat timing yet | |
 | Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of 1,186 (placed) | core-4, top-3c |
