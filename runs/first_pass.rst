@@ -85,9 +85,12 @@ leaving hold repair no cell to delay; the stitch now puts a buffer on every chai
 bench, coverage, mutants, gate simulation, power and drop checks did not run, because the
 partition's configuration lacked the top's bank macro that its bench needs (now added). The
 unread inputs are now listed with their reasons. The RTL comparison of the fusion multipliers'
-registers is not explained yet: the bench passes on the RTL and ``equiv`` proves the final
-netlist equal to the synthesized one, so the difference lies between the RTL and synthesis, and
-the gate simulation that would show it has not run.
+registers lies between the RTL and synthesis, since ``equiv`` proves the final netlist equal to
+the synthesized one. Every register named is fed by the fusion reciprocal, whose quotient has a
+constant top bit of 1. Synthesis removed the FIFO lanes and the ``gradient_hold`` bit that only
+ever store that bit (``removing const-1 lane 21`` and ``43`` in the synthesis log), so the netlist
+holds 1 where the RTL register is free until its first write. The gate simulation that would
+confirm that outputs agree has not run.
 
 A second run on the rerun final database and GDS (``--only routing,drc,lvs,structure,bench,power,
 ir,slack,clocks,electrical``, since the first had run every check) passed routing, drc, lvs,
