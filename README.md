@@ -89,8 +89,9 @@ inputs changes.
 - The partition's sign-off run failed on routing rules and the kit's DRC (the router's patches were
   dropped by an extraction before writing, since fixed and rerun), on clock-pin slew, on hold at
   three scan inputs without a buffer (the stitch now adds one) and on 66 fusion registers that the
-  RTL comparison finds different from the RTL. The gate-level simulation that would settle the
-  last point has not run.
+  RTL comparison finds different from the RTL. Those hang on reciprocal bits that are always 1 and
+  that synthesis tied off, which differ only before their first write. The gate-level simulation
+  that would confirm it has not run.
 - The ECO stage for hold on the routed database is not in the default flow: its incremental
   detailed route failed on the partition.
 - Five mutants of the 30 drawn over all modules survive (bar: four). Three cannot change an
