@@ -164,18 +164,29 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CORE_GDS) flow/gds.sh
 
 # Partition views
 # Each Liberty view is written in a session of its own, since with several corners loaded the
-# fast view gets the slow corner's clock-to-output.
-$(CORE)/views.hash: FORCE | $(CORE)/$(CORE_VIEW_SOURCE).odb
-	$(call stamp,$(CORE)/$(CORE_VIEW_SOURCE).odb flow/abstract.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(CORE_VIEW_SOURCE))
+# fast view gets the slow corner's clock-to-output. A routed partition's views use sign-off's
+# extraction of it, which reads 40 to 75 ps slower than the flow's own on the partition's paths.
+VIEW_RC := $(CORE)/view_rc/parasitics
+ifeq ($(CORE_VIEW_SOURCE),6_final)
+VIEW_SPEFS := $(VIEW_RC)/SS.spef $(VIEW_RC)/FF.spef $(VIEW_RC)/TT.spef
+view_spef = VIEW_SPEF=$(VIEW_RC)/$(1).spef
+$(VIEW_SPEFS) &: $(CORE)/6_final.odb
+	$(call run,$(CORE),signoff run signoff/idf_core.toml --only parasitics --out $(CORE)/view_rc,view_parasitics)
+else
+VIEW_SPEFS :=
+view_spef =
+endif
+$(CORE)/views.hash: FORCE | $(CORE)/$(CORE_VIEW_SOURCE).odb $(VIEW_SPEFS)
+	$(call stamp,$(CORE)/$(CORE_VIEW_SOURCE).odb $(VIEW_SPEFS) flow/abstract.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(CORE_VIEW_SOURCE))
 $(CORE_LEF) $(CORE_LIB) &: $(CORE)/views.hash
 	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=slow \
-	  $(OPENROAD) flow/abstract.tcl,abstract_slow)
+	  $(call view_spef,SS) $(OPENROAD) flow/abstract.tcl,abstract_slow)
 $(CORE_FAST_LIB): $(CORE)/views.hash
 	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=fast \
-	  $(OPENROAD) flow/abstract.tcl,abstract_fast)
+	  $(call view_spef,FF) $(OPENROAD) flow/abstract.tcl,abstract_fast)
 $(CORE_TYPICAL_LIB): $(CORE)/views.hash
 	$(call run,$(CORE),env $(CORE_ENV) OUT_DIR=$(CORE) SOURCE_ODB=$(CORE)/$(CORE_VIEW_SOURCE).odb VIEW_CORNER=typical \
-	  $(OPENROAD) flow/abstract.tcl,abstract_typical)
+	  $(call view_spef,TT) $(OPENROAD) flow/abstract.tcl,abstract_typical)
 
 # Targets by level
 core-synth: $(CORE)/1_synth.v
@@ -216,6 +227,13 @@ $(TOP)/ir.hash: FORCE | $(TOP)/4_place.odb $(CORE)/reports/ir.txt
 	  flow/platform.tcl $(TOP_FLOW_SDC),$(NUM_THREADS))
 $(TOP)/reports/ir.txt: $(TOP)/ir.hash
 	$(call run,$(TOP),env OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) flow/ir.tcl,ir)
+
+# Bump feed points for the top's sign-off, from the top's drop analysis. The file is committed,
+# since sign-off reads it before the top is built, and is written again whenever the outline or
+# the chip grid changes.
+.PHONY: power-sources
+power-sources: $(TOP)/reports/ir.txt
+	cp $(TOP)/reports/power_sources.toml signoff/idf_top_power.toml
 
 # Sign-off: every level to GDS, signoff on the partition and then the top, then our own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.

@@ -6,6 +6,7 @@
   "rtl/idf_clock_gate.sv",
   "rtl/idf_reset_sync.sv",
   "rtl/idf_skid.sv",
+  "rtl/idf_relay.sv",
   "rtl/idf_fifo.sv",
   "rtl/idf_recip.sv",
   "rtl/idf_isqrt.sv",

@@ -349,7 +349,10 @@ south row (MX), so that every slot's gather pins face the middle band. The chann
 slots of a row is at most 12 um. The rows sit about 20 um from the north and south edges, because
 the tile buses of slots 1 and 3 (262 signals each) run along those margins past slots 0 and 2,
 where the top can route only vertically on M7 over a partition. The middle band holds the eight
-banks as four mirrored pairs with the gather logic in each pair's channel. The keep-out for the
+banks as four mirrored pairs with the gather logic in each pair's channel. About 2,300 nets cross
+the band between pairs (the four slots' 256-bit select buses, the writer's data, the candidate
+buses of the east slots and the south slots' tile relays), and over a bank only M6 runs across, so
+the band leaves a 36 um routing gap above and below the banks. The keep-out for the
 chip's thermal sensor and process monitor is a 24 x 24 um box centred at (W/3, 0.4 H) in the lower
 part of the middle band, with one bank pair west of it and three east. No cell, macro or M1 to M5
 shape enters it, the grid included. The west region holds the pixel input registers, the selector

@@ -22,10 +22,12 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A routed partition is extracted. An earlier stage is estimated from placement, with the clock
-# on M5 as the tree will be routed.
+# A routed partition reads sign-off's extraction when make gives it, else the flow's own. An
+# earlier stage is estimated from placement, with the clock on M5 as the tree will be routed.
 source $platform_dir/setRC.tcl
-if {[string match *6_final* $source_odb]} {
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[string match *6_final* $source_odb]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {

@@ -14,7 +14,12 @@ lassign [master_size fakeram_256x64] buffer_width buffer_height
 
 # Outline
 # Height: two slot rows with 20 um margins for the tile buses of the east slots, and the middle
-# band for the banks with 10 um above and below. The band also has to be tall enough that the
+# band for the banks with a routing gap above and below them. About 2,300 nets cross the band
+# between bank pairs (the four 256-bit select chains, the writer's data, the candidate buses of
+# the east slots and the south slots' tile relays). Over a bank only M6 runs across (about
+# 10 tracks a micron after derating), and a gap gives about 40 (M2, M4 and M6), so two 36 um
+# gaps keep the crossing below 60% of its tracks. In run top-6, whose gaps were 16 um, global
+# routing overflowed over the middle banks. The band also has to be tall enough that the
 # keep-out, centred at 0.4 of the height, clears the south row by 2 um. Width: 3:2, unless the
 # slot rows, the east margin and a west region holding the top's cells at 50% with the line
 # buffers and one bank pair need more.
@@ -22,7 +27,8 @@ set edge_margin 20.0
 set slot_channel 10.368
 set keepout_size 24.0
 set keepout_clearance 2.0
-set band_height [expr {max($bank_height + 20.0, \
+set band_gap 36.0
+set band_height [expr {max($bank_height + 2 * $band_gap, \
   ([snap_up $edge_margin 4.32] + $slot_height + $keepout_size / 2 + $keepout_clearance) / 0.4 - 2 * ($edge_margin + $slot_height))}]
 set die_height [snap_up [expr {2 * $edge_margin + 2 * $slot_height + $band_height}] 4.32]
 set west_area [expr {$cell_area / 0.5 + 4 * $buffer_width * $buffer_height + 2 * $bank_width * $bank_height}]
@@ -264,5 +270,10 @@ set_io_pin_constraint -pin_names [get_ports $own_chains] -region bottom:0-[expr 
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
   -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 
-source [file dirname [info script]]/layers_idf_top.tcl
+# Tie cells
+# Synthesis leaves one tie cell for every constant, which here fed pins of all four slots across
+# the die. Each load gets its own tie, placed beside it.
+repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+source [file dirname [info script]]/layers_idf_top.tcl

@@ -131,7 +131,19 @@ module idf_dma_outbound
     endcase
   end
 
-  assign offer_data = phase == OUT_BODY ? tile_data[active] : own_beat;
+  // Tile beats pass an AND-OR select with a registered one-hot enable for each slot, so that
+  // each slot's enable reaches its 128 gates from a register of its own.
+  logic [SLOTS-1:0] body_slot;
+  logic [127:0]     body_data;
+
+  always_comb begin
+    body_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      body_data |= body_slot[s] ? tile_data[s] : '0;
+    end
+  end
+
+  assign offer_data = body_data | (phase == OUT_BODY ? '0 : own_beat);
   assign offer_last = phase == OUT_STATUS_BEAT || phase == OUT_BODY && beat == 8'(TILE_BEATS - 1);
 
   assign accept = offer_valid && stage_ready;
@@ -176,11 +188,13 @@ module idf_dma_outbound
     if (!rst_n) begin
       phase <= OUT_IDLE;
       active <= '0;
+      body_slot <= '0;
       last_granted <= 2'(SLOTS - 1);
       beat <= '0;
     end else begin
       phase <= phase_next;
       active <= active_next;
+      body_slot <= phase_next == OUT_BODY ? SLOTS'(1) << active_next : '0;
       if (phase == OUT_IDLE && accept) begin
         last_granted <= grant;
       end
@@ -263,15 +277,17 @@ module idf_dma_outbound
     end
   end
 
+  // The data registers load whenever they are free, so that their enables depend neither on the
+  // slots' valid nor, for the spare, on the outbound ready.
   always_ff @(posedge clk) begin
-    if (main_free && (spare_valid || accept)) begin
+    if (main_free) begin
       out_data <= spare_valid ? spare_data : offer_data;
       out_last <= spare_valid ? spare_last : offer_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && !main_free) begin
+    if (!spare_valid) begin
       spare_data <= offer_data;
       spare_last <= offer_last;
     end

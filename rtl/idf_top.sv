@@ -106,7 +106,7 @@ module idf_top
     .out_data  ({inbound_last, inbound_data})
   );
 
-  idf_skid #(.WIDTH(129)) u_dma_out_port (
+  idf_relay #(.WIDTH(129)) u_dma_out_port (
     .clk       (clk),
     .rst_n     (rst_n_top),
     .in_valid  (outbound_valid),
@@ -258,7 +258,7 @@ module idf_top
   logic                    relay_in_last;
   logic [SLOTS-1:0]        repeater_in_ready;
 
-  idf_skid #(.WIDTH(SLOTS + 129)) u_tile_in_relay (
+  idf_relay #(.WIDTH(SLOTS + 129)) u_tile_in_relay (
     .clk       (clk),
     .rst_n     (rst_n_top),
     .in_valid  (route_in_valid != '0),
@@ -291,7 +291,7 @@ module idf_top
     );
 
     // Tile repeaters beside the slot
-    idf_skid #(.WIDTH(129)) u_tile_in_repeater (
+    idf_relay #(.WIDTH(129)) u_tile_in_repeater (
       .clk       (clk),
       .rst_n     (rst_n_top),
       .in_valid  (relay_in_valid && relay_in_slot[slot]),
@@ -302,7 +302,7 @@ module idf_top
       .out_data  ({slot_tile_in_last[slot], slot_tile_in_data[slot]})
     );
 
-    idf_skid #(.WIDTH(129)) u_tile_out_repeater (
+    idf_relay #(.WIDTH(129)) u_tile_out_repeater (
       .clk       (clk),
       .rst_n     (rst_n_top),
       .in_valid  (slot_tile_out_valid[slot]),
@@ -339,7 +339,7 @@ module idf_top
 
       assign route_out_clipped[slot] = clipped_relay;
 
-      idf_skid #(.WIDTH(129)) u_tile_out_relay (
+      idf_relay #(.WIDTH(129)) u_tile_out_relay (
         .clk       (clk),
         .rst_n     (rst_n_top),
         .in_valid  (repeater_out_valid[slot]),

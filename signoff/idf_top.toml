@@ -13,6 +13,10 @@ synth = "build/idf_top/1_synth.v"
 odb = "build/idf_top/$final.odb"
 gds = "build/idf_top/6_final.gds"
 
+# Signals stop at M7, and the chip grid on M8 and M9 carries only the supplies.
+[routing]
+top_supply_layer = "M9"
+
 [[macro]]
 name = "fakeram7_256x256"
 

@@ -1,0 +1,76 @@
+// Registered valid/ready stage for long wires and heavily loaded ports
+//
+// It behaves as idf_skid, but its spare register loads in every cycle in which it is empty, and
+// the main register in every cycle in which it is free. No data enable then depends on the
+// incoming valid, which here arrives over a long wire, and the outgoing ready drives only the
+// main register's enable.
+module idf_relay #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic             main_free;
+
+  assign main_free = out_ready || !out_valid;
+
+  // Main register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (main_free) begin
+      out_valid <= spare_valid || in_valid && in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  // Spare register, which holds a beat only when the output stalls
+  logic spare_valid_next;
+
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (main_free) begin
+      spare_valid_next = 1'b0;
+    end else if (in_valid && in_ready) begin
+      spare_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_data <= in_data;
+    end
+  end
+
+  // Ready stays low in reset so that no transfer is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !spare_valid_next;
+    end
+  end
+
+endmodule
