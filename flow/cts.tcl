@@ -39,6 +39,59 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -dont_use_dummy_load
 
+# Buffer at the clock port
+# The tree's roots stand near the middle of their sinks, so the port would drive a long wire.
+# In run core-5 that wire gave the partition's clock pin 17.5 fF in sign-off's extraction, and the
+# top drove it with a 450 ps slew. A buffer beside the port takes the wire.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), \
+  [$core_box xMax] - [$port_buffer_master getWidth])}]
+set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), \
+  [$core_box yMax] - [$port_buffer_master getHeight])}]
+set port_buffer [odb::dbInst_create $block $port_buffer_master clkbuf_port]
+set root_net [odb::dbNet_create $block clknet_port]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+$port_buffer setLocation $port_x $port_y
+$port_buffer setPlacementStatus PLACED
+puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]]
+
+# Buffers at the partitions' clock pins
+# The tree builder gives the four partitions one leaf net that spans the top (545 um of wire on
+# average in run top-7, 450 to 580 ps of slew at the pins). Each pin gets a buffer of its own
+# beside it, 2 um outside the partition's edge, on the net that fed it.
+set slot_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "idf_core"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set feed [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set inst_box [$inst getBBox]
+  set x [expr {[$inst_box xMin] - 2 * $dbu - [$slot_buffer_master getWidth]}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [odb::dbInst_create $block $slot_buffer_master "clkbuf_[$inst getName]"]
+  set net [odb::dbNet_create $block "clknet_[$inst getName]"]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock pin %s/clk on buffer %s" [$inst getName] [$buffer getName]]
+}
+
 # SRAM clock pins onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the register tree, so that it is clocked with the registers. A pin
