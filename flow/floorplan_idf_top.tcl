@@ -88,12 +88,69 @@ proc pin_box {inst pattern} {
   return [lmap value $box {expr {double($value) / $dbu}}]
 }
 
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [[$inst getMaster] getName]]
+}
+
+# The logic cone in front of a region's flops joins the region, level by level, wherever every
+# load of a gate is already in it. In run top-7 the placer left a relay's data select beside the
+# far end of its input wire, so the relay's own select signal crossed the top twice.
+proc absorb_fanin {group members frontier levels} {
+  set absorbed 0
+  for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach source [$net getITerms] {
+          if {![$source isOutputSignal]} {
+            continue
+          }
+          set driver [$source getInst]
+          set name [$driver getName]
+          if {[dict exists $members $name] || [[$driver getMaster] isBlock] || [is_register $driver] || \
+              [$driver getGroup] ne "NULL"} {
+            continue
+          }
+          set inside 1
+          foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[llength [[$output getNet] getBTerms]] > 0} {
+              set inside 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                set inside 0
+              }
+            }
+          }
+          if {$inside} {
+            $group addInst $driver
+            dict set members $name 1
+            lappend next $driver
+            incr absorbed
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $absorbed
+}
+
 proc hold_in_region {name box patterns} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
   set group [odb::dbGroup_create $region $name]
   set count 0
+  set members [dict create]
+  set flops {}
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ ""} [$inst getName]]
     set neighbour [expr {[string match {*.in_data\[*} $inst_name] || [string match {*.in_valid$*} $inst_name] || \
@@ -101,12 +158,15 @@ proc hold_in_region {name box patterns} {
     foreach pattern $patterns {
       if {[string match $pattern $inst_name] && !($neighbour && [string match {*.\*} $pattern])} {
         $group addInst $inst
+        dict set members [$inst getName] 1
+        lappend flops $inst
         incr count
         break
       }
     }
   }
-  puts [format "Region %-12s %4d flops in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+  set gates [absorb_fanin $group $members $flops 6]
+  puts [format "Region %-12s %4d flops and %4d gates in %.1f %.1f %.1f %.1f" $name $count $gates {*}$box]
   if {$count == 0} {
     error "region $name holds no flop"
   }
@@ -213,14 +273,24 @@ foreach {left_bank right_bank} $banks pair_left $pair_lefts {
   place_block [$block findInst $right_bank] [expr {$left_x + $bank_width + $bank_channel}] $bank_y R0
 }
 
-# Relays between the first two bank pairs, above the keep-out
+# Shared inbound relay between the first two bank pairs, above the keep-out
 # Cells outside a region may not stay in it, so the region is a strip narrow enough for the
 # legalizer to move them out sideways.
 set relay_centre [expr {([lindex $pair_lefts 0] + $pair_width + [lindex $pair_lefts 1]) / 2}]
 set relay_middle [list [expr {$relay_centre - 12.0}] [expr {$keepout_y + $keepout_size + 2.0}] \
   [expr {$relay_centre + 12.0}] [expr {$north_row - 1.0}]]
-hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*" \
-  "g_slot\\\[2\\\].g_far.*" "g_slot\\\[3\\\].g_far.*"]
+hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*"]
+
+# Outbound relays of the south slots, west of slot 2
+# Their tiles run west along the south margin and then north through the west region to the
+# router, and each relay stands near the middle of that way. The strip keeps clear of slot 2's
+# candidate repeaters.
+set south_relay_x0 [expr {$west_column - $west_reach - 35.0}]
+set south_relay_x1 [expr {$west_column - $west_reach - 5.0}]
+hold_in_region relays_south3 [list $south_relay_x0 [expr {$south_row + 10.0}] $south_relay_x1 [expr {$south_row + 60.0}]] \
+  [list "g_slot\\\[3\\\].g_far.*"]
+hold_in_region relays_south2 [list $south_relay_x0 [expr {$south_row + 80.0}] $south_relay_x1 [expr {$south_row + 130.0}]] \
+  [list "g_slot\\\[2\\\].g_far.*"]
 
 # Line buffers
 # Two mirrored pairs stacked at the west edge, beside the pixel pins and the selector.
