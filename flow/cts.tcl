@@ -20,7 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a tree of their own, clocked far from the registers that
 # they exchange data with. Their clock pins are taken off here and joined to the register tree
-# afterwards. A partition stays on, so that the builder starts it early by its own insertion delay.
+# afterwards.
 set held_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock pins held off the tree: [llength $held_pins]"
+
+# Partition clock pins off the tree too
+# The tree builder gave the four partitions one unbuffered leaf net across the top (545 um of
+# wire to each pin on average in run top-8), which arrived 730 ps later on global routing than
+# on its estimate. Each partition is fed later by a buffered branch of its own.
+set held_slots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "idf_core"} {
+    set iterm [$inst findITerm clk]
+    lappend held_slots $iterm
+    $iterm disconnect
+  }
+}
 
 # Leaf clusters span at most 20 um, less than a 256x64 macro's 16.7 um width plus the flops on
 # either side: in run core-4 a 40 um cluster took 9 flops across a macro, and its wire over the
@@ -65,31 +78,103 @@ $port_buffer setLocation $port_x $port_y
 $port_buffer setPlacementStatus PLACED
 puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]]
 
-# Buffers at the partitions' clock pins
-# The tree builder gives the four partitions one leaf net that spans the top (545 um of wire on
-# average in run top-7, 450 to 580 ps of slew at the pins). Each pin gets a buffer of its own
-# beside it, 2 um outside the partition's edge, on the net that fed it.
-set slot_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "idf_core"} {
-    continue
+# Partition clock branches
+# A partition's registers should see the clock at the mean arrival of the top's registers, so
+# its pin is fed at that mean less the partition's own insertion delay (the mean of the slow
+# view's min and max clock tree paths). The branch starts at the output of the register tree's
+# buffer whose arrival, plus a buffer for every 60 um to the pin, comes nearest that time. The
+# west slots take a buffer west of their pin, and the east slots one in the slot channel, so
+# that the branch stays clear of the partitions.
+if {[llength $held_slots] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
   }
-  set iterm [$inst findITerm clk]
-  set feed [$iterm getNet]
-  set pin_box [$iterm getBBox]
-  set inst_box [$inst getBBox]
-  set x [expr {[$inst_box xMin] - 2 * $dbu - [$slot_buffer_master getWidth]}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set buffer [odb::dbInst_create $block $slot_buffer_master "clkbuf_[$inst getName]"]
-  set net [odb::dbNet_create $block "clknet_[$inst getName]"]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock pin %s/clk on buffer %s" [$inst getName] [$buffer getName]]
+  if {[llength $arrivals] == 0} {
+    error "no register clock arrival found"
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set view [lindex $::env(BLOCK_LIBS) 0]
+  set text [exec cat $view]
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_min] || \
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_max]} {
+    error "no clock tree path in $view"
+  }
+  set target [expr {$mean_arrival - ($insertion_min + $insertion_max) / 2.0}]
+  puts [format "Partition clock pins: register mean %.1f ps, insertion %.1f to %.1f ps, target %.1f ps" \
+    $mean_arrival $insertion_min $insertion_max $target]
+
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lassign [$inst getLocation] x y
+      lappend taps [list $inst $x $y $arrival]
+    }
+  }
+
+  set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set stage_ps 30.0
+  set stage_um 60.0
+  set west_edge [tcl::mathfunc::min {*}[lmap iterm $held_slots {[[$iterm getInst] getBBox] xMin}]]
+  foreach iterm $held_slots {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {[[$inst getBBox] xMin] - 2 * $dbu - [$branch_buffer getWidth]}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    set best_error 0
+    foreach tap $taps {
+      lassign $tap tap_inst x y arrival
+      if {[[$inst getBBox] xMin] == $west_edge ? $x > $pin_x : abs($x - $pin_x) > 10 * $dbu} {
+        continue
+      }
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      set stages [expr {max(1, int(ceil($distance / $stage_um)))}]
+      set estimate [expr {$arrival + $stages * $stage_ps}]
+      set miss [expr {abs($estimate - $target)}]
+      if {$best eq {} || $miss < $best_error} {
+        set best [list $tap_inst $x $y $stages $estimate]
+        set best_error $miss
+      }
+    }
+    if {$best eq {}} {
+      error "no tap for the clock branch of $name"
+    }
+    lassign $best tap_inst tap_x tap_y stages estimate
+    set feed [[$tap_inst findITerm Y] getNet]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set fraction [expr {double($stage) / $stages}]
+      set x [expr {round($tap_x + ($pin_x - $tap_x) * $fraction)}]
+      set y [expr {round($tap_y + ($pin_y - $tap_y) * $fraction)}]
+      set buffer [odb::dbInst_create $block $branch_buffer "clkbuf_${name}_$stage"]
+      set net [odb::dbNet_create $block "clknet_${name}_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    $iterm connect $feed
+    puts [format "Clock pin %s/clk: %d buffers from %s (%.1f ps), estimate %.1f ps" $name $stages \
+      [$tap_inst getName] [lindex [lsearch -inline -index 0 $taps $tap_inst] 3] $estimate]
+  }
 }
 
 # SRAM clock pins onto the register tree
