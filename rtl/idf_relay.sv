@@ -20,6 +20,17 @@ module idf_relay #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             main_free;
+  logic             arriving;
+
+  // The incoming valid passes a kept buffer, so that synthesis cannot share this stage's
+  // transfer term with the sending stage's at the other end of the wire. In run top-9 such a
+  // shared gate sat by the sender, and the ready crossed the top twice.
+  idf_keep_buffer #(
+    .WIDTH (1)
+  ) u_valid_keep (
+    .in  (in_valid),
+    .out (arriving)
+  );
 
   assign main_free = out_ready || !out_valid;
 
@@ -28,7 +39,7 @@ module idf_relay #(
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (main_free) begin
-      out_valid <= spare_valid || in_valid && in_ready;
+      out_valid <= spare_valid || arriving && in_ready;
     end
   end
 
@@ -45,7 +56,7 @@ module idf_relay #(
     spare_valid_next = spare_valid;
     if (main_free) begin
       spare_valid_next = 1'b0;
-    end else if (in_valid && in_ready) begin
+    end else if (arriving && in_ready) begin
       spare_valid_next = 1'b1;
     end
   end
