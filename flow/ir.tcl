@@ -78,8 +78,8 @@ if {$design eq "idf_core"} {
     }
     close $vsrc
     puts $sources "$net = \["
-    foreach {first second third fourth} $entries {
-      puts $sources "  [join [concat $first $second $third $fourth] {, }],"
+    for {set index 0} {$index < [llength $entries]} {incr index 4} {
+      puts $sources "  [join [lrange $entries $index [expr {$index + 3}]] {, }],"
     }
     puts $sources "\]"
     puts [format "%s: %d bumps, %d feed points" $net [expr {[llength [bump_centres $net]] / 2}] [expr {[llength $points] / 2}]]

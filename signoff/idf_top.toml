@@ -1,5 +1,5 @@
 # Sign-off of the top level
-include = ["signoff/idf_top.limits.toml", "signoff/idf_top_core_$core_views.toml"]
+include = ["signoff/idf_top.limits.toml", "signoff/idf_top_core_$core_views.toml", "signoff/idf_top_power.toml"]
 design = "design.json"
 
 # The partition as placed and routed, or as RTL alone for early checks of the top
