@@ -19,7 +19,9 @@ write_stage_reports $out_dir global_route_before_repair
 
 # Repair
 global_route -start_incremental
-repair_design
+# Slew is repaired to 15% under the limit, because sign-off's extraction of the routed partition
+# (run core-6) read up to 360 ps on scan enable pins that this estimate had left under 320 ps.
+repair_design -slew_margin 15
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
 repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp
