@@ -13,7 +13,15 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/layers_$design.tcl
 set_dont_use $dont_use_cells
 
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+# At the top the router laid long nets on M2 and M3 (46 and 36 ohm per um), and on top-9 setup read
+# -973 ps before repair. With its resistance-aware layer assignment it read -203 ps, in 32 minutes
+# of routing instead of 13.
+set route_options {}
+if {$design eq "idf_top"} {
+  set route_options {-resistance_aware}
+}
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose \
+  {*}$route_options
 estimate_parasitics -global_routing
 write_stage_reports $out_dir global_route_before_repair
 
