@@ -82,9 +82,8 @@ puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}]
 # A partition's registers should see the clock at the mean arrival of the top's registers, so
 # its pin is fed at that mean less the partition's own insertion delay (the mean of the slow
 # view's min and max clock tree paths). The branch starts at the output of the register tree's
-# buffer whose arrival, plus a buffer for every 60 um to the pin, comes nearest that time. The
-# west slots take a buffer west of their pin, and the east slots one in the slot channel, so
-# that the branch stays clear of the partitions.
+# buffer whose arrival, plus 50 ps for each buffer of the branch (one every 60 um), comes nearest
+# that time. In run top-11 branches costed at 30 ps a buffer arrived 90 to 160 ps late.
 if {[llength $held_slots] > 0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -128,20 +127,27 @@ if {[llength $held_slots] > 0} {
   }
 
   set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set stage_ps 30.0
+  set stage_ps 50.0
   set stage_um 60.0
-  set west_edge [tcl::mathfunc::min {*}[lmap iterm $held_slots {[[$iterm getInst] getBBox] xMin}]]
+  set slot_boxes [lmap iterm $held_slots {[$iterm getInst] getBBox}]
+  set west_edge [tcl::mathfunc::min {*}[lmap box $slot_boxes {$box xMin}]]
+  set band_low [tcl::mathfunc::min {*}[lmap box $slot_boxes {$box yMax}]]
+  set band_high [tcl::mathfunc::max {*}[lmap box $slot_boxes {$box yMin}]]
   foreach iterm $held_slots {
     set inst [$iterm getInst]
     set name [$inst getName]
     set pin_box [$iterm getBBox]
     set pin_x [expr {[[$inst getBBox] xMin] - 2 * $dbu - [$branch_buffer getWidth]}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set west [expr {[[$inst getBBox] xMin] == $west_edge}]
     set best {}
     set best_error 0
     foreach tap $taps {
       lassign $tap tap_inst x y arrival
-      if {[[$inst getBBox] xMin] == $west_edge ? $x > $pin_x : abs($x - $pin_x) > 10 * $dbu} {
+      # A branch runs across at the tap's height and then up or down beside the slot's west
+      # edge, so a west slot's tap lies west of the pin and an east slot's in the band between
+      # the slot rows or in the slot channel.
+      if {$west ? $x > $pin_x : !($y > $band_low && $y < $band_high) && abs($x - $pin_x) > 10 * $dbu} {
         continue
       }
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
@@ -158,10 +164,17 @@ if {[llength $held_slots] > 0} {
     }
     lassign $best tap_inst tap_x tap_y stages estimate
     set feed [[$tap_inst findITerm Y] getNet]
+    set across [expr {abs($pin_x - $tap_x)}]
+    set length [expr {$across + abs($pin_y - $tap_y)}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-      set fraction [expr {double($stage) / $stages}]
-      set x [expr {round($tap_x + ($pin_x - $tap_x) * $fraction)}]
-      set y [expr {round($tap_y + ($pin_y - $tap_y) * $fraction)}]
+      set along [expr {double($length) * $stage / $stages}]
+      if {$along <= $across} {
+        set x [expr {round($tap_x + ($pin_x > $tap_x ? $along : -$along))}]
+        set y $tap_y
+      } else {
+        set x $pin_x
+        set y [expr {round($tap_y + ($pin_y > $tap_y ? $along - $across : $across - $along))}]
+      }
       set buffer [odb::dbInst_create $block $branch_buffer "clkbuf_${name}_$stage"]
       set net [odb::dbNet_create $block "clknet_${name}_$stage"]
       $net setSigType CLOCK
