@@ -144,7 +144,73 @@ something follows the table.
      - not converged after 14 passes
      - not run
      - 654.9 x 436.3 um die, 52.8%
+   * - core-6
+     - idf_core
+     - 5e1d769, flow of 5eec4fe, built by make from synthesis
+     - routed, ECO, GDS, views; signoff
+     - 110,358 (98,656 synthesized, 13,365 scan flops)
+     - +5.7 (signoff); -7.4 placed
+     - 0
+     - +3.1 FF (signoff)
+     - 0
+     - 0 router violations; signoff DRC pass
+     - 203.9 x 138.2 um die, 54.4% at floorplan, 61.1% routed
+   * - top-7
+     - idf_top
+     - 3b11f8f, views of core-5 from signoff's extraction
+     - clock tree; global route stopped
+     - 112,799 (65,208 synthesized, 11,991 scan flops)
+     - -275.2 (clock tree); -260.5 placed
+     - -224,473
+     - -160.9 FF
+     - stopped after 34 passes
+     - not run
+     - 713.7 x 475.2 um die, 43.6% at floorplan
+   * - top-8
+     - idf_top
+     - 5eec4fe, top-7's placement
+     - global route; repair stopped
+     - 107,861
+     - -232.8 (clock tree); -772.6 on global routing before repair
+     - -207,157
+     - -55.0 FF (clock tree); -458.5 on global routing
+     - 0 after 19 passes
+     - not run
+     - as top-7
+   * - top-9
+     - idf_top
+     - 9a4fecb and d1b264d
+     - global route; repair ended by the machine's memory limit
+     - 106,254
+     - -231.2 (clock tree); -204.0 placed; -972.9 on global routing before repair
+     - -88,375
+     - -22.7 FF (clock tree)
+     - 0 after 19 passes
+     - not run
+     - as top-7
+   * - top-10
+     - idf_top
+     - c9f0695, views of core-6, flow to f9efa2b
+     - global route; repair stopped on GRT-0183
+     - 106,744 (65,291 synthesized, 11,991 scan flops)
+     - -239.8 (clock tree); -149.6 placed; -160.4 on global routing before repair
+     - -20,022
+     - +7.1 FF (clock tree); -71.3 on global routing
+     - 0 after 31 min (resistance-aware)
+     - not run
+     - as top-7
+   * - top-11
+     - idf_top
+     - c9f0695, flow of ecce0af, top-10's placement
+     - clock tree; global route
+     - 105,202
+     - -99.8 (clock tree)
+     - -27,205
+     - +7.5 FF (clock tree)
+     - see third_pass.rst
+     - not run
+     - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
-(core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6) and
+(core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

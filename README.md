@@ -9,36 +9,48 @@ segment, searches it in three lanes (`LANES`), and fuses the match into the pixe
 moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specification and
 `doc/interface.rst` the port-level description.
 
-![Routed partition idf_core, run core-5](runs/idf_core_routed.png)
+![Routed partition idf_core, run core-6](runs/idf_core_routed.png)
 
 ## Status
 
-Figures come from the runs named in the table (records in `runs/`): core-5 with the partition RTL of commit 5e1d769 and the flow of 62f3c38, finished by hand with the ECO and final scripts of cc6e834, and top-6 with commit b11b952. The RTL of
-both levels is complete at full size, and the testbench passes all eleven runs against the
-reference model. The partition `idf_core` is scan-stitched, clock-tree-built, routed with no
-router violations, mended by a Vt-only ECO on sign-off's extraction, and written to a GDS with its
-LEF and Liberty views (run core-5). Its full `signoff` run is recorded in `runs/signoff.csv`. The
-top level places and builds its clock tree with the final RTL (run top-6), but its global route
-does not converge, so it has no GDS, no sign-off run and no flat timing. RTL freeze is not
-declared: the top's timing still calls for RTL changes in the router and the tile repeaters.
+Figures come from the runs named in the table (records in `runs/`): core-6, built by make from
+synthesis with the partition RTL of commit 5e1d769 and the flow of commit 5eec4fe, and the top
+runs top-7 to top-11 with the commits that `runs/third_pass.rst` names (top-10 and top-11 with
+commit c9f0695 and later flow commits up to ecce0af). The RTL of both levels is complete at full
+size, and the testbench passes all eleven runs against the reference model.
+
+The partition `idf_core` is scan-stitched from pin to pin, clock-tree-built, routed with no router
+violations, mended by the Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF
+and its Liberty views, which now come from sign-off's extraction (run core-6). Its full `signoff`
+run is recorded in `runs/signoff.csv`: SIGNOFF FAIL, 25 checks pass, electrical fails on the slew
+of 44 scan enable pins (up to 360 ps against 320 ps), and size stays open. The flow now repairs
+slew with a 15% margin after global routing, which the next build of the partition takes. Since
+commit d1b264d changed the clock tree script in a branch that only the top enters, the stamps no
+longer match core-6 and `make` repeats the partition from its clock tree.
+
+The top level now routes globally with no overflow (runs top-8 to top-10), after the band was
+given 36 um routing gaps above and below the banks. It has not been detail-routed, so it has no
+GDS, no sign-off run and no flat timing. Its timing after the clock tree misses by 100 ps (top-11),
+on the DMA output port registers, which the tree clocks 100 ps ahead of the mean, and on the
+north slots' scan outputs against the 480 ps output budget. RTL freeze is not declared.
 Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +5.2 ps at SS after the Vt-only ECO (signoff); top: -88.1 ps after the clock tree, -145 ps at placement (missed) | core-5, top-6 |
-| Placement slack with scan | within about -46 ps | partition -8.0 ps; top -145 ps (missed) | core-5, top-6 |
-| Sign-off of the partition | SIGNOFF PASS | OPEN: every check passes but size, which is pending | core-5 |
-| Hold | SS, TT, FF | partition: +2.9 ps worst over SS, TT and FF (signoff); top: -40.3 ps at FF after the clock tree | core-5, top-6 |
+| Clock | 926 ps (1.08 GHz) | partition: +5.7 ps at SS after the Vt-only ECO (signoff); top: -99.8 ps after the clock tree (missed) | core-6, top-11 |
+| Placement slack with scan | within about -46 ps | partition -7.4 ps; top -149.6 ps (missed) | core-6, top-10 |
+| Sign-off of the partition | SIGNOFF PASS | FAIL: electrical (scan enable slew) fails, size is open, 25 checks pass | core-6 |
+| Hold | SS, TT, FF | partition: +3.1 ps worst over SS, TT and FF (signoff); top: +7.5 ps at FF after the clock tree | core-6, top-11 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; the partition's budget v1 in its SDC; no flat timing yet | |
-| Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of up to 1,199 (11,987 flops) | core-5, top-6 |
-| SLVT share | at most 25% | 7.4% partition after the ECO (own clock report) | core-5 |
-| Clock slew | 60 ps at TT | partition 55.0 ps at TT (signoff) | core-5 |
-| Partition outline | near 3:2, 54% | 203.9 x 138.2 um die, 201.7 x 136.1 um core, 54.4% at floorplan | core-5 |
-| Top outline | about 3:2, channels at most 12 um | 654.9 x 436.3 um die, 652.8 x 434.2 um core, 51.9% at floorplan, 10.4 um between slots | top-6 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top 1.44% VDD on the placed top-2, VSS not rerun (estimate) | core-5, top grid runs |
+| Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of up to 1,200 (11,991 flops) | core-6, top-10 |
+| SLVT share | at most 25% | partition 8.2% after the ECO (own clock report) | core-6 |
+| Clock slew | 60 ps at TT | partition 43.2 ps at TT (signoff) | core-6 |
+| Partition outline | near 3:2, 54% | 203.9 x 138.2 um die, 201.7 x 136.1 um core, 54.4% at floorplan | core-6 |
+| Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 43.6% at floorplan, 10.4 um between slots | top-7 to top-11 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top not yet signed off (the flow's own estimate on placed top-9, with the partitions at an unannotated 273 mW each, read 4.7%) | core-6, top-9 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
 | Throughput | 170 candidates per kcycle at four lanes | 113.2 at three lanes, 151 scaled (missed) | bench |
-| Cells | about 120,000 in all | 98,656 per partition and 67,852 at the top synthesized (missed) | core-5, top-6 |
+| Cells | about 120,000 in all | 98,656 per partition and 65,291 at the top synthesized (missed) | core-6, top-10 |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30 (missed), 16 of 20 | CI |
 | Coverage | 90% of lines and branches | 99.45% of lines, 98.66% of branches | CI |
 
@@ -70,13 +82,18 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
 `make core-final` and `make top-final` build one level to its GDS, `make core-views` writes the
-partition's abstract and its Liberty views (one corner a session), and `make signoff` rebuilds
+partition's abstract and its Liberty views (one corner a session, on sign-off's extraction), and `make signoff` rebuilds
 both levels and runs `signoff` on each, then the own checks: flat timing per mode and corner
 (`scripts/flat_timing.tcl`, with the per-port table against budget version 1), clock latency, skew
 and Vt shares (`scripts/clock_report.tcl`), the floorplan check on the final databases, the chain
 report, a scan shift simulation through every chain and a four-state reset simulation. Results go
 to `build/`, which can be a link to a folder elsewhere. A stage is rebuilt when the content of its
 inputs changes.
+
+`make power-sources` writes `signoff/idf_top_power.toml`, the bump feed points that the top's
+sign-off takes as its supply sources, from the placed top. The file is committed, because
+sign-off reads it before the top is built, and is written again when the outline or the chip
+grid changes.
 
 ## Known weaknesses
 
@@ -85,21 +102,24 @@ inputs changes.
   tried. The chained gather select adds 3,072 kept buffers at the top.
 - Throughput is 151 of the 170 target. The lanes wait for candidates behind the four-entry slot
   queues and for gather refills.
-- The top does not route: four slots' 256-bit select chains and the writer's data cross every bank
-  on M6 alone, and the 16 um gaps above and below the band cannot take the rest
-  (runs/second_pass.rst). Its placement still misses by 145 ps in the router's outbound select and
-  the slot-2 inbound tile repeater.
-- The top's flops fill its ten own chains to 11,987 of 12,000 places. One more chain needs a
-  new scan port pair in the RTL.
+- The top is not detail-routed yet. Its global route converges since the band has routing gaps,
+  but the die grew from 654.9 x 436.3 um to 713.7 x 475.2 um for them (runs/third_pass.rst).
+- In function mode the north slots' scan outputs and inputs cross the die to the south scan pins
+  within the 480 ps port budget that covers every port. The partition's clock-to-scan_out arc is
+  589 ps at SS (core-6 views), so slot 1's scan outputs missed by 240 ps after the clock tree in top-10 and by 100 ps in top-11. A
+  register beside the pins, or scan pins nearer the north slots, is the likely fix.
+- The top's flops fill its ten own chains to 11,991 of 12,000 places. One more chain needs a
+  new scan port pair in the RTL. The candidate repeaters keep the original relay stage
+  (`idf_skid`), because the new one kept 96 more flops whose inputs are constant.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
   new delay cells stopped the incremental detailed route on pins that lost their access points.
   It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
-  parasitics` inside the flow.
-- The partition run core-5 was finished by hand from its routed database with the later ECO,
-  final and view scripts, and its scan chains come from the earlier stitch. A clean build repeats
-  it with the pin-to-pin stitch, which was tested on placed databases only.
-- The flow's own extraction reads 40 to 75 ps better than sign-off's on setup and hides hold
-  misses, so the partition's Liberty views, which use it, are optimistic.
+  parasitics` inside the flow. It could not mend the scan enable slew of core-6.
+- The partition's clock branches at the top are costed at 50 ps a buffer. On top-11 they arrived
+  25 to 37 ps later than the target on the placement estimate, and nothing yet checks them after
+  routing.
+- The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
+  against sign-off's 55.4 mW, so its figures at the top are far too high and are not used.
 - Five mutants of the 30 drawn over all modules survive (bar: four). Three cannot change an
   output under legal traffic, one only delays grants, and one needs a gather queue fuller than any
   legal run was found to make (doc/design_review.rst).
