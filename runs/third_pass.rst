@@ -170,18 +170,26 @@ before repair. The repair that follows then stopped in the incremental router:
    Error: global_route.tcl, 32 GRT-0183
 
 The net was made by ``repair_design`` and is not in the clock tree database. Two diagnostic
-routes of top-10's database were started to find a way round it: one with the clock nets'
-non-default rules taken off before routing, and one that repairs without incremental routing
-and routes again from the start afterwards.
+routes of top-10's database stopped the same way: one with the non-default rules of the ten
+clock nets that had them taken off before routing (GRT-0183 on net54150), and one that repairs
+without incremental routing (net54163), because the resizer still reroutes each net it changes
+on the global routing parasitics. A third one that repairs on placement parasitics and then
+routes again from the start was still running when this record was written. Until one of them
+works, the committed global route stage stops at the top in its repair.
 
 The placement of top-10 misses by 149.6 ps inside the selector (the dispatch's column index to
 the slot queues), so the relays and repeaters no longer lead the list. After the clock tree the
 partition branches of top-11 arrived within 25 to 37 ps of their target, and the worst paths
-were the DMA outbound port (-99.8 ps: its registers are clocked 100 ps ahead of the registers'
-mean, and a hold buffer of 158 ps sits in the ready's enable tree) and slot 1's scan outputs
-(-99.7 ps, through the partition's 589 ps clock-to-scan_out arc and 400 um of wire to the south
-edge). The port registers are not yet on balanced leaves: the top's register tree spreads from
-763 to 986 ps at SS (top-8), and nothing places the port registers' clocks near the mean.
+were the DMA outbound port (-99.8 ps) and slot 1's scan outputs (-99.7 ps, through the
+partition's 589 ps clock-to-scan_out arc and 400 um of wire to the south edge). The DMA port's
+registers are not early: on the placement estimate their clocks arrive at 852 to 860 ps against
+the registers' mean of 863 ps. The path loses its time to the depth of the top's tree instead.
+The port's input is timed from the mean arrival, while the capturing register takes the early
+arrival of a 13 to 14 buffer tree (about 850 ps at SS) with the 5% derate, which the report shows
+as 752 ps, and hold repair had put a 158 ps delay cell into the ready's enable tree. The tree's
+buffers are RVT (``clock_buffers`` in flow/platform.tcl). A shallower or faster tree is the next
+change to try; a chain of delay buffers for early port registers was written and dropped, since
+it found one register more than 20 ps early.
 
 What was not run: no top run reached detailed routing, so the top has no GDS, no sign-off run,
 no flat timing and no per-port table against budget version 1. The top's own checks (floorplan,

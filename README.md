@@ -31,8 +31,9 @@ longer match core-6 and `make` repeats the partition from its clock tree.
 The top level now routes globally with no overflow (runs top-8 to top-10), after the band was
 given 36 um routing gaps above and below the banks. It has not been detail-routed, so it has no
 GDS, no sign-off run and no flat timing. Its timing after the clock tree misses by 100 ps (top-11),
-on the DMA output port registers, which the tree clocks 100 ps ahead of the mean, and on the
-north slots' scan outputs against the 480 ps output budget. RTL freeze is not declared.
+on the DMA output port, whose registers take the early arrival of the top's deep clock tree
+(about 850 ps at SS) under the 5% derate, and on the north slots' scan outputs against the 480 ps
+output budget. RTL freeze is not declared.
 Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
@@ -104,6 +105,9 @@ grid changes.
   queues and for gather refills.
 - The top is not detail-routed yet. Its global route converges since the band has routing gaps,
   but the die grew from 654.9 x 436.3 um to 713.7 x 475.2 um for them (runs/third_pass.rst).
+  The global route stage's repair then stops at the top with GRT-0183 (heap underflow in the
+  router's maze routing of a net that the repair made), with the resistance-aware layer
+  assignment that the stage needs against long nets on M2 and M3. So `make top-final` stops there.
 - In function mode the north slots' scan outputs and inputs cross the die to the south scan pins
   within the 480 ps port budget that covers every port. The partition's clock-to-scan_out arc is
   589 ps at SS (core-6 views), so slot 1's scan outputs missed by 240 ps after the clock tree in top-10 and by 100 ps in top-11. A
