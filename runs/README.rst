@@ -202,12 +202,12 @@ something follows the table.
    * - top-11
      - idf_top
      - c9f0695, flow of ecce0af, top-10's placement
-     - clock tree; global route
+     - global route; repair stopped on GRT-0183
      - 105,202
-     - -99.8 (clock tree)
-     - -27,205
-     - +7.5 FF (clock tree)
-     - see third_pass.rst
+     - -99.8 (clock tree); -114.2 on global routing before repair
+     - -27,205 (clock tree); -38,280 on global routing
+     - +7.5 FF (clock tree); -71.8 on global routing
+     - 0 after 32 min (resistance-aware)
      - not run
      - as top-7
 

@@ -135,7 +135,7 @@ of all four slots across the die).
        placement
      - as top-10
      - -99.8 ps, +7.5 ps (TNS -27.2 ns)
-     - see below
+     - 0 overflow (32 min); -114.2 ps and hold -71.8 ps before repair; repair stopped on GRT-0183
 
 The global route now converges. A ten-pass diagnostic route of top-8 left 41 units of real
 overflow, all in one spot of the north margin, and about 29,000 units on M3 and M5 over the
