@@ -28,9 +28,10 @@ slew with a 15% margin after global routing, which the next build of the partiti
 commit d1b264d changed the clock tree script in a branch that only the top enters, the stamps no
 longer match core-6 and `make` repeats the partition from its clock tree.
 
-The top level now routes globally with no overflow (runs top-8 to top-10), after the band was
-given 36 um routing gaps above and below the banks. It has not been detail-routed, so it has no
-GDS, no sign-off run and no flat timing. Its timing after the clock tree misses by 100 ps (top-11),
+The top level now routes globally with no overflow (runs top-8 to top-11), after the band was
+given 36 um routing gaps above and below the banks, but the repair after global routing stops on
+a router error (GRT-0183) with the resistance-aware layer assignment that the top's long nets
+need. It has not been detail-routed, so it has no GDS, no sign-off run and no flat timing. Its timing after the clock tree misses by 100 ps (top-11),
 on the DMA output port, whose registers take the early arrival of the top's deep clock tree
 (about 850 ps at SS) under the 5% derate, and on the north slots' scan outputs against the 480 ps
 output budget. RTL freeze is not declared.
