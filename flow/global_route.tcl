@@ -19,11 +19,94 @@ set_dont_use $dont_use_cells
 set route_options {}
 if {$design eq "idf_top"} {
   set route_options {-resistance_aware}
+
+  # Slew repair before routing, on the placement estimate
+  # test_mode is constant in both modes, so the repairs skip it, and in top-11 its unbuffered net
+  # from the south edge to six loads across slot 2 read 1,530 ps of slew on the global routes.
+  # Long wires are split at 250 um here, since the stage's own repair may not buffer the nets
+  # across the partitions (below).
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 15 -max_wire_length 250
+  set_case_analysis 0 [get_ports test_mode]
+  detailed_placement -max_displacement $max_displacement
 }
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose \
   {*}$route_options
 estimate_parasitics -global_routing
 write_stage_reports $out_dir global_route_before_repair
+
+# Nets across the partitions, held during the repair
+# A partition's abstract blocks M1 to M6, so a net from one side of a slot to the other crosses it
+# on M7 or runs round it. The incremental route of such a net after a repair stopped the stage with
+# GRT-0183 (heap underflow in the router's 3D maze routing) in top-10, top-11 and four diagnostic
+# routes, each time on a net that repair_design had just made between a buffer above slot 2 and
+# one in the tile repeaters below it. The nets whose pins span a slot, and the cells on them, are
+# held: no buffer, size or move, so that the incremental route never reroutes them. They keep
+# the repair of the placement estimate and of the clock tree stage; the ECO on the routed
+# database may still swap their cells' Vt.
+set held_nets {}
+set held_insts {}
+if {$design eq "idf_top"} {
+  set block [ord::get_db_block]
+  set slot_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "idf_core"} {
+      set box [$inst getBBox]
+      set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+      lappend slot_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x0 eq ""} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
+        set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 eq ""} {
+      continue
+    }
+    foreach slot $slot_boxes {
+      lassign $slot sx0 sy0 sx1 sy1
+      if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
+        lappend held_nets $net
+        break
+      }
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+    }
+  }
+  puts "Held across the partitions: [llength $held_nets] nets, [llength $held_insts] cells"
+}
 
 # Repair
 global_route -start_incremental
@@ -39,6 +122,13 @@ set_dont_use $hold_cells
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -global_routing
 write_stage_reports $out_dir global_route
