@@ -24,7 +24,7 @@ if {$design eq "idf_top"} {
   # test_mode is constant in both modes, so the repairs skip it, and in top-11 its unbuffered net
   # from the south edge to six loads across slot 2 read 1,530 ps of slew on the global routes.
   # Long wires are split at 250 um here, since the stage's own repair may not buffer the nets
-  # across the partitions (below).
+  # across the macros (below).
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 15 -max_wire_length 250
@@ -36,12 +36,14 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports
 estimate_parasitics -global_routing
 write_stage_reports $out_dir global_route_before_repair
 
-# Nets across the partitions, held during the repair
-# A partition's abstract blocks M1 to M6, so a net from one side of a slot to the other crosses it
-# on M7 or runs round it. The incremental route of such a net after a repair stopped the stage with
-# GRT-0183 (heap underflow in the router's 3D maze routing) in top-10, top-11 and four diagnostic
-# routes, each time on a net that repair_design had just made between a buffer above slot 2 and
-# one in the tile repeaters below it. The nets whose pins span a slot, and the cells on them, are
+# Nets across the macros, held during the repair
+# A partition's abstract blocks M1 to M6 and a bank leaves only M6 across it, so a net from one
+# side of a macro to the other crosses it on one layer or runs round it. The incremental route of
+# such a net after a repair stopped the stage with GRT-0183 (heap underflow in the router's 3D
+# maze routing) in top-10, top-11 and four diagnostic routes, each time on a net that
+# repair_design had just made between a buffer above slot 2 and one in the tile repeaters below
+# it, and in top-12, with the partitions' nets held, on a bank's write data net whose driver it
+# had resized, across bank 4. The nets whose pins span a macro, and the cells on them, are
 # held: no buffer, size or move, so that the incremental route never reroutes them. They keep
 # the repair of the placement estimate and of the clock tree stage; the ECO on the routed
 # database may still swap their cells' Vt.
@@ -49,12 +51,12 @@ set held_nets {}
 set held_insts {}
 if {$design eq "idf_top"} {
   set block [ord::get_db_block]
-  set slot_boxes {}
+  set macro_boxes {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "idf_core"} {
+    if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set inset [expr {2 * [$block getDbUnitsPerMicron]}]
-      lappend slot_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
         [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
     }
   }
@@ -86,8 +88,8 @@ if {$design eq "idf_top"} {
     if {$x0 eq ""} {
       continue
     }
-    foreach slot $slot_boxes {
-      lassign $slot sx0 sy0 sx1 sy1
+    foreach macro $macro_boxes {
+      lassign $macro sx0 sy0 sx1 sy1
       if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
         lappend held_nets $net
         break
@@ -105,7 +107,7 @@ if {$design eq "idf_top"} {
       }
     }
   }
-  puts "Held across the partitions: [llength $held_nets] nets, [llength $held_insts] cells"
+  puts "Held across the macros: [llength $held_nets] nets, [llength $held_insts] cells"
 }
 
 # Repair
