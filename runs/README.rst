@@ -155,6 +155,17 @@ something follows the table.
      - 0
      - 0 router violations; signoff DRC pass
      - 203.9 x 138.2 um die, 54.4% at floorplan, 61.1% routed
+   * - core-7
+     - idf_core
+     - 5e1d769, flow of 4b36b55, core-6's placement
+     - routed, ECO, GDS, views; signoff
+     - 110,366
+     - +6.2 (signoff); -20.4 on global routing after repair
+     - 0
+     - +4.2 FF (signoff)
+     - 0
+     - 0 router violations; signoff DRC pass
+     - as core-6
    * - top-7
      - idf_top
      - 3b11f8f, views of core-5 from signoff's extraction
@@ -212,5 +223,6 @@ something follows the table.
      - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
-(core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11) and
+(core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
+global route diagnostics) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
