@@ -1,4 +1,6 @@
-# Global routing and timing repair on its parasitics
+# Global routing
+# The routes are kept in the database as guides, so the repair (flow/global_route_repair.tcl)
+# starts from them in a session of its own.
 source [file dirname [info script]]/platform.tcl
 
 set design $::env(DESIGN)
@@ -36,103 +38,4 @@ global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports
 estimate_parasitics -global_routing
 write_stage_reports $out_dir global_route_before_repair
 
-# Nets across the macros, held during the repair
-# A partition's abstract blocks M1 to M6 and a bank leaves only M6 across it, so a net from one
-# side of a macro to the other crosses it on one layer or runs round it. The incremental route of
-# such a net after a repair stopped the stage with GRT-0183 (heap underflow in the router's 3D
-# maze routing) in top-10, top-11 and four diagnostic routes, each time on a net that
-# repair_design had just made between a buffer above slot 2 and one in the tile repeaters below
-# it, and in top-12, with the partitions' nets held, on a bank's write data net whose driver it
-# had resized, across bank 4. The nets whose pins span a macro, and the cells on them, are
-# held: no buffer, size or move, so that the incremental route never reroutes them. They keep
-# the repair of the placement estimate and of the clock tree stage; the ECO on the routed
-# database may still swap their cells' Vt.
-set held_nets {}
-set held_insts {}
-if {$design eq "idf_top"} {
-  set block [ord::get_db_block]
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set inset [expr {2 * [$block getDbUnitsPerMicron]}]
-      lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-      continue
-    }
-    set x0 {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x0 eq ""} {
-        lassign [list $x $y $x $y] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
-        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      if {$x0 eq ""} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
-        set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
-    if {$x0 eq ""} {
-      continue
-    }
-    foreach macro $macro_boxes {
-      lassign $macro sx0 sy0 sx1 sy1
-      if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
-        lappend held_nets $net
-        break
-      }
-    }
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch]} {
-        $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
-      }
-    }
-  }
-  puts "Held across the macros: [llength $held_nets] nets, [llength $held_insts] cells"
-}
-
-# Repair
-global_route -start_incremental
-# Slew is repaired to 15% under the limit, because sign-off's extraction of the routed partition
-# (run core-6) read up to 360 ps on scan enable pins that this estimate had left under 320 ps.
-repair_design -slew_margin 15
-# A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
-# out 10.6 ps short on two mapper endpoints that the flow had passed.
-repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-set_dont_use $hold_cells
-detailed_placement -max_displacement $max_displacement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
-}
-
-estimate_parasitics -global_routing
-write_stage_reports $out_dir global_route
-
-write_db $out_dir/5_2_grt.odb
+write_db $out_dir/5_2_1_grt.odb

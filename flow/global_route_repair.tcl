@@ -1,0 +1,178 @@
+# Timing repair on the global routes
+source [file dirname [info script]]/platform.tcl
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+
+read_db $out_dir/5_2_1_grt.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layers_$design.tcl
+set_dont_use $dont_use_cells
+if {![grt::have_routes]} {
+  error "no global routes in $out_dir/5_2_1_grt.odb"
+}
+estimate_parasitics -global_routing
+
+# Nets across the macros, held during the repair
+# A partition's abstract blocks M1 to M6 and a bank leaves only M6 across it, so a net from one
+# side of a macro to the other crosses it on one layer or runs round it. The incremental route of
+# such a net after a repair stopped the stage with GRT-0183 (heap underflow in the router's 3D
+# maze routing) in top-10, top-11 and four diagnostic routes, each time on a net that
+# repair_design had just made between a buffer above slot 2 and one in the tile repeaters below
+# it, and in top-12, with the partitions' nets held, on a bank's write data net whose driver it
+# had resized, across bank 4. The nets whose pins span a macro, and the cells on them, are
+# held: no buffer, size or move, so that the incremental route never reroutes them. They keep
+# the repair of the placement estimate and of the clock tree stage; the ECO on the routed
+# database may still swap their cells' Vt.
+set held_nets {}
+set held_insts {}
+if {$design eq "idf_top"} {
+  set block [ord::get_db_block]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+      lappend macro_boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x0 eq ""} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]; set x1 [expr {max($x1, [$box xMax])}]
+        set y0 [expr {min($y0, [$box yMin])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 eq ""} {
+      continue
+    }
+    foreach macro $macro_boxes {
+      lassign $macro sx0 sy0 sx1 sy1
+      if {$x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
+        lappend held_nets $net
+        break
+      }
+    }
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+      }
+    }
+  }
+  puts "Held across the macros: [llength $held_nets] nets, [llength $held_insts] cells"
+}
+
+# A repair step, retried at the top when the resizer stops on a held net or cell
+# The resizer stops where a move needs a held net or cell (RSZ-3006 on a buffer before a net's
+# loads, ODB-0370 on disconnecting a held cell's pin, RSZ-3009 on a hold buffer for a net whose
+# loads are all held) instead of passing over it. That net, or the
+# nets of that cell, then join the held ones and the step starts again; what it had done stays.
+proc hold_net {net} {
+  if {$net ne "NULL" && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend ::held_nets $net
+    return 1
+  }
+  return 0
+}
+proc repair_step {script} {
+  if {$::design ne "idf_top"} {
+    uplevel 1 $script
+    return
+  }
+  set block [ord::get_db_block]
+  for {set try 0} {$try < 400} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $script} message]
+    set text [utl::redirectStringEnd]
+    puts -nonewline $text
+    if {!$failed} {
+      puts "Repair step done after $try holds"
+      return
+    }
+    set held 0
+    if {[regexp {Failed to insert buffer before loads for net (\S+)} $text -> name]} {
+      set held [hold_net [$block findNet $name]]
+    } elseif {[regexp {ODB-0370\] Attempt to disconnect term \S+ of dont_touch instance (\S+)} $text -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          incr held [hold_net [$iterm getNet]]
+        }
+      }
+    }
+    if {[regexp {insert_buffer failed on drvr_pin '([^']+)/([^/']+)'} $text -> name pin]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+        incr held [hold_net [[$inst findITerm $pin] getNet]]
+      }
+    }
+    if {$held == 0} {
+      error $message
+    }
+    puts "Repair step stopped on a held net or cell: $held more nets held"
+  }
+  error "the repair step still stopped after 400 holds"
+}
+
+# Repair
+global_route -start_incremental
+# Slew is repaired to 15% under the limit, because sign-off's extraction of the routed partition
+# (run core-6) read up to 360 ps on scan enable pins that this estimate had left under 320 ps.
+repair_step {repair_design -slew_margin 15}
+# A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
+# out 10.6 ps short on two mapper endpoints that the flow had passed.
+# At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on
+# which the resizer stopped with ODB-0370 and ODB-0373 (diagnostic repair of top-12's routes).
+set setup_options {}
+if {$design eq "idf_top"} {
+  set setup_options {-skip_pin_swap -skip_gate_cloning}
+}
+repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$setup_options}
+unset_dont_use $hold_cells
+repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 30}
+set_dont_use $hold_cells
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -global_routing
+write_stage_reports $out_dir global_route
+
+write_db $out_dir/5_2_grt.odb
