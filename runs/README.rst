@@ -221,6 +221,17 @@ something follows the table.
      - 0 after 32 min (resistance-aware)
      - not run
      - as top-7
+   * - top-12
+     - idf_top
+     - c9f0695, flow of 4bbb97c (route) and 5da38ae (repair), top-11's clock tree
+     - global route and repair; a diagnostic detailed route unfinished (in its second iteration when recorded)
+     - 107,091
+     - -137.3 on global routing after repair; -123.2 before
+     - -31,287 after repair
+     - -98.9 FF on global routing after repair
+     - 0 after 17 passes (31 min, resistance-aware)
+     - 40,372 after the first detailed iteration (unrepaired routes)
+     - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the

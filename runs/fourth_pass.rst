@@ -120,3 +120,62 @@ the route with the long-wire split at 250 um. The same step repairs test_mode wi
 analysis lifted: it is constant in both modes, so the repairs had skipped it, and its
 unbuffered net from the south edge to six loads across slot 2 read 1,530 ps of slew on the
 global routes.
+
+Top level (top-12)
+------------------
+
+Run top-12 took top-11's clock tree database (RTL c9f0695, core-6's views) into the global route
+stage of commit 4bbb97c, whose route is the one that ``flow/global_route.tcl`` keeps since the
+stage was split. Before routing, the placement-estimate repair found 348 slew violations and 68
+long wires and inserted 582 buffers (test_mode among them). The resistance-aware route converged
+with 0 overflow after 17 extra passes in about 31 minutes, and read -123.2 ps of setup (TNS
+-37.8 ns) and -74.2 ps of hold at FF before repair.
+
+The repair in the same session held 6,887 nets across the macros and 15,336 cells on them, and
+then stopped in its first step with RSZ-3006: the resizer tried to put a buffer before the loads
+of a net that was not held, one of which was a held cell's pin, and stops instead of passing
+over it. (With the partitions' nets alone held, the run before had stopped on GRT-0183 on a bank's
+write data net across bank 4, whose driver the repair had resized.)
+
+The global routes are kept in the database as guides: a new session that reads it has routes
+(``grt::have_routes``) and read the same -123.2 ps on them. So the stage is now split in two
+sessions, the route (``flow/global_route.tcl``, 5_2_1_grt) and the repair
+(``flow/global_route_repair.tcl``, 5_2_grt), and a change to the repair no longer costs a
+31 minute route. The repair's steps now start again, with the named net or the named cell's nets
+held as well, when the resizer stops on a held object (RSZ-3006, ODB-0370 and RSZ-3009), and pin
+swaps and gate clones stay off at the top, since both reconnect held pins (ODB-0370 and ODB-0373
+in a diagnostic repair). The committed repair script (commit 5da38ae) then ran through on top-12's saved routes in a
+session of its own at 6 threads: repair_design needed 17 holds, the setup step 7 and the hold
+step 26 (RSZ-3009: hold buffers for nets whose loads were all held), 6,937 nets held in the end.
+Inside the setup step the worst slack went from -123.2 to -52.6 ps and TNS from -37.8 to
+-9.0 ns, the worst left on a held path (u_band.u_gather.return_data[848], across a bank). After
+the hold step, the legalization and the closing reroute the stage's report reads:
+
+.. code-block:: text
+
+   stage global_route   cells 107,091   utilization 44.5%   SLVT 4.0%
+   setup WNS -137.3 ps SS (TNS -31.3 ns), +72.4 ps FF
+   hold WNS -17.6 ps SS, -98.9 ps FF (TNS -13.7 ns)
+
+The worst setup path is slot 1's outbound tile relay, from its input register beside the slot's
+tile pins in the north margin to its output register near the router: the launching clock
+arrives at 1,150 ps and the capturing one at 767 ps. The clock tree reaches the margins behind
+the partitions across them, and on the global routes those clock wires cost far more than on the
+tree's own estimate (about 850 ps at SS). The tree's branches into the margins are the next thing
+to change at the top, together with the DMA port path of top-11.
+
+The route of the make run at 4bbb97c (the same script) read the same before-repair figures as
+the route session, byte for byte in its report. The route session's database and the repair
+session's database were put into the top-12 build as ``5_2_1_grt`` and ``5_2_grt``, with the
+stamps that make writes for the commit 5da38ae, so that the next ``make top-final`` there starts
+at detailed routing.
+
+A diagnostic detailed route of top-12's unrepaired global routes (``flow/detail_route.tcl`` at 6
+threads) ran beside the repair to learn the cost at the top: its first iteration took 42 minutes
+and 29.5 GB and left 40,372 violations (core-7: 32,400), and its second was at 60% with 18,169
+violations after 28 minutes when this was written, at 30.0 GB. A detailed route of the top takes
+hours, so it must start early in a session and may not overlap the partition's (29.9 GB).
+
+What was not run: no top run reached detailed routing through make, so the top still has no GDS,
+no sign-off run, no flat timing, no per-port table against budget version 1 and none of its own
+checks on a final database.

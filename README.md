@@ -14,38 +14,42 @@ moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specific
 ## Status
 
 Figures come from the runs named in the table (records in `runs/`): core-6, built by make from
-synthesis with the partition RTL of commit 5e1d769 and the flow of commit 5eec4fe, and the top
-runs top-7 to top-11 with the commits that `runs/third_pass.rst` names (top-10 and top-11 with
-commit c9f0695 and later flow commits up to ecce0af). The RTL of both levels is complete at full
+synthesis with the partition RTL of commit 5e1d769 and the flow of commit 5eec4fe; core-7, the
+same partition repeated from its clock tree with the flow of commit 4b36b55; and the top runs
+top-7 to top-12 with the commits that `runs/third_pass.rst` and `runs/fourth_pass.rst` name
+(top-10 to top-12 with the top RTL of commit c9f0695). The RTL of both levels is complete at full
 size, and the testbench passes all eleven runs against the reference model.
 
 The partition `idf_core` is scan-stitched from pin to pin, clock-tree-built, routed with no router
 violations, mended by the Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF
-and its Liberty views, which now come from sign-off's extraction (run core-6). Its full `signoff`
-run is recorded in `runs/signoff.csv`: SIGNOFF FAIL, 25 checks pass, electrical fails on the slew
-of 44 scan enable pins (up to 360 ps against 320 ps), and size stays open. The flow now repairs
-slew with a 15% margin after global routing, which the next build of the partition takes. Since
-commit d1b264d changed the clock tree script in a branch that only the top enters, the stamps no
-longer match core-6 and `make` repeats the partition from its clock tree.
+and its Liberty views, which come from sign-off's extraction. Its latest full `signoff` run
+(core-7, recorded in `runs/signoff.csv`) is SIGNOFF OPEN: 25 checks pass, size stays open, and
+electrical is open on 28 pins of one 70-load net at the FF corner (334 ps of slew against 320 ps).
+The slew margin of the global route repair cleared core-6's 44 scan enable pins. The flow has
+changed since in files that the partition's stamps cover, so `make` repeats it from its global
+route.
 
-The top level now routes globally with no overflow (runs top-8 to top-11), after the band was
-given 36 um routing gaps above and below the banks, but the repair after global routing stops on
-a router error (GRT-0183) with the resistance-aware layer assignment that the top's long nets
-need. It has not been detail-routed, so it has no GDS, no sign-off run and no flat timing. Its timing after the clock tree misses by 100 ps (top-11),
-on the DMA output port, whose registers take the early arrival of the top's deep clock tree
-(about 850 ps at SS) under the 5% derate, and on the north slots' scan outputs against the 480 ps
-output budget. RTL freeze is not declared.
+The top level routes globally with no overflow (runs top-8 to top-12), after the band was given
+36 um routing gaps above and below the banks. The repair after global routing stopped on a router
+error (GRT-0183) for nets that cross a partition or a bank; the stage is now split into the route
+and a repair that holds those nets and starts again when the resizer stops on a held one. A
+diagnostic repair of top-12's saved routes with that script ran through: setup went from
+-123.2 to -52.6 ps inside the repair and read -137.3 ps after its closing reroute, on a relay
+path whose launching clock crosses a partition into the north margin (1,150 ps against 767 ps).
+The top has not been detail-routed: a diagnostic detailed route of the unrepaired routes needed
+42 minutes and 29.5 GB for its first iteration and had not converged when this was written. So
+the top has no GDS, no sign-off run and no flat timing. RTL freeze is not declared.
 Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +5.7 ps at SS after the Vt-only ECO (signoff); top: -99.8 ps after the clock tree (missed) | core-6, top-11 |
+| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS after the Vt-only ECO (signoff); top: -99.8 ps after the clock tree, -137.3 ps on global routes after the repair (missed) | core-7, top-11, top-12 |
 | Placement slack with scan | within about -46 ps | partition -7.4 ps; top -149.6 ps (missed) | core-6, top-10 |
-| Sign-off of the partition | SIGNOFF PASS | FAIL: electrical (scan enable slew) fails, size is open, 25 checks pass | core-6 |
-| Hold | SS, TT, FF | partition: +3.1 ps worst over SS, TT and FF (signoff); top: +7.5 ps at FF after the clock tree | core-6, top-11 |
+| Sign-off of the partition | SIGNOFF PASS | OPEN: size, and electrical on 28 pins at FF (334 ps against 320 ps); 25 checks pass | core-7 |
+| Hold | SS, TT, FF | partition: +4.2 ps worst over SS, TT and FF (signoff); top: +7.5 ps at FF after the clock tree, -98.9 ps at FF on global routes after the repair (missed) | core-7, top-11, top-12 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; the partition's budget v1 in its SDC; no flat timing yet | |
 | Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of up to 1,200 (11,991 flops) | core-6, top-10 |
-| SLVT share | at most 25% | partition 8.2% after the ECO (own clock report) | core-6 |
+| SLVT share | at most 25% | partition 8.1% after the ECO (own clock report) | core-7 |
 | Clock slew | 60 ps at TT | partition 43.2 ps at TT (signoff) | core-6 |
 | Partition outline | near 3:2, 54% | 203.9 x 138.2 um die, 201.7 x 136.1 um core, 54.4% at floorplan | core-6 |
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 43.6% at floorplan, 10.4 um between slots | top-7 to top-11 |
@@ -106,9 +110,13 @@ grid changes.
   queues and for gather refills.
 - The top is not detail-routed yet. Its global route converges since the band has routing gaps,
   but the die grew from 654.9 x 436.3 um to 713.7 x 475.2 um for them (runs/third_pass.rst).
-  The global route stage's repair then stops at the top with GRT-0183 (heap underflow in the
-  router's maze routing of a net that the repair made), with the resistance-aware layer
-  assignment that the stage needs against long nets on M2 and M3. So `make top-final` stops there.
+  The router's incremental route cannot take a net across a partition or a bank after a repair
+  (GRT-0183, heap underflow in its maze routing), so the repair after global routing holds the
+  6,887 nets whose pins span a macro and the 15,336 cells on them (top-12): those keep only the
+  repair of the placement estimate, and the worst setup path left on the saved routes (-52.6 ps)
+  is one of them. The resizer stops, instead of passing over, where a move needs a held net or
+  cell, so each repair step starts again with one more net held (50 times on top-12's routes).
+  The first iteration of a detailed route at the top took 42 minutes at 6 threads.
 - In function mode the north slots' scan outputs and inputs cross the die to the south scan pins
   within the 480 ps port budget that covers every port. The partition's clock-to-scan_out arc is
   589 ps at SS (core-6 views), so slot 1's scan outputs missed by 240 ps after the clock tree in top-10 and by 100 ps in top-11. A
@@ -119,7 +127,8 @@ grid changes.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
   new delay cells stopped the incremental detailed route on pins that lost their access points.
   It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
-  parasitics` inside the flow. It could not mend the scan enable slew of core-6.
+  parasitics` inside the flow. It could not mend the scan enable slew of core-6, nor the 70-load
+  net of core-7; nothing in the flow limits fanout.
 - The partition's clock branches at the top are costed at 50 ps a buffer. On top-11 they arrived
   25 to 37 ps later than the target on the placement estimate, and nothing yet checks them after
   routing.
