@@ -230,7 +230,7 @@ something follows the table.
      - -31,287 after repair
      - -98.9 FF on global routing after repair
      - 0 after 17 passes (31 min, resistance-aware)
-     - 40,372 after the first detailed iteration (unrepaired routes)
+     - 6,632 after the second detailed iteration (unrepaired routes)
      - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``

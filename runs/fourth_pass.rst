@@ -172,8 +172,8 @@ at detailed routing.
 
 A diagnostic detailed route of top-12's unrepaired global routes (``flow/detail_route.tcl`` at 6
 threads) ran beside the repair to learn the cost at the top: its first iteration took 42 minutes
-and 29.5 GB and left 40,372 violations (core-7: 32,400), and its second was at 60% with 18,169
-violations after 28 minutes when this was written, at 30.0 GB. A detailed route of the top takes
+and 29.5 GB and left 40,372 violations (core-7: 32,400), and its second took 47 minutes and left
+6,632 (core-7: 4,917) at 30.1 GB; the third was running when this was written. A detailed route of the top takes
 hours, so it must start early in a session and may not overlap the partition's (29.9 GB).
 
 What was not run: no top run reached detailed routing through make, so the top still has no GDS,

@@ -37,7 +37,8 @@ diagnostic repair of top-12's saved routes with that script ran through: setup w
 -123.2 to -52.6 ps inside the repair and read -137.3 ps after its closing reroute, on a relay
 path whose launching clock crosses a partition into the north margin (1,150 ps against 767 ps).
 The top has not been detail-routed: a diagnostic detailed route of the unrepaired routes needed
-42 minutes and 29.5 GB for its first iteration and had not converged when this was written. So
+42 minutes and 29.5 GB for its first iteration (40,372 violations) and 47 minutes for its second
+(6,632), and had not converged when this was written. So
 the top has no GDS, no sign-off run and no flat timing. RTL freeze is not declared.
 Nothing is signed off. Open items stand in `signoff/pending`.
 
