@@ -67,7 +67,11 @@ every miss at SS: what is left are 28 pins at the fast corner, up to 334 ps agai
 on one net. A BUFx10 (SLVT since the ECO), made by the placement stage's repair, drives 70 AO21
 and OA21 inputs over 34 x 10 um of the word buffer. The global route estimate had it under
 272 ps. Nothing in the flow limits fanout, and the ECO can only swap Vt on the routed database.
-A fanout limit for the repairs is the next change for the partition. The own checks on core-7's
+A fanout limit of 32 for the repair after global routing was tried on core-7's clock tree
+database (route and repair sessions of commit 5da38ae, diagnostic, 8 threads): the route read
+the same -118.8 ps as core-7 before repair, and after the repair setup was -62.6 ps (TNS
+-27.8 ns) against core-7's -20.4 ps (TNS -0.16 ns), so it was not taken. A larger slew margin for
+the fast corner's estimate, or a split of that one net, is left to try. The own checks on core-7's
 final database pass: the floorplan check (23 items), the chain report (12 chains of 1,113 to
 1,114 flops), the scan shift simulation, the four-state reset simulation and the clock report
 (SLVT 8.1%; hold skew 108.9 ps at SS, 77.7 ps at TT, as the report defines it).
@@ -173,7 +177,8 @@ at detailed routing.
 A diagnostic detailed route of top-12's unrepaired global routes (``flow/detail_route.tcl`` at 6
 threads) ran beside the repair to learn the cost at the top: its first iteration took 42 minutes
 and 29.5 GB and left 40,372 violations (core-7: 32,400), and its second took 47 minutes and left
-6,632 (core-7: 4,917) at 30.1 GB; the third was running when this was written. A detailed route of the top takes
+6,632 (core-7: 4,917) at 30.1 GB, and the third left 4,989 (core-7: 3,340); the fourth was
+running when this was written. A detailed route of the top takes
 hours, so it must start early in a session and may not overlap the partition's (29.9 GB).
 
 What was not run: no top run reached detailed routing through make, so the top still has no GDS,
