@@ -404,7 +404,7 @@ Measured sizes
 The trial synthesis at three lanes (run core-3 in ``runs/``) gave 100,004 cells and 13,365 flops
 for a partition, about four times the estimate. The search unit takes about half of it: each lane
 squares five 13-bit differences every cycle and holds a two-row pixel window, and the shared word
-buffer is 1,536 flops. The mapper runs one candidate every 16 cycles on one 45 x 16 multiply-adder,
+buffer, of six entries then, is 1,536 flops. The mapper runs one candidate every 16 cycles on one 45 x 16 multiply-adder,
 and variance and fusion one match every 16 cycles on shift-and-add multipliers. ``LANES`` is 3,
 the value in 3 to 6 that is nearest the planned size.
 
@@ -429,6 +429,9 @@ placed cells. These figures are from placement, before scan, clock trees and rou
 
 The sustained workload of the testbench is four bands at 18% candidate density, every candidate
 with direction code 0 and a 64-step segment at about 4.3 degrees along +x, with no prior. It
-needs 10.97 distinct gather words a candidate before sharing. At three lanes it completes 113.2
-candidates per 1,000 cycles, 151 when scaled to four lanes, against the target of 170.
+needs 10.97 distinct gather words a candidate before sharing. At three lanes it completes 128.85
+candidates per 1,000 cycles, 171.8 when scaled to four lanes, against the target of 170. This
+needs the queue of five candidates at each partition's candidate port and the seventh word buffer
+entry. Without them the lanes searched 62% of the cycles and waited 20% for a candidate and 15%
+for gather words.
 

@@ -17,7 +17,10 @@ module idf_core
 
   input  logic                        cand_valid,
   output logic                        cand_ready,
+  // The reserved bits of a candidate record are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [95:0]                 cand_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                        cfg_valid,
   input  logic [7:0]                  cfg_addr,
@@ -58,20 +61,69 @@ module idf_core
   assign scan_out = '0;
 
   // Candidate port
-  logic        candidate_valid;
-  logic        candidate_ready;
-  logic [95:0] candidate_data;
+  // The selector sends a slot the candidates of one keyframe row in a burst and then serves the
+  // other slots, and it stalls on the first slot whose queue is full. A queue of five at the port
+  // keeps the mapper fed through those stalls. Its entries are the input registers of cand_data.
+  localparam int CANDIDATE_QUEUE = 5;
+  localparam int CANDIDATE_BITS = 90;
 
-  idf_skid #(.WIDTH(96)) u_cand_port (
+  logic                                 candidate_push;
+  logic                                 candidate_pop;
+  logic                                 candidate_empty;
+  logic                                 candidate_full;
+  logic [$clog2(CANDIDATE_QUEUE+1)-1:0] candidate_count;
+  logic [CANDIDATE_BITS-1:0]            candidate_head;
+  logic                                 candidate_room;
+  logic                                 candidate_valid;
+  logic                                 candidate_ready;
+  logic [95:0]                          candidate_data;
+
+  assign candidate_push = cand_valid && cand_ready;
+  assign candidate_pop = !candidate_empty && candidate_room;
+
+  idf_fifo #(
+    .WIDTH (CANDIDATE_BITS),
+    .DEPTH (CANDIDATE_QUEUE)
+  ) u_cand_queue (
     .clk       (clk),
     .rst_n     (rst_n_core),
-    .in_valid  (cand_valid),
-    .in_ready  (cand_ready),
-    .in_data   (cand_data),
+    .push      (candidate_push),
+    .push_data (cand_data[CANDIDATE_BITS-1:0]),
+    .pop       (candidate_pop),
+    .head      (candidate_head),
+    .empty     (candidate_empty),
+    .full      (candidate_full),
+    .count     (candidate_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_core) begin
+      cand_ready <= 1'b0;
+    end else begin
+      cand_ready <= candidate_count + $bits(candidate_count)'(candidate_push) - $bits(candidate_count)'(candidate_pop)
+          < $bits(candidate_count)'(CANDIDATE_QUEUE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n_core) begin
+      assert (!(candidate_push && candidate_full)) else $error("candidate taken into a full queue");
+    end
+  end
+
+  // Mapper register
+  idf_skid #(.WIDTH(CANDIDATE_BITS)) u_cand_port (
+    .clk       (clk),
+    .rst_n     (rst_n_core),
+    .in_valid  (!candidate_empty),
+    .in_ready  (candidate_room),
+    .in_data   (candidate_head),
     .out_valid (candidate_valid),
     .out_ready (candidate_ready),
-    .out_data  (candidate_data)
+    .out_data  (candidate_data[CANDIDATE_BITS-1:0])
   );
+
+  assign candidate_data[95:CANDIDATE_BITS] = '0;
 
   // Configuration port
   logic        config_write;

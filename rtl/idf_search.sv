@@ -34,7 +34,9 @@ module idf_search
   output logic         busy
 );
 
-  localparam int ENTRIES = 6;
+  // Seven words, one more than two a lane. With six the walkers often waited for a free entry
+  // and booked their words too late to hide the gather latency.
+  localparam int ENTRIES = 7;
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int QUEUE_DEPTH = 4;
   localparam int LANE_BITS = $clog2(LANES);
