@@ -51,7 +51,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Setup
+# The Vt swap takes a plain buffer for a faster delay cell (HB2xp67 to BUFx2 on top-12), which
+# would change a cell's footprint on the routed database, so the delay cells are held meanwhile.
+set delay_insts {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend delay_insts $inst
+  }
+}
 repair_timing -setup -setup_margin 5 -max_passes 50 -skip_last_gasp -sequence vt_swap
+foreach inst $delay_insts {
+  $inst setDoNotTouch 0
+}
 
 # Slew
 # The driver of every pin over its slew limit goes to SLVT, whose stronger output mends a net that
