@@ -14,6 +14,13 @@ set_dont_use $dont_use_cells
 # The platform's clock wire estimate is for the lowest layers, and the tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
 
+# Clock buffers
+# The top's tree spans 700 um and took about 870 ps at SS in RVT. The port budgets count from the
+# registers' mean late arrival, and under the 5% derates a capturing port register saw its clock
+# about 100 ps before that. LVT buffers took the mean to about 720 ps.
+set clock_vt [expr {$design eq "idf_top" ? "L" : "R"}]
+set clock_buffers [lmap name $clock_buffers {regsub {_R$} $name _$clock_vt}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -45,10 +52,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Margin registers off the tree
+# The tile repeaters stand in the margins behind the partitions, and the tree builder fed them
+# across the partitions: on sign-off's extraction of top-12 they were clocked up to 330 ps after
+# the band's registers. Each margin gets a tree of its own below.
+set held_margins [dict create]
+set clock_port_net [[$block findBTerm clk] getNet]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  if {![string match tile_slot* $name]} {
+    continue
+  }
+  set sinks {}
+  foreach inst [[$block findGroup $name] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $clock_port_net} {
+      continue
+    }
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+  dict set held_margins $name $sinks
+}
+puts "Margin registers held off the tree: [join [lmap {name sinks} $held_margins {list $name [llength $sinks]}]]"
+
 # Leaf clusters span at most 20 um, less than a 256x64 macro's 16.7 um width plus the flops on
 # either side: in run core-4 a 40 um cluster took 9 flops across a macro, and its wire over the
 # macro gave them 88 ps of clock slew at TT against the specification's 60.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -dont_use_dummy_load
 
@@ -60,7 +91,7 @@ set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
 set core_box [$block getCoreArea]
-set port_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set port_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
 set port_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), \
   [$core_box xMax] - [$port_buffer_master getWidth])}]
 set port_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), \
@@ -82,16 +113,22 @@ puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}]
 # A partition's registers should see the clock at the mean arrival of the top's registers, so
 # its pin is fed at that mean less the partition's own insertion delay (the mean of the slow
 # view's min and max clock tree paths). The branch starts at the output of the register tree's
-# buffer whose arrival, plus 50 ps for each buffer of the branch (one every 60 um), comes nearest
-# that time. In run top-11 branches costed at 30 ps a buffer arrived 90 to 160 ps late.
+# buffer whose arrival, plus the branch's delay, comes nearest that time. The far slots lie up to
+# 750 um from the clock port, so a branch takes a buffer every 90 um at most, which the tree's
+# layers (M4 to M7) carry within the clock slew limit. On the placement estimate a branch took
+# 30 ps a buffer and 0.4 ps a um, and an early tap may take more buffers than the distance needs.
 if {[llength $held_slots] > 0} {
+  # The tree is legalized first, since that moved its buffers by up to 87 um and its arrivals by
+  # about 70 ps in the runs before.
+  detailed_placement -max_displacement $max_displacement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
   set arrivals {}
+  # A held margin register has no clock yet, and reads an arrival of zero.
   foreach pin [get_pins -hierarchical */CLK] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    if {[string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
       lappend arrivals $arrival
     }
   }
@@ -126,34 +163,47 @@ if {[llength $held_slots] > 0} {
     }
   }
 
-  set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set stage_ps 50.0
-  set stage_um 60.0
+  set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
+  set stage_ps 30.0
+  set wire_ps 0.4
+  set stage_um 90.0
+
+  # Each buffer that the branch does not share with the registers' paths adds 3 ps of derate
+  # pessimism (5% of 30 ps, late and early), so a choice is costed at that much a buffer.
+  set buffer_cost_ps 3.0
   set slot_boxes [lmap iterm $held_slots {[$iterm getInst] getBBox}]
-  set west_edge [tcl::mathfunc::min {*}[lmap box $slot_boxes {$box xMin}]]
-  set band_low [tcl::mathfunc::min {*}[lmap box $slot_boxes {$box yMax}]]
-  set band_high [tcl::mathfunc::max {*}[lmap box $slot_boxes {$box yMin}]]
+
+  # A branch runs across at its tap's height and then up or down beside the slot's west edge, so
+  # a tap serves only where the run across passes no partition.
+  proc clear_run {x y to_x} {
+    global slot_boxes dbu
+    foreach box $slot_boxes {
+      if {$y > [$box yMin] - 2 * $dbu && $y < [$box yMax] + 2 * $dbu &&
+          min($x, $to_x) < [$box xMax] + 2 * $dbu && max($x, $to_x) > [$box xMin] - 2 * $dbu} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   foreach iterm $held_slots {
     set inst [$iterm getInst]
     set name [$inst getName]
     set pin_box [$iterm getBBox]
     set pin_x [expr {[[$inst getBBox] xMin] - 2 * $dbu - [$branch_buffer getWidth]}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set west [expr {[[$inst getBBox] xMin] == $west_edge}]
     set best {}
     set best_error 0
     foreach tap $taps {
       lassign $tap tap_inst x y arrival
-      # A branch runs across at the tap's height and then up or down beside the slot's west
-      # edge, so a west slot's tap lies west of the pin and an east slot's in the band between
-      # the slot rows or in the slot channel.
-      if {$west ? $x > $pin_x : !($y > $band_low && $y < $band_high) && abs($x - $pin_x) > 10 * $dbu} {
+      if {![clear_run $x $y $pin_x]} {
         continue
       }
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set stages [expr {max(1, int(ceil($distance / $stage_um)))}]
-      set estimate [expr {$arrival + $stages * $stage_ps}]
-      set miss [expr {abs($estimate - $target)}]
+      set stages [expr {max(1, int(ceil($distance / $stage_um)),
+        int(round(($target - $arrival - $wire_ps * $distance) / $stage_ps)))}]
+      set estimate [expr {$arrival + $stages * $stage_ps + $wire_ps * $distance}]
+      set miss [expr {abs($estimate - $target) + $buffer_cost_ps * $stages}]
       if {$best eq {} || $miss < $best_error} {
         set best [list $tap_inst $x $y $stages $estimate]
         set best_error $miss
@@ -190,6 +240,147 @@ if {[llength $held_slots] > 0} {
   }
 }
 
+# Margin trees
+# Leaves of at most 24 registers within 20 um along the margin, mid buffers each serving up to six
+# leaves, and a root in the margin that ends a branch from the register tree. The branch runs
+# beside the slot's west edge and then along the margin from the tap whose arrival brings the
+# registers nearest the mean. The mid and leaf levels are costed at 90 ps together.
+proc clock_buffer {master name x y feed} {
+  global block margin_boxes
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+
+  # A buffer inside a margin region joins it, since the legalizer keeps other cells out.
+  foreach {region box} $margin_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      [$block findGroup $region] addInst $buffer
+      break
+    }
+  }
+  return $net
+}
+
+proc centre {points} {
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count)}]
+  return [list $x $y]
+}
+
+set margin_boxes {}
+dict for {region -} $held_margins {
+  set box [lindex [[$block findRegion $region] getBoundaries] 0]
+  lappend margin_boxes $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set levels_ps 90.0
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$clock_vt]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
+dict for {region sinks} $held_margins {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set slot [string range $region [string length tile_slot] end]
+  set slot_inst [$block findInst u_core$slot]
+  if {$slot_inst eq "NULL"} {
+    error "no partition for margin $region"
+  }
+
+  # Leaf clusters in order along the margin
+  set placed {}
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set clusters {}
+  set cluster {}
+  foreach sink $placed {
+    if {[llength $cluster] == 24 || ([llength $cluster] > 0 && [lindex $sink 0] - [lindex $cluster 0 0] > 20 * $dbu)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $sink
+  }
+  lappend clusters $cluster
+  set mids [expr {int(ceil([llength $clusters] / 6.0))}]
+  set per_mid [expr {int(ceil([llength $clusters] / double($mids)))}]
+  set mid_groups {}
+  for {set index 0} {$index < [llength $clusters]} {incr index $per_mid} {
+    lappend mid_groups [lrange $clusters $index [expr {$index + $per_mid - 1}]]
+  }
+  set mid_points [lmap group $mid_groups {centre [lmap cluster $group {centre $cluster}]}]
+  lassign [centre $mid_points] root_x root_y
+
+  # Branch from the tap to the root
+  set side_x [expr {[[$slot_inst getBBox] xMin] - 2 * $dbu - [$trunk_master getWidth]}]
+  set best {}
+  set best_error 0
+  foreach tap $taps {
+    lassign $tap tap_inst x y arrival
+    if {![clear_run $x $y $side_x]} {
+      continue
+    }
+    set distance [expr {double(abs($x - $side_x) + abs($y - $root_y) + abs($root_x - $side_x)) / $dbu}]
+    set stages [expr {max(1, int(ceil($distance / $stage_um)),
+      int(round(($mean_arrival - $arrival - $wire_ps * $distance - $levels_ps) / $stage_ps)))}]
+    set estimate [expr {$arrival + $stages * $stage_ps + $wire_ps * $distance + $levels_ps}]
+    set miss [expr {abs($estimate - $mean_arrival) + $buffer_cost_ps * $stages}]
+    if {$best eq {} || $miss < $best_error} {
+      set best [list $tap_inst $x $y $stages $estimate $arrival]
+      set best_error $miss
+    }
+  }
+  if {$best eq {}} {
+    error "no tap for the clock branch of $region"
+  }
+  lassign $best tap_inst tap_x tap_y stages estimate tap_arrival
+  set corners [list [list $tap_x $tap_y] [list $side_x $tap_y] [list $side_x $root_y] [list $root_x $root_y]]
+  set length 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set feed [[$tap_inst findITerm Y] getNet]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($length) * $stage / $stages}]
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $span || $to eq [lindex $corners end]} {
+        set fraction [expr {$span == 0 ? 1.0 : min(1.0, $along / $span)}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        break
+      }
+      set along [expr {$along - $span}]
+    }
+    set feed [clock_buffer $trunk_master ${region}_branch_$stage $x $y $feed]
+  }
+
+  # Mid buffers and leaves
+  set leaves 0
+  set mid 0
+  foreach group $mid_groups point $mid_points {
+    set mid_net [clock_buffer $trunk_master ${region}_mid_$mid {*}$point $feed]
+    incr mid
+    foreach cluster $group {
+      set leaf_net [clock_buffer $leaf_master ${region}_leaf_$leaves {*}[centre $cluster] $mid_net]
+      foreach sink $cluster {
+        [lindex $sink 2] connect $leaf_net
+      }
+      incr leaves
+    }
+  }
+  puts [format "Margin %s: %d registers on %d leaves and %d mid buffers, %d branch buffers from %s (%.1f ps), estimate %.1f ps against %.1f" \
+    $region [llength $sinks] $leaves [llength $mid_groups] $stages [$tap_inst getName] $tap_arrival $estimate $mean_arrival]
+}
+
 # SRAM clock pins onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
 # nearest leaf buffer of the register tree, so that it is clocked with the registers. A pin
@@ -216,7 +407,7 @@ foreach net [$block getNets] {
 if {[llength $held_pins] > 0 && [llength $leaf_buffers] == 0} {
   error "no leaf buffer of the register tree found"
 }
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
 set index 0
 foreach entry $held_pins {
   lassign $entry iterm root_net
@@ -265,6 +456,100 @@ set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Port registers at the mean arrival
+# The port budgets count from the registers' mean arrival, so a leaf buffer that clocks a port
+# register more than 15 ps before it gets a delay buffer ahead of it for each 30 ps. In the RVT
+# tree, 49 of the 60 port leaves were that early. The reset, the scan enable and the test mode
+# reach every register, so they name no port registers.
+if {$design eq "idf_top"} {
+  set register_arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
+      dict set register_arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  set arrivals [dict values $register_arrivals]
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk rst_n scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set port_pins {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $path startpoint]
+  }
+  set port_leaves [dict create]
+  foreach pin $port_pins {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $register_arrivals $cell_name]} {
+      continue
+    }
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $cell_name"
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set port_leaves [[$iterm getInst] getName] [dict get $register_arrivals $cell_name]
+      }
+    }
+  }
+
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+  set delayed 0
+  set late {}
+  dict for {leaf_name arrival} $port_leaves {
+    set early [expr {$mean_arrival - $arrival}]
+    if {$early < -15} {
+      lappend late [format "%s %.1f" $leaf_name [expr {-$early}]]
+    }
+    set count [expr {min(6, int(round($early / 30.0)))}]
+    if {$early <= 15 || $count < 1} {
+      continue
+    }
+    set leaf [$block findInst $leaf_name]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    lassign [$leaf getLocation] x y
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $delay_master "clkbuf_port_delay_${delayed}_$stage"]
+      set net [odb::dbNet_create $block "clknet_port_delay_${delayed}_$stage"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {[$leaf getGroup] ne "NULL"} {
+        [$leaf getGroup] addInst $buffer
+      }
+      set feed $net
+    }
+    $input disconnect
+    $input connect $feed
+    incr delayed
+  }
+  puts [format "Port registers: %d leaves at a mean of %.1f ps against %.1f, %d delayed, late: %s" \
+    [dict size $port_leaves] [expr {[tcl::mathop::+ {*}[dict values $port_leaves]] / [dict size $port_leaves]}] \
+    $mean_arrival $delayed [expr {[llength $late] ? [join $late ", "] : "none"}]]
+  global_connect
+  detailed_placement -max_displacement $max_displacement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 
 # Reports
 set report $out_dir/reports/cts.txt
