@@ -429,30 +429,28 @@ if {$design eq "idf_core"} {
         }
       }
     }
+    # The wire's bounding box comes back as a type that Tcl cannot read, so every shape is tested.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       incr wired
-      set bounds [$wire getBBox]
-      if {[overlap $keepout [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]]} {
-        set path_itr [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $path_itr begin $wire
-        while {[$path_itr getNextPath $path]} {
-          while {[$path_itr getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-              set via [$shape getTechVia]
-              if {$via eq "NULL"} {
-                set via [$shape getVia]
-              }
-              set level [[$via getBottomLayer] getRoutingLevel]
-            } else {
-              set level [[$shape getTechLayer] getRoutingLevel]
+      set path_itr [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $path_itr begin $wire
+      while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
             }
-            if {$level >= 1 && $level <= 5 && [overlap $keepout [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
-              lappend wire_shapes "[$net getName] M$level"
-            }
+            set level [[$via getBottomLayer] getRoutingLevel]
+          } else {
+            set level [[$shape getTechLayer] getRoutingLevel]
+          }
+          if {$level >= 1 && $level <= 5 && [overlap $keepout [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+            lappend wire_shapes "[$net getName] M$level"
           }
         }
       }
