@@ -240,6 +240,11 @@ power-sources: $(TOP)/reports/ir.txt
 # Sign-off: every level to GDS, signoff on the partition and then the top, then our own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORNERS := slow fast typical
+# The clock reports read sign-off's extraction, since the flow's own read the top's insertion at
+# 484 ps at SS where sign-off's gave about 800 (top-12, midway between early and late).
+SPEF_NAME_slow := SS
+SPEF_NAME_fast := FF
+SPEF_NAME_typical := TT
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,$(SIGNOFF_CORNERS),build/flat/$(mode)/$(corner)/ports.txt))
 LEVEL_REPORTS := $(foreach level,$(CORE) $(TOP),$(foreach corner,$(SIGNOFF_CORNERS),$(level)/reports/clock_func_$(corner).txt) \
   $(addprefix $(level)/reports/,check_floorplan_final.txt chains.txt scan_shift.txt reset_xcheck.txt))
@@ -256,7 +261,8 @@ build/flat/%/ports.txt: FORCE
 # Level $(1), design $(2), chain reports needed $(3), scan settings $(4), more netlists for shift $(5) and reset $(6)
 define level_checks
 $(1)/reports/clock_func_%.txt: FORCE
-	$$(call run,$(1),env DESIGN=$(2) ODB=$(1)/6_final.odb CORNER=$$* OUT_DIR=$(1)/reports $$(OPENROAD) scripts/clock_report.tcl,clock_$$*)
+	$$(call run,$(1),env DESIGN=$(2) ODB=$(1)/6_final.odb CORNER=$$* OUT_DIR=$(1)/reports \
+	  SPEF=build/signoff/$(2)/parasitics/$$(SPEF_NAME_$$*).spef $$(OPENROAD) scripts/clock_report.tcl,clock_$$*)
 $(1)/reports/check_floorplan_final.txt: FORCE
 	$$(call run,$(1),env DESIGN=$(2) ODB=$(1)/6_final.odb $$(OPENROAD) scripts/check_floorplan.tcl,check_floorplan_final)
 	@cp $(1)/logs/check_floorplan_final.log $$@
