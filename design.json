@@ -79,6 +79,7 @@
    "+test=steep",
    "+test=diagonal",
    "+test=extremes",
+   "+test=band_change",
    "+test=stalls",
    "+test=lengths",
    "+test=reset_in",

@@ -132,9 +132,9 @@ run that covers it. A check that has not run on the design yet is marked as such
 Surviving mutants
 -----------------
 
-The mutant check draws 30 mutants over all modules and catches 25 (bar 26). The five survivors
-were traced by hand and by a bound monitor on the gather queues outside the bench, over all
-eleven runs and about 25 further cases.
+The mutant check draws 30 mutants over all modules and catches 25 (bar 26). The draw follows
+the RTL, and the candidate queue of commit c679190 brought two new survivors, which the bench now
+answers in part. The survivors were traced by hand and by bound monitors outside the bench.
 
 .. list-table::
    :header-rows: 1
@@ -148,17 +148,29 @@ eleven runs and about 25 further cases.
      - none possible under legal traffic
    * - commit decode inverted in the partition configuration (``u_core0``)
      - The router writes a packet's registers and then always commits, and takes a configuration
-       only after every unit has swapped to the previous one, so no swap falls between them.
+       only after every unit has swapped to the previous one, so no swap falls between them. A
+       header-only packet commits without writes, but its shadow copy then equals the active one.
      - none possible under legal traffic
+   * - bit 0 of the candidate queue's next count stuck at 1 (``u_core0``)
+     - The queue then stops at four entries, which only lowers throughput. The workload run fails
+       below the target, but the mutant reads 128.29 candidates per kcycle (171.05 at four lanes)
+       against 128.85 (171.81), still above 170.
+     - open, inside the target's margin
+   * - word buffer match without the valid or pending flag
+     - Lane 0 of ``u_core0`` can hit a cleared entry, whose tags survive the band-end clear and
+       a reset, and then books a word that is never fetched.
+     - ``reset_out`` (two resets while slot 0 fetches its first words), on one timing window
    * - bit 2 of ``markers_ahead``
      - A slot holds two tiles and inbound tiles come in band, window and slot order, so no slot
        runs more than one band ahead. The monitor saw at most 1.
      - none possible under the processing order
    * - bank bit of slot 3's fourth gather queue entry
-     - The queue grows only while its head loses arbitration during a burst. Slot 3 reached four
-       entries for at most one cycle a band in the cases tried, and the mutant passed in both.
-     - open, no legal sequence found
+     - The bit is read only when the queue is four deep as its head leaves. The denser ``steep``
+       case fills slot 3's queue to four entries once, and the wrong bank changes a pixel of slot
+       3's tile 3.
+     - ``steep``, on a single event
    * - slot-3 priority at bank 1
      - It only delays grants. The order between slots shows at the partition gather ports, which
-       the bench does not drive, and the specification fixes no cycle count at the top's pins.
+       the bench does not drive, and the specification bounds the latency only without
+       conflicts. The workload reads 128.95 with the mutant.
      - open, a delay only

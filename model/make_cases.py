@@ -192,6 +192,8 @@ def evaluate(case):
     check_config_order(case["script"])
     if "stale_words" in case:
         check_stale_words(case, *case["stale_words"])
+    if "band_words" in case:
+        check_band_words(case, *case["band_words"])
 
     # A status packet counts the errors of every packet up to its frame's last tile. No case puts a
     # bad packet or a framing error near a frame boundary, because its count would then depend on
@@ -258,6 +260,39 @@ def check_stale_words(case, frame, slot):
     spoiled, _ = m.process_tile(new_cfg, stale_image, candidates, tile)
     assert fresh != spoiled, "stale words do not change the tile"
     return len(stale), sum(a != b for a, b in zip(fresh, spoiled))
+
+
+def check_band_words(case, band):
+    """Checks that every slot's first reads in band + 1 repeat a frame row and word that its last
+    candidate of band read. Windows 0 to 3 of band + 1 must have no candidates, so that nothing is
+    fetched between the band end and those reads."""
+    frame = case["frames"][0]
+    packets = [packet_beats(entry, case["frames"], case["configs"]) for entry in case["script"]]
+    _, commits, _, _ = m.route_packets(packets)
+    cfg = m.config_fields(commits[0])
+    for window in range(m.WINDOWS - 1):
+        assert not any(m.select_window(frame["key"], cfg, band + 1, window)), \
+            f"band {band + 1} has candidates in window {window}"
+    return [sorted(band_words_shared(frame, cfg, band, slot)) for slot in range(m.SLOTS)]
+
+
+def band_words_shared(frame, cfg, band, slot):
+    def searched(window_band):
+        content = tile_content(0, window_band, m.WINDOWS - 1, slot)
+        records = []
+        for candidate in m.select_window(frame["key"], cfg, window_band, m.WINDOWS - 1)[slot]:
+            record = m.map_candidate(cfg, candidate,
+                                     *prior_pixel(frame["prior"], content, m.tile_index(candidate["x"], candidate["y"])))
+            if record["search"] is not None:
+                records.append(record)
+        return records
+
+    last = searched(band)[-1]
+    first = searched(band + 1)[0]
+    start = m.sample_words(m.sample_position(first["start"], first["step"], first["search"][0] - 2))
+    shared = start & m.segment_words(last)
+    assert shared, f"the first reads of slot {slot} in the next band repeat no word of its last candidate"
+    return shared
 
 
 def check_framing(case):
@@ -443,15 +478,14 @@ def case_adjacent():
 
 
 def case_steep():
-    # Near-vertical segments read a new row at every step and load every bank, and most of them
-    # reach past the band rows and are clipped. Every searched candidate is accepted, so that a
-    # wrong word read anywhere changes a result.
-    frames = [{"key_scene": scene(0x57EE9, region_shift=3, density=20000, flat=128),
-               "warp": shift_warp(1, 10, seed=0x73),
-               "prior": prior(1, 0xABC4, mean_base=8192, fraction=6, variance_base=200, variance_mask=2047)}]
-    motion = (0.5, 16.0)
+    # Dense segments at about 76 degrees with no prior read a new row at almost every step and
+    # load every bank, and most of their 64 steps reach past the band rows and are clipped. All
+    # four slots ask for words at once, so bank conflicts back the gather queues up. Every
+    # searched candidate is accepted, so that a wrong word read anywhere changes a result.
+    frames = [{"key_scene": scene(0x57EE9, region_shift=4), "warp": shift_warp(4, 16, seed=0x73), "prior": prior()}]
+    motion = (2.0, 8.0)
     configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
-                                far_epipole(*motion), gradient_min=6000, ssd_max=(1 << 27) - 1, ratio_min=0.0)]
+                                far_epipole(*motion), gradient_min=12000, ssd_max=(1 << 27) - 1, ratio_min=0.0)]
     bands = 1
     return {"name": "steep", "bands": bands, "frames": frames, "configs": configs,
             "script": build_script(frames, bands), "injections": []}
@@ -482,6 +516,22 @@ def case_extremes():
     bands = 1
     return {"name": "extremes", "bands": bands, "frames": frames, "configs": configs,
             "script": build_script(frames, bands), "injections": []}
+
+
+def case_band_change():
+    # Only window 4 has candidates in either band, and every segment runs along -x. A slot's last
+    # candidate of band 0 ends on row 15 just left of its tile, where its first candidate of band 1
+    # begins, so those first reads look up words that the buffer held when band 0 ended.
+    shift = (-40, 0)
+    depth = 2.0
+    frames = [{"key_scene": scene(0x1D5EED01, region_shift=4, dark_rows=34, dark_tiles=0xFFFF),
+               "warp": shift_warp(*shift, noise=8), "prior": prior()}]
+    motion = (shift[0] / depth, shift[1] / depth)
+    configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
+                                far_epipole(*motion), gradient_min=18000)]
+    bands = 2
+    return {"name": "band_change", "bands": bands, "frames": frames, "configs": configs,
+            "script": build_script(frames, bands), "injections": [], "band_words": (0,)}
 
 
 def short_scene(name, seed, bands, **extra):
@@ -522,6 +572,7 @@ CASES = {
     "steep": case_steep,
     "diagonal": case_diagonal,
     "extremes": case_extremes,
+    "band_change": case_band_change,
     "stalls": lambda: short_scene("stalls", 0x57A11, 2),
     "lengths": case_lengths,
     "short": lambda: short_scene("short", 0x5E7, 1),

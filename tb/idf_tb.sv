@@ -216,6 +216,9 @@ module idf_tb;
       end
       "adjacent", "steep", "diagonal", "extremes": begin
       end
+      "band_change": begin
+        watchdog_cycles = 100000;
+      end
       "lengths": begin
         out_ready = 128;
         test_mode_on = 1;
@@ -242,8 +245,12 @@ module idf_tb;
         add_reset(RESET_INBOUND, 3, TILE_BEATS, 3 * RESET_MIN_CYCLES);
         for (int delay = 1; delay <= 6; delay++) add_reset(RESET_CONFIG, delay, 6, RESET_MIN_CYCLES);
       end
+      // Slot 0 fetches the words of its first candidate around the first two resets, and the
+      // restarted case asks for those words again, which the word buffer must not find.
       "reset_out": begin
         case_name = "short";
+        add_reset(RESET_CYCLE, 5038, 0, RESET_MIN_CYCLES);
+        add_reset(RESET_CYCLE, 5052, 0, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 1, 0, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 2, 128, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 3, TILE_BEATS, RESET_MIN_CYCLES);
@@ -1012,7 +1019,10 @@ module idf_tb;
   end
 
   // End of run
+  localparam real THROUGHPUT_TARGET = 170.0;
+
   always @(posedge clk) begin
+    real rate;
     if (segment_complete && quiet_cycles == 2000) begin
       if (resets_done != resets)
         fail($sformatf("only %0d of %0d resets were reached", resets_done, resets));
@@ -1020,9 +1030,14 @@ module idf_tb;
         $display("FIGURE lanes %0d", LANES);
         $display("FIGURE cycles %0d", cycle);
         if (measure_end > measure_start && measure_searched > 0) begin
-          $display("FIGURE candidates_per_kcycle %0.2f",
-                   1000.0 * real'(measure_candidates) / real'(measure_end - measure_start));
+          rate = 1000.0 * real'(measure_candidates) / real'(measure_end - measure_start);
+          $display("FIGURE candidates_per_kcycle %0.2f", rate);
           $display("FIGURE words_per_candidate %0.2f", real'(measure_words) / real'(measure_searched));
+          $display("throughput %0.2f candidates per kcycle at four lanes, target %0.0f", rate * 4.0 / real'(LANES),
+                   THROUGHPUT_TARGET);
+          if (rate * 4.0 / real'(LANES) < THROUGHPUT_TARGET)
+            fail($sformatf("throughput %0.2f candidates per kcycle at four lanes is under the target of %0.0f",
+                           rate * 4.0 / real'(LANES), THROUGHPUT_TARGET));
         end else begin
           fail("throughput interval is empty");
         end

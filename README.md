@@ -18,7 +18,7 @@ synthesis with the partition RTL of commit 5e1d769 and the flow of commit 5eec4f
 same partition repeated from its clock tree with the flow of commit 4b36b55; and the top runs
 top-7 to top-12 with the commits that `runs/third_pass.rst` and `runs/fourth_pass.rst` name
 (top-10 to top-12 with the top RTL of commit c9f0695). The RTL of both levels is complete at full
-size, and the testbench passes all eleven runs against the reference model.
+size, and the testbench passes all twelve runs against the reference model.
 
 The partition `idf_core` is scan-stitched from pin to pin, clock-tree-built, routed with no router
 violations, mended by the Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF
@@ -141,5 +141,5 @@ grid changes.
 - The RTL assertions are switched off by the testbench until the first reset has reached every
   register, because a random start state reads them before reset.
 - Icarus cannot parse some of the RTL, so the four-state reset check runs on netlists only.
-- The eleven bench runs take about 32 s on a quiet machine and 41 to 45 s under load, against a
+- The twelve bench runs take about 32 s on a quiet machine and 41 to 45 s under load, against a
   limit of 40 s for all of them together. The run of two whole frames alone needs 660,000 cycles.

@@ -19,13 +19,14 @@ hand-worked examples of the arithmetic.
 | `+test=workload` | workload | sustained dense search over four bands, prints the throughput figures |
 | `+test=frames` | frames | two whole frames with different poses, status packets, bad packets, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, then the first band of a third frame whose top is dark for slot 3 |
 | `+test=adjacent` | adjacent | runs of neighbouring candidates with equal segments, so results of one tile word reach fusion together |
-| `+test=steep` | steep | near-vertical segments that load every bank from all slots while the writer fills the ring, with every searched candidate accepted |
+| `+test=steep` | steep | dense segments at about 76 degrees with no prior, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
 | `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
+| `+test=band_change` | band_change | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0 |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
 | `+test=lengths` | lengths | short and long tiles and configurations, unknown packet types, with `test_mode` held high |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat |
-| `+test=reset_out` | short | reset at the header, middle and last beat of outbound tiles |
+| `+test=reset_out` | short | reset twice while slot 0 fetches the words of its first candidate, then at the header, middle and last beat of outbound tiles |
 | `+test=reset_random +seed=N +verilator+rand+reset+2` | short | random start state, then resets at random cycles with random idle and backpressure |
 
 Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of `reset_random`. The
@@ -53,6 +54,32 @@ window 4 of band 0 and hit the same ring rows and word. A word buffer that kept 
 would serve them there. `make_cases.py` checks that this holds and that the tile would then differ
 from the model's.
 
+## Deep gather queues
+
+A slot's gather queue in the top grows only while its head loses arbitration and requests keep
+arriving. In `steep` every slot asks for a new word at almost every step, and the conflicts
+fill slot 3's queue to four entries once, near cycle 43,200. A monitor on a copy of the RTL
+outside the bench showed this, and at most three entries for slot 3 in the workload and diagonal
+runs. The run checks those words only through the tiles, so a change of timing in the gather can
+move the event away without any run failing.
+
+## Stale words after a band end or a reset
+
+The word buffer is cleared at every band end, but its entries keep their row and word tags. In
+`band_change` the top 34 rows are flat in windows 0 to 3, so a slot fetches nothing between its
+last candidate of band 0 and its first of band 1, both in window 4. Along -x the last segment of
+band 0 ends on row 15 just left of the slot's tile, and the first segment of band 1 starts there,
+on rows 15 and 16. Slot 0, for example, reads words 31 and 32 of row 15 in both. A buffer that
+matched a cleared entry would book a word that is never fetched, and the run would stop on its
+watchdog after 100,000 cycles. `make_cases.py` checks that windows 0 to 3 of band 1 stay empty
+and that the two candidates of every slot share a word.
+
+The first two resets of `reset_out` come 5,038 and 5,052 cycles after a reset ends, while slot 0
+fetches the words of its first candidate. The restarted case asks for the same words again, so a
+buffer entry that matched after reset without being valid would be hit there. The cycles were
+found with a monitor on a copy of the RTL outside the bench, and a change of timing before the
+first search can move them off those fetches.
+
 ## Checks
 
 - Every tile header (slot, band, window, frame number, clipped steps) and every tile beat.
@@ -77,7 +104,8 @@ number of tiles that its slot has sent since reset.
 ## Throughput figures
 
 The workload run prints `FIGURE lanes` (the `LANES` constant), `FIGURE candidates_per_kcycle` and
-`FIGURE words_per_candidate`. The interval starts when the twentieth tile (the last of band 0) has
+`FIGURE words_per_candidate`, and it fails when candidates_per_kcycle x 4 / lanes is below the
+throughput target of the specification. The interval starts when the twentieth tile (the last of band 0) has
 been sent and ends with the last tile, so the band changes from band 1 to band 4 fall inside it. Candidates are counted
 from the tiles sent in that interval. The words per candidate are the model's count of distinct
 256-bit words that the samples of a searched segment touch, before any sharing between lanes.
