@@ -64,9 +64,6 @@ module idf_core
   // The selector sends a slot the candidates of one keyframe row in a burst and then serves the
   // other slots, and it stalls on the first slot whose queue is full. A queue of five at the port
   // keeps the mapper fed through those stalls. Its entries are the input registers of cand_data.
-  localparam int CANDIDATE_QUEUE = 5;
-  localparam int CANDIDATE_BITS = 90;
-
   logic                                 candidate_push;
   logic                                 candidate_pop;
   logic                                 candidate_empty;

@@ -8,6 +8,12 @@ package idf_pkg;
   localparam int TOP_OWN_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS = SLOTS * CORE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
+  // Candidate queue at the partition port
+  // The constants live here, since a parameter of the partition would reach the top's netlist,
+  // where the partition is a black box, as a parameter list that the timer cannot read.
+  localparam int CANDIDATE_QUEUE = 5;
+  localparam int CANDIDATE_BITS = 90;
+
   // Frame geometry
   localparam int FRAME_WIDTH = 1280;
   localparam int FRAME_HEIGHT = 800;
