@@ -255,6 +255,8 @@ signoff: all
 signoff-levels:
 	@status=0; signoff run signoff/idf_core.toml || status=1; signoff run signoff/idf_top.toml || status=1; exit $$status
 signoff-checks: $(FLAT_REPORTS) $(LEVEL_REPORTS)
+# A table that shows a miss is kept for the record.
+.PRECIOUS: build/flat/%/ports.txt
 build/flat/%/ports.txt: FORCE
 	$(call run,build/flat/$*,env MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) OUT_DIR=build/flat/$* \
 	  sta -no_init -exit scripts/flat_timing.tcl,flat_timing)

@@ -166,6 +166,17 @@ something follows the table.
      - 0
      - 0 router violations; signoff DRC pass
      - as core-6
+   * - core-8
+     - idf_core
+     - c679190 (candidate queue), flow of c679190, ECO of b3e4897
+     - routed, ECO, GDS, views
+     - 115,118 placed (102,418 synthesized, 14,110 flops)
+     - +5.2 on sign-off's extraction after the ECO; -27.6 on global routing after repair
+     - 0
+     - +5.3 FF on sign-off's extraction
+     - 0
+     - 0 router violations (60 min, 31.4 GB)
+     - as core-6
    * - top-7
      - idf_top
      - 3b11f8f, views of core-5 from signoff's extraction
@@ -223,17 +234,18 @@ something follows the table.
      - as top-7
    * - top-12
      - idf_top
-     - c9f0695, flow of 4bbb97c (route) and 5da38ae (repair), top-11's clock tree
-     - global route and repair; a diagnostic detailed route unfinished (in its second iteration when recorded)
+     - c9f0695, flow of 4bbb97c (route) and 5da38ae (repair and detailed route), ECO of b3e4897, top-11's clock tree, core-6's views
+     - routed, ECO, GDS; signoff without DRC (a full run was stopped for memory in DRC)
      - 107,091
-     - -137.3 on global routing after repair; -123.2 before
-     - -31,287 after repair
-     - -98.9 FF on global routing after repair
+     - -225.9 (signoff); -137.3 on global routing after repair
+     - -40,380 (signoff)
+     - -143.1 FF (signoff)
      - 0 after 17 passes (31 min, resistance-aware)
-     - 6,632 after the second detailed iteration (unrepaired routes)
+     - 0 router violations (2 h 11 min, 31 GB); DRC unfinished, 2,549 results in its first of 692 windows
      - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
-global route diagnostics) and
+global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
+signed off, the margin clock trees) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
