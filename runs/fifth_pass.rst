@@ -246,7 +246,11 @@ of commit c679190 (the ECO stage with the script of b3e4897):
      - +5.2 ps, hold +5.3 ps at FF
 
 The worst paths at global routing were a lane's start register and fusion, not the gather
-client's allocation path that the seventh word buffer entry lengthened.
+client's allocation path that the seventh word buffer entry lengthened. Core-8's sign-off run
+(``signoff run signoff/idf_core.toml --record`` in its build, with the bench of 3d0f0f7) was
+stopped once for memory beside the top's sign-off and started again; when the session ended it
+had passed lock, placement, structure, design, grid, macros, crossings, lvs and equiv, with size
+open at 95,344 cells (at most 78,000), and the rest had not reported.
 
 Top-12 sign-off
 ---------------
@@ -280,7 +284,13 @@ checks that had finished by then read:
    PASS  lock, design, structure, equiv, bench, crossings, coverage, placement, gatesim (22 items),
          grid, power, macros, parasitics, corners, exceptions, constrained, sdc, rtl, ir
 
-The run was repeated without DRC, alone on the machine, for a complete record of the rest.
+The run was repeated without DRC, alone on the machine but for the partition's sign-off and CI.
+It had 20 checks passing, size, slack and mutants open, and electrical and clocks failing with
+the figures above, and was in its routing check when the session ended: 74 results in its first
+12 tiles (41 end-of-line keep-outs, 18 corner spacings, 8 minimum widths, 5 metal spacings, most
+on M3), which the router's own count of 0 does not show. Levels, goals, faults and record were
+not reached, so nothing of top-12 is in ``runs/signoff.csv``. The levels check would fail in any
+case, since core-6's own run, whose views top-12 uses, was SIGNOFF FAIL (electrical).
 
 Margin clock trees (commit 6b5ba17, diagnostic)
 -----------------------------------------------
@@ -330,3 +340,66 @@ figures, and the setup paths are left to RTL changes and the repair. No top has 
 the new tree yet.
 
 What was not run: the repair after global routing and everything after it on the diagnostic.
+
+Flat timing of top-12 (``scripts/flat_timing.tcl``)
+---------------------------------------------------
+
+Flat timing read both levels' netlists and sign-off's extractions, the partition's (core-6) once
+for each of the four copies by ``read_spef -path``, in sta at 6 threads. Every driver with loads
+was annotated and no cell was left unlinked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Hold TNS (ns)
+   * - func, SS
+     - -225.9
+     - -67.2
+     - -74.5
+     - -2.0
+   * - func, FF
+     - -41.4
+     - -1.2
+     - -151.2
+     - -25.2
+   * - func, TT
+     - -93.1
+     - -6.1
+     - -129.1
+     - -9.8
+   * - shift, SS
+     - +5,872.5
+     - 0
+     - -74.5
+     - -2.0
+   * - shift, FF
+     - +6,492.8
+     - 0
+     - -151.2
+     - -25.2
+
+At SS the setup figure equals sign-off's, which times the partitions by their Liberty views
+(-225.9 ps). At FF and TT flat setup reads 37 and 51 ps worse than there (-4.3 and -41.9), and
+hold at FF 8 ps worse (-143.1), so the views hide part of the misses. The script fails every run, as it must with these
+misses, and ``make`` now keeps its table when it does. The per-port table compares the delay
+that each partition port sees outside the partition with the port's budget in version 1
+(``constraints/idf_core_budget_v1.sdc``). Its largest overdrafts at SS, of 112 rows:
+
+.. code-block:: text
+
+   instance port            dir     budget   setup    hold  outside  margin
+   u_core2  tile_in_ready   output     430   -78.5   150.6    736.3  -306.3
+   u_core2  cand_ready      output     430    20.9   309.6    660.7  -230.7
+   u_core1  scan_in         input      660  -220.0   220.2    883.4  -223.4
+   u_core3  cfg_addr        input      460  -147.7   469.3    646.1  -186.1
+   u_core0  cand_ready      output     430    78.3   274.1    602.9  -172.9
+   u_core1  cfg_addr        input      460  -163.5   599.5    620.4  -160.4
+
+The ready outputs of the tile and candidate ports run to relays across the band, the
+configuration inputs of the east slots come from the router in the west region, and the scan
+inputs cross the die from the south pins. This is the first half of the rebudget table; the
+second half needs a top whose margin clocks are right.

@@ -26,11 +26,14 @@ The partition is scan-stitched, clock-tree-built, routed with no router violatio
 Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF and its Liberty views
 (one corner a session, on sign-off's extraction). Core-7's `signoff` run is SIGNOFF OPEN (size,
 and 28 pins of one 70-load net at FF). Core-8, with the new RTL, reached +5.2 ps at SS and +5.3 ps
-of hold at FF after its ECO, and its sign-off run is recorded below.
+of hold at FF after its ECO on sign-off's extraction. Its own sign-off run had passed lock,
+placement, structure, design, grid, macros, crossings, lvs and equiv, with size open, when the
+session ended, so it is not recorded.
 
 The top is routed with no router violations (top-12: 2 h 11 min at 6 threads, 31 GB) and
-written to a GDS with the four partitions of core-6. Its first full `signoff` run is
-SIGNOFF FAIL: setup misses by 225.9 ps at SS and hold by 143.1 ps at FF, 933 pins are over the
+written to a GDS with the four partitions of core-6. Its first full `signoff` run was stopped
+for memory in DRC, and the repeat without DRC had not finished its routing check when this was
+written. The checks that finished fail: setup misses by 225.9 ps at SS and hold by 143.1 ps at FF, 933 pins are over the
 slew limit, and the clock reaches the tile repeaters in the margins behind the partitions 50 to
 330 ps late (on a diagnostic of the same tree) and the reset synchroniser's port register 162 ps
 late. The flow's own extraction had read +1.5 ps of setup on the same database, so the top is
@@ -45,9 +48,9 @@ scan chain. Nothing is signed off. Open items stand in `signoff/pending`.
 | Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS after the Vt-only ECO (signoff), +5.2 ps on sign-off's extraction with the candidate queue; top: -225.9 ps at SS after the ECO (signoff, missed) | core-7, core-8, top-12 |
 | Placement slack with scan | within about -46 ps | partition -7.4 ps; top -149.6 ps (missed) | core-6, top-10 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size, and electrical on 28 pins at FF (334 ps against 320 ps); 25 checks pass | core-7 |
-| Sign-off of the top | SIGNOFF PASS | FAIL: slack, electrical (933 pins), clocks (reset port register, 12 clock pins at TT); DRC not finished (grid via rules); 21 checks pass | top-12 |
+| Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped on grid via rules, and the routing check was unfinished (74 results in its first 12 tiles) when the session ended | top-12 |
 | Hold | SS, TT, FF | partition: +4.2 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-7, top-12 |
-| Port budgets | pix 330 ps, dma 480 ps | in the SDC; the partition's budget v1 in its SDC; no flat timing yet | |
+| Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1: 112 port rows, the ready outputs of the tile and candidate ports up to 306 ps over (missed) | top-12 |
 | Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of up to 1,200 (11,991 flops) and the 48 partition chains, traced on the final database | core-6, top-12 |
 | SLVT share | at most 25% | partition 8.1% after the ECO, top 7.8% (own clock report) | core-7, top-12 |
 | Clock slew | 60 ps at TT | partition 43.2 ps at TT (signoff); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-6, top-12 |
