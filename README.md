@@ -61,7 +61,7 @@ scan chain. Nothing is signed off. Open items stand in `signoff/pending`.
 | Throughput | 170 candidates per kcycle at four lanes | 128.85 at three lanes, 171.8 scaled | bench (RTL c679190) |
 | Cells | about 120,000 in all | 102,418 per partition and 65,291 at the top synthesized (missed) | core-8, top-10 |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30 (missed), 17 of 20 | CI (RTL c679190) |
-| Coverage | 90% of lines and branches | 99.45% of lines, 98.66% of branches | CI |
+| Coverage | 90% of lines and branches | 99.54% of lines, 98.77% of branches | CI (RTL c679190) |
 
 ## Layout of the repository
 
