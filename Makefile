@@ -96,7 +96,7 @@ TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(TOP
 CORE_FLOW_SDC := constraints/idf_core_flow.sdc constraints/idf_core_common.sdc constraints/idf_core_budget_v1.sdc
 TOP_FLOW_SDC := constraints/idf_top_flow.sdc constraints/idf_top_common.sdc constraints/idf_top_ports.sdc
 CORE_SCAN := SCAN_CHAINS=12 SCAN_FIRST_CHAIN=0 SCAN_MAX_FLOPS=1200
-TOP_SCAN := SCAN_CHAINS=10 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200
+TOP_SCAN := SCAN_CHAINS=11 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200
 TOP_VIEWS := $(TOP_CORE_LEF) $(TOP_CORE_LIB) $(TOP_CORE_FAST_LIB)
 
 .PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \

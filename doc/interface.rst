@@ -105,12 +105,12 @@ Top level ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 58
+     - 59
      - south
      - scan chains
 
 Chains 12s to 12s+11 of the top's scan ports are the chains of partition ``u_core<s>``. Chains 48
-to 57 are the top's own.
+to 58 are the top's own.
 
 Partition ports
 ---------------

@@ -333,8 +333,10 @@ around ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``, ``idf_sram_256x256``, `
 chains invert, and no scan flop has an asynchronous reset) and stitches them by placement, at most
 1,200 flops a chain. The scan ports are declared in the RTL of both levels. The trial synthesis
 gave 13,365 flops in a partition and 10,843 in the top's own logic, so a partition has 12 chains
-(1,114 flops each) and the top 58: 4 x 12 partition chains and 10 of its own (1,085 each). In
-``test_mode`` the reset retiming is bypassed.
+(1,114 flops each) and the top 58: 4 x 12 partition chains and 10 of its own (1,085 each). The
+register stage in the selector's dispatch (80 flops) took the top's own logic to 12,071 flops
+(synthesis of run top-14), over 10 x 1,200, so the top has 11 chains of its own (1,097 flops
+each) and 59 in all. In ``test_mode`` the reset retiming is bypassed.
 
 Floorplan
 ---------

@@ -5,7 +5,7 @@ package idf_pkg;
   localparam int LANES = 3;
   localparam int SLOTS = 4;
   localparam int CORE_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_SCAN_CHAINS = 10;
+  localparam int TOP_OWN_SCAN_CHAINS = 11;
   localparam int TOP_SCAN_CHAINS = SLOTS * CORE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // Candidate queue at the partition port

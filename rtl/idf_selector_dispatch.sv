@@ -1,10 +1,11 @@
 // Candidate dispatch to the four slot queues
 //
 // A group of eight pixels enters with its candidate mask and its direction
-// margins. Each cycle we send one item: the frame-start token to every slot,
+// margins. Each cycle we claim one item: the frame-start token to every slot,
 // then the candidates lowest column first into the group's slot, then the
-// window-end token to every slot. The references are taken from the pixel
-// window along the direction code of the candidate.
+// window-end token to every slot. The picked pixel's references along its
+// direction code are registered with the item, and the record is put together
+// and written to the slot queues in the next cycle.
 module idf_selector_dispatch
   import idf_pkg::*;
 (
@@ -144,103 +145,220 @@ module idf_selector_dispatch
   endfunction
 
   logic [2:0] pick;
-  logic [2:0] code;
+  logic [7:0] pick_select;
 
-  assign code = direction[pick];
+  assign pick_select = 8'd1 << pick;
 
   // Ray samples around the picked pixel, one and two steps along each code
+  // The muxes are written as an and-or over the decoded pick, so that no index
+  // arithmetic sits between the pick register and the samples. Each pixel's
+  // code is decoded before the pick selects it, for the same reason.
+  logic [2:0]      code;
+  logic [7:0]      code_select;
   logic [7:0][7:0] ray_one;
   logic [7:0][7:0] ray_two;
   logic [7:0]      centre;
 
   always_comb begin
-    int column_index;
-    column_index = 32'(pick) + 2;
-    centre = pixels[column_index][2];
-    for (int d = 0; d < 8; d++) begin
-      ray_one[d] = pixels[column_index + STEP_X[d]][2 + STEP_Y[d]];
-      ray_two[d] = pixels[column_index + 2 * STEP_X[d]][2 + 2 * STEP_Y[d]];
+    code = '0;
+    code_select = '0;
+    centre = '0;
+    ray_one = '0;
+    ray_two = '0;
+    for (int p = 0; p < 8; p++) begin
+      code |= {3{pick_select[p]}} & direction[p];
+      centre |= {8{pick_select[p]}} & pixels[p + 2][2];
+      for (int d = 0; d < 8; d++) begin
+        code_select[d] |= pick_select[p] && direction[p] == 3'(d);
+        ray_one[d] |= {8{pick_select[p]}} & pixels[p + 2 + STEP_X[d]][2 + STEP_Y[d]];
+        ray_two[d] |= {8{pick_select[p]}} & pixels[p + 2 + 2 * STEP_X[d]][2 + 2 * STEP_Y[d]];
+      end
     end
   end
 
-  // Records
-  candidate_t    candidate;
-  window_token_t window_token;
+  // References along the code
+  logic [4:0][7:0] reference;
 
   always_comb begin
-    candidate = '0;
-    candidate.kind = CAND_PIXEL;
-    candidate.x = {window, column, pick};
-    candidate.y = {band, line};
-    candidate.gradient_x = 9'({1'b0, ray_one[0]}) - 9'({1'b0, ray_one[4]});
-    candidate.gradient_y = 9'({1'b0, ray_one[2]}) - 9'({1'b0, ray_one[6]});
-    candidate.direction = code;
-    candidate.reference[0] = ray_two[code ^ 3'd4];
-    candidate.reference[1] = ray_one[code ^ 3'd4];
-    candidate.reference[2] = centre;
-    candidate.reference[3] = ray_one[code];
-    candidate.reference[4] = ray_two[code];
-    candidate.band = band;
-
-    window_token = '0;
-    window_token.kind = CAND_WINDOW_END;
-    window_token.band_end = window == 3'd4;
-    window_token.frame_end = window == 3'd4 && band == 6'd49;
-    window_token.band = band;
-    window_token.window = window;
+    reference = '0;
+    reference[2] = centre;
+    for (int d = 0; d < 8; d++) begin
+      reference[0] |= {8{code_select[d ^ 4]}} & ray_two[d];
+      reference[1] |= {8{code_select[d ^ 4]}} & ray_one[d];
+      reference[3] |= {8{code_select[d]}} & ray_one[d];
+      reference[4] |= {8{code_select[d]}} & ray_two[d];
+    end
   end
 
   // Item of this cycle
-  logic [3:0]             room;
-  logic [3:0]             room_next;
-  logic [3:0]             push;
-  logic [RECORD_BITS-1:0] push_data;
-  logic [1:0]             slot;
-  logic                   all_room;
-  logic                   all_room_next;
+  logic [3:0] room;
+  logic [3:0] room_next;
+  logic [3:0] claim;
+  logic [1:0] kind;
+  logic [1:0] slot;
+  logic       all_room;
+  logic       all_room_next;
 
   assign slot = column[4:3];
   assign all_room = &room;
   assign all_room_next = &room_next;
 
   always_comb begin
-    push = '0;
-    push_data = RECORD_BITS'(candidate);
+    claim = '0;
+    kind = CAND_PIXEL;
     if (start_pending) begin
-      push_data = RECORD_BITS'(CAND_FRAME_START);
-      push = all_room ? 4'hf : 4'h0;
+      kind = CAND_FRAME_START;
+      claim = all_room ? 4'hf : 4'h0;
     end else if (mask != 0) begin
-      push[slot] = room[slot];
+      claim[slot] = room[slot];
     end else if (end_pending) begin
-      push_data = RECORD_BITS'(window_token);
-      push = all_room ? 4'hf : 4'h0;
+      kind = CAND_WINDOW_END;
+      claim = all_room ? 4'hf : 4'h0;
     end
   end
+
+  // Gradient low halves
+  // Each gradient is split at bit 4. The low difference and its borrow are
+  // taken here and the high nibbles finish in the next cycle, so that neither
+  // cycle holds a whole carry chain, which synthesis would map as a ripple.
+  logic [4:0] horizontal_low;
+  logic [4:0] vertical_low;
+
+  assign horizontal_low = 5'({1'b0, ray_one[0][3:0]}) - 5'({1'b0, ray_one[4][3:0]});
+  assign vertical_low = 5'({1'b0, ray_one[2][3:0]}) - 5'({1'b0, ray_one[6][3:0]});
+
+  // Record stage
+  // The pixel muxes and the queue writes do not fit in one cycle together, so
+  // the item's fields and samples are registered here.
+  logic [1:0]      staged_kind;
+  logic [5:0]      staged_band;
+  logic [2:0]      staged_window;
+  logic [3:0]      staged_line;
+  logic [4:0]      staged_column;
+  logic [2:0]      staged_pick;
+  logic [2:0]      staged_direction;
+  logic [4:0][7:0] staged_reference;
+  logic [4:0]      staged_horizontal_low;
+  logic [4:0]      staged_vertical_low;
+  logic [3:0]      staged_right_high;
+  logic [3:0]      staged_left_high;
+  logic [3:0]      staged_below_high;
+  logic [3:0]      staged_above_high;
+
+  always_ff @(posedge clk) begin
+    staged_kind <= kind;
+    staged_band <= band;
+    staged_window <= window;
+    staged_line <= line;
+    staged_column <= column;
+    staged_pick <= pick;
+    staged_direction <= code;
+    staged_reference <= reference;
+    staged_horizontal_low <= horizontal_low;
+    staged_vertical_low <= vertical_low;
+    staged_right_high <= ray_one[0][7:4];
+    staged_left_high <= ray_one[4][7:4];
+    staged_below_high <= ray_one[2][7:4];
+    staged_above_high <= ray_one[6][7:4];
+  end
+
+  // Records
+  candidate_t             candidate;
+  window_token_t          window_token;
+  logic [RECORD_BITS-1:0] push_data;
+  logic [4:0]             horizontal_high;
+  logic [4:0]             vertical_high;
+
+  assign horizontal_high = 5'({1'b0, staged_right_high}) - 5'({1'b0, staged_left_high}) - 5'(staged_horizontal_low[4]);
+  assign vertical_high = 5'({1'b0, staged_below_high}) - 5'({1'b0, staged_above_high}) - 5'(staged_vertical_low[4]);
+
+  always_comb begin
+    candidate = '0;
+    candidate.kind = CAND_PIXEL;
+    candidate.x = {staged_window, staged_column, staged_pick};
+    candidate.y = {staged_band, staged_line};
+    candidate.gradient_x = {horizontal_high, staged_horizontal_low[3:0]};
+    candidate.gradient_y = {vertical_high, staged_vertical_low[3:0]};
+    candidate.direction = staged_direction;
+    candidate.reference = staged_reference;
+    candidate.band = staged_band;
+
+    window_token = '0;
+    window_token.kind = CAND_WINDOW_END;
+    window_token.band_end = staged_window == 3'd4;
+    window_token.frame_end = staged_window == 3'd4 && staged_band == 6'd49;
+    window_token.band = staged_band;
+    window_token.window = staged_window;
+
+    case (staged_kind)
+      CAND_FRAME_START: push_data = RECORD_BITS'(CAND_FRAME_START);
+      CAND_WINDOW_END: push_data = RECORD_BITS'(window_token);
+      default: push_data = RECORD_BITS'(candidate);
+    endcase
+  end
+
+  // Mask population, as a balanced tree
+  typedef struct packed {
+    logic none;
+    logic one;
+    logic two;
+  } population_t;
+
+  function automatic population_t combine(input population_t low, input population_t high);
+    population_t both;
+    both.none = low.none && high.none;
+    both.one = low.one && high.none || low.none && high.one;
+    both.two = low.two && high.none || low.one && high.one || low.none && high.two;
+    return both;
+  endfunction
+
+  function automatic population_t population(input logic [7:0] bits);
+    population_t level [8];
+    for (int i = 0; i < 8; i++) begin
+      level[i].none = !bits[i];
+      level[i].one = bits[i];
+      level[i].two = 1'b0;
+    end
+    for (int width = 1; width < 8; width *= 2) begin
+      for (int i = 0; i < 8; i += 2 * width) begin
+        level[i] = combine(level[i], level[i + width]);
+      end
+    end
+    return level[0];
+  endfunction
 
   // Work left after this cycle
   // The window may shift under us at the end of the next cycle when at most
   // one item is left and its queues are sure to have room then. The pick is
-  // the lowest set bit, so clearing it is mask & (mask - 1), which needs no
-  // pick decode on the way to done_next.
-  logic start_after;
-  logic end_after;
-  logic [7:0] mask_after;
-  logic candidate_sent;
+  // the lowest set bit, so sending it leaves the mask with one bit fewer. The
+  // tests read the population of the mask as it is, so that they wait neither
+  // on the pick nor on the cleared mask.
+  population_t held;
+  logic        start_after;
+  logic        end_after;
+  logic [7:0]  mask_after;
+  logic        after_none;
+  logic        after_one;
+  logic        candidate_sent;
+
+  assign held = population(mask);
 
   always_comb begin
-    candidate_sent = !start_pending && mask != 0 && push[slot];
+    candidate_sent = !start_pending && !held.none && claim[slot];
     start_after = start_pending && !all_room;
     mask_after = candidate_sent ? mask & (mask - 8'd1) : mask;
-    end_after = end_pending && !(!start_pending && mask == 0 && all_room);
+    end_after = end_pending && !(!start_pending && held.none && all_room);
+    after_none = held.none || candidate_sent && held.one;
+    after_one = candidate_sent ? held.two : held.one;
 
     done_next = 1'b0;
-    if (!start_after && mask_after == 0 && !end_after) begin
+    if (!start_after && after_none && !end_after) begin
       done_next = 1'b1;
-    end else if (start_after && mask_after == 0 && !end_after) begin
+    end else if (start_after && after_none && !end_after) begin
       done_next = all_room_next;
-    end else if (!start_after && !end_after && mask_after != 0) begin
-      done_next = room_next[slot] && (mask_after & (mask_after - 8'd1)) == 0;
-    end else if (!start_after && mask_after == 0 && end_after) begin
+    end else if (!start_after && !end_after && !after_none) begin
+      done_next = room_next[slot] && after_one;
+    end else if (!start_after && after_none && end_after) begin
       done_next = all_room_next;
     end
   end
@@ -284,7 +402,7 @@ module idf_selector_dispatch
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
-      .push      (push[s]),
+      .claim     (claim[s]),
       .push_data (push_data),
       .room      (room[s]),
       .room_next (room_next[s]),

@@ -52,6 +52,7 @@ module idf_top
   );
 
   // Pixel input registers
+  // Relays rather than skid stages, so that no data enable waits on a valid from the pins
   logic        key_valid;
   logic        key_ready;
   logic [63:0] key_data;
@@ -63,7 +64,7 @@ module idf_top
   logic        new_sof;
   logic        new_eol;
 
-  idf_skid #(.WIDTH(66)) u_key_port (
+  idf_relay #(.WIDTH(66)) u_key_port (
     .clk       (clk),
     .rst_n     (rst_n_top),
     .in_valid  (pix_key_valid),
@@ -74,7 +75,7 @@ module idf_top
     .out_data  ({key_sof, key_eol, key_data})
   );
 
-  idf_skid #(.WIDTH(66)) u_new_port (
+  idf_relay #(.WIDTH(66)) u_new_port (
     .clk       (clk),
     .rst_n     (rst_n_top),
     .in_valid  (pix_new_valid),
@@ -95,7 +96,7 @@ module idf_top
   logic [127:0] outbound_data;
   logic         outbound_last;
 
-  idf_skid #(.WIDTH(129)) u_dma_in_port (
+  idf_relay #(.WIDTH(129)) u_dma_in_port (
     .clk       (clk),
     .rst_n     (rst_n_top),
     .in_valid  (dma_in_valid),
