@@ -460,18 +460,47 @@ estimate_parasitics -placement
 # Port registers at the mean arrival
 # The port budgets count from the registers' mean arrival, so a leaf buffer that clocks a port
 # register more than 15 ps before it gets a delay buffer ahead of it for each 30 ps. In the RVT
-# tree, 49 of the 60 port leaves were that early. The reset, the scan enable and the test mode
-# reach every register, so they name no port registers.
+# tree, 49 of the 60 port leaves were that early. Port registers more than 30 ps after the mean
+# move to a leaf buffer of their own, fed from the net that feeds a nearby leaf whose registers
+# are clocked nearest the mean (on sign-off's extraction of top-12, the reset's first retiming
+# register was 162 ps late). The reset, the scan enable and the test mode reach every register
+# through logic, so they are not traced as paths: the reset's port registers are the registers
+# whose data pin the reset net reaches through buffers alone.
 if {$design eq "idf_top"} {
   set register_arrivals [dict create]
+  set db_arrivals [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
-      dict set register_arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+      set cell [get_cells -of_objects $pin]
+      dict set register_arrivals [get_full_name $cell] $arrival
+      dict set db_arrivals [[sta::sta_to_db_inst $cell] getName] $arrival
     }
   }
   set arrivals [dict values $register_arrivals]
   set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  # Leaf buffers with their registers' mean arrival
+  set leaf_arrivals [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver "NULL"
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $db_arrivals [[$iterm getInst] getName]]} {
+        set sum [expr {$sum + [dict get $db_arrivals [[$iterm getInst] getName]]}]
+        incr count
+      }
+    }
+    if {$driver ne "NULL" && $count > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+      dict set leaf_arrivals [$driver getName] [expr {$sum / $count}]
+    }
+  }
 
   set inputs {}
   foreach port [all_inputs] {
@@ -486,22 +515,127 @@ if {$design eq "idf_top"} {
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     lappend port_pins [get_property $path startpoint]
   }
-  set port_leaves [dict create]
+  set port_registers {}
   foreach pin $port_pins {
-    set cell_name [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $register_arrivals $cell_name]} {
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $register_arrivals [get_full_name $cell]]} {
       continue
     }
-    set inst [$block findInst $cell_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+    lappend port_registers [sta::sta_to_db_inst $cell]
+  }
+
+  # The reset's registers, through buffers only
+  set reset_nets [list [[$block findBTerm rst_n] getNet]]
+  set reset_registers {}
+  for {set depth 0} {$depth < 6 && [llength $reset_nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach net $reset_nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master_name]} {
+          lappend next_nets [[$inst findITerm Y] getNet]
+        } elseif {[dict exists $db_arrivals [$inst getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm D]} {
+          lappend reset_registers $inst
+        }
+      }
     }
-    if {$inst eq "NULL"} {
-      error "no instance $cell_name"
+    set reset_nets $next_nets
+  }
+  if {[llength $reset_registers] == 0} {
+    error "no register found on the reset's data path"
+  }
+  puts "Reset port registers: [join [lmap inst $reset_registers {$inst getName}] {, }]"
+  set port_registers [lsort -unique [concat $port_registers $reset_registers]]
+
+  # Late port registers onto leaves of their own
+  # The late port registers of one leaf move together to a new leaf buffer at their centre. Its
+  # arrival is taken as that of the leaf whose input net feeds it, plus 0.4 ps per um from that
+  # leaf to the centre (the branch model above).
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
+  set late_groups [dict create]
+  foreach inst $port_registers {
+    set arrival [dict get $db_arrivals [$inst getName]]
+    if {$arrival > $mean_arrival + 30} {
+      set old_leaf "NULL"
+      foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set old_leaf [[$iterm getInst] getName]
+        }
+      }
+      dict lappend late_groups $old_leaf $inst
     }
+  }
+  set moved 0
+  set moved_leaves [dict create]
+  dict for {old_leaf insts} $late_groups {
+    set sum_x 0
+    set sum_y 0
+    set late_sum 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set late_sum [expr {$late_sum + [dict get $db_arrivals [$inst getName]] - $mean_arrival}]
+    }
+    set centre_x [expr {$sum_x / [llength $insts]}]
+    set centre_y [expr {$sum_y / [llength $insts]}]
+    set best ""
+    set best_estimate 0
+    dict for {leaf_name leaf_arrival} $leaf_arrivals {
+      lassign [[$block findInst $leaf_name] getLocation] x y
+      set distance [expr {double(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+      set estimate [expr {$leaf_arrival + 0.4 * $distance}]
+      if {$distance > 150 || $estimate > $mean_arrival + 10} {
+        continue
+      }
+      if {$best eq "" || abs($estimate - $mean_arrival) < abs($best_estimate - $mean_arrival)} {
+        set best $leaf_name
+        set best_estimate $estimate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port registers on %s, %d at %.1f ps late: no leaf within 150 um near the mean" $old_leaf \
+        [llength $insts] [expr {$late_sum / [llength $insts]}]]
+      continue
+    }
+    set feed [[[$block findInst $best] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_port_leaf_$moved"]
+    set net [odb::dbNet_create $block "clknet_port_leaf_$moved"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach inst $insts {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    set group [[lindex $insts 0] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    dict set moved_leaves [$buffer getName] $best_estimate
+    puts [format "Port registers on %s, %d at %.1f ps late: leaf %s fed like %s, estimate %.1f ps" $old_leaf \
+      [llength $insts] [expr {$late_sum / [llength $insts]}] [$buffer getName] $best $best_estimate]
+    incr moved
+  }
+
+  # Leaves of the port registers
+  set port_leaves [dict create]
+  foreach inst $port_registers {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set port_leaves [[$iterm getInst] getName] [dict get $register_arrivals $cell_name]
+        set leaf_name [[$iterm getInst] getName]
+        if {[dict exists $moved_leaves $leaf_name]} {
+          dict set port_leaves $leaf_name [dict get $moved_leaves $leaf_name]
+        } else {
+          dict set port_leaves $leaf_name [dict get $db_arrivals [$inst getName]]
+        }
       }
     }
   }
@@ -542,9 +676,10 @@ if {$design eq "idf_top"} {
     $input connect $feed
     incr delayed
   }
-  puts [format "Port registers: %d leaves at a mean of %.1f ps against %.1f, %d delayed, late: %s" \
-    [dict size $port_leaves] [expr {[tcl::mathop::+ {*}[dict values $port_leaves]] / [dict size $port_leaves]}] \
-    $mean_arrival $delayed [expr {[llength $late] ? [join $late ", "] : "none"}]]
+  puts [format "Port registers: %d on %d leaves at a mean of %.1f ps against %.1f, %d moved, %d delayed, late: %s" \
+    [llength $port_registers] [dict size $port_leaves] \
+    [expr {[tcl::mathop::+ {*}[dict values $port_leaves]] / [dict size $port_leaves]}] \
+    $mean_arrival $moved $delayed [expr {[llength $late] ? [join $late ", "] : "none"}]]
   global_connect
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose

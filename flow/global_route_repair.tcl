@@ -148,7 +148,10 @@ proc repair_step {script} {
 global_route -start_incremental
 # Slew is repaired to 15% under the limit, because sign-off's extraction of the routed partition
 # (run core-6) read up to 360 ps on scan enable pins that this estimate had left under 320 ps.
+# test_mode's case is lifted for the slew repair, as in the placement and tree stages.
+unset_case_analysis [get_ports test_mode]
 repair_step {repair_design -slew_margin 15}
+set_case_analysis 0 [get_ports test_mode]
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
 # At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on

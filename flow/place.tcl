@@ -18,7 +18,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Repair at the slow corner
 estimate_parasitics -placement
+# test_mode is constant in both modes of the flow's SDC, so a repair would skip the nets that it
+# gates, and sign-off times them in the shift mode: in run core-8 a NAND2x1 of the reset bypass
+# drove 200 um to six loads at 541 ps of slew at SS. Its case is lifted for the slew repair.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -max_passes 100 -skip_last_gasp
 
 # Legalization
