@@ -50,6 +50,36 @@ foreach inst [$block getInsts] {
 # routes once here.
 global_route -start_incremental
 
+# Clock slew
+# Sign-off holds the slew at every register clock pin at the typical corner to 60 ps. A clock
+# gate's small tree can spread one leaf's sinks far (core-8: a BUFx8 leaf of a word buffer entry
+# drove 24 registers up to 59 um away, 61.8 ps at TT and 78.4 ps at SS on sign-off's extraction).
+# The driver of each clock pin over 66 ps at the slow corner (about 52 ps at TT) goes to the next
+# faster flavour, before the data paths are judged against the new clock arrivals.
+set clock_swaps 0
+set clock_drivers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 66} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    dict set clock_drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+  }
+}
+foreach inst_name [dict keys $clock_drivers] {
+  set inst [find_instance $inst_name]
+  if {$inst eq "NULL" || ![regexp {^(BUF.*)_(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
+    continue
+  }
+  set faster [$db findMaster ${base}_[dict get {R L L SL} $flavour]]
+  if {$faster ne "NULL"} {
+    $inst swapMaster $faster
+    incr clock_swaps
+  }
+}
+puts "Clock slew: [dict size $clock_drivers] drivers of clock pins over 66 ps at the slow corner, $clock_swaps moved to a faster flavour"
+
 # Setup
 # The Vt swap takes a plain buffer for a faster delay cell (HB2xp67 to BUFx2 on top-12), which
 # would change a cell's footprint on the routed database, so the delay cells are held meanwhile.
