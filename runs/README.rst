@@ -168,15 +168,15 @@ something follows the table.
      - as core-6
    * - core-8
      - idf_core
-     - c679190 (candidate queue), flow of c679190, ECO of b3e4897
-     - routed, ECO, GDS, views
+     - c679190 (candidate queue), flow of c679190, ECO of b3e4897, then of 6115c7f
+     - routed, ECO, GDS, views; signoff OPEN (size, electrical)
      - 115,118 placed (102,418 synthesized, 14,110 flops)
-     - +5.2 on sign-off's extraction after the ECO; -27.6 on global routing after repair
+     - +5.2 (signoff); -27.6 on global routing after repair
      - 0
-     - +5.3 FF on sign-off's extraction
+     - +2.1 (signoff)
      - 0
-     - 0 router violations (60 min, 31.4 GB)
-     - as core-6
+     - 0 router violations (60 min, 31.4 GB); signoff DRC pass
+     - 210.8 x 138.2 um die, 61.3% routed
    * - top-7
      - idf_top
      - 3b11f8f, views of core-5 from signoff's extraction
@@ -241,11 +241,23 @@ something follows the table.
      - -40,380 (signoff)
      - -143.1 FF (signoff)
      - 0 after 17 passes (31 min, resistance-aware)
-     - 0 router violations (2 h 11 min, 31 GB); DRC unfinished, 2,549 results in its first of 692 windows
+     - 0 router violations (2 h 11 min, 31 GB); DRC unfinished, 2,549 markers of rules not judged in its first of 692 windows
      - as top-7
+   * - top-14
+     - idf_top
+     - 973e5f9 (dispatch stage), flow of 6115c7f, core-8's views
+     - global route and repair (running)
+     - 104,769 (64,244 synthesized, 12,071 scan flops)
+     - -119.7 placed; -159.6 (clock tree); -191.8 on global routing before repair
+     - -38,720 placed; -41,097 on global routing
+     - +35.1 SS, -0.5 FF (clock tree); -7.2 FF on global routing
+     - 0 (31 min, resistance-aware)
+     - not run
+     - as top-7, 45.6%
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
-signed off, the margin clock trees) and
+signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
+OPEN, top-14) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
