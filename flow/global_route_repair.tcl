@@ -136,13 +136,6 @@ proc repair_step {script} {
         incr held [hold_net [[$inst findITerm $pin] getNet]]
       }
     }
-    if {$held == 0 && [regexp {GRT-0228} $text] && $::route_resyncs < 3} {
-      incr ::route_resyncs
-      puts "Repair step stopped on the router's edge usage: routes taken up again"
-      global_route -end_incremental
-      global_route -start_incremental
-      continue
-    }
     if {$held == 0} {
       error $message
     }
@@ -159,30 +152,18 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_step {repair_design -slew_margin 15}
 set_case_analysis 0 [get_ports test_mode]
-
-# Routes taken up again between the steps
-# In top-14 the setup step, run on after the slew step's 40 stops, ended on GRT-0228 (an edge
-# usage of 65535 against 3300, a count run below zero), so the router's incremental state is
-# rebuilt from its routes before each later step, and again where a step stops on that error.
-set route_resyncs 0
-if {$design eq "idf_top"} {
-  global_route -end_incremental
-  global_route -start_incremental
-}
-
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
 # At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on
 # which the resizer stopped with ODB-0370 and ODB-0373 (diagnostic repair of top-12's routes).
+# Load splitting stays off too: in top-14 it stopped on a held load (RSZ-3006), and the next try
+# ended in the router on GRT-0228 (an edge usage of 65535 against 3300, a count run below zero)
+# and a crash, so the stopped move had left the incremental routes behind.
 set setup_options {}
 if {$design eq "idf_top"} {
-  set setup_options {-skip_pin_swap -skip_gate_cloning}
+  set setup_options {-sequence "unbuffer vt_swap sizeup buffer"}
 }
 repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$setup_options}
-if {$design eq "idf_top"} {
-  global_route -end_incremental
-  global_route -start_incremental
-}
 unset_dont_use $hold_cells
 repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 30}
 set_dont_use $hold_cells
