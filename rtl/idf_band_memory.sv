@@ -31,7 +31,7 @@ module idf_band_memory
   logic [1:0]       done_frame;
   logic [5:0]       done_band;
   logic [BANKS-1:0] write_request;
-  logic             write_urgent;
+  logic [BANKS-1:0] write_urgent;
   logic [7:0]       write_address;
   logic [255:0]     write_data;
   logic             write_grant;

@@ -18,7 +18,7 @@ module idf_gather
   output logic [SLOTS-1:0][255:0]     rsp_data,
 
   input  logic [BANKS-1:0]            writer_request,
-  input  logic                        writer_urgent,
+  input  logic [BANKS-1:0]            writer_urgent,
   input  logic [7:0]                  writer_address,
   output logic                        writer_grant,
 
@@ -72,7 +72,7 @@ module idf_gather
       .slot_request   (bank_slot_request[b]),
       .slot_address   (head_address),
       .writer_request (writer_request[b]),
-      .writer_urgent  (writer_urgent),
+      .writer_urgent  (writer_urgent[b]),
       .writer_address (writer_address),
       .slot_grant     (bank_slot_grant[b]),
       .writer_grant   (bank_writer_grant[b]),

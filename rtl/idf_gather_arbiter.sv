@@ -48,7 +48,7 @@ module idf_gather_arbiter
 
   // Writer priority
   assign writer_grant = writer_request && (writer_urgent || !(|slot_request));
-  assign slot_grant = writer_request && writer_urgent ? '0 : pick;
+  assign slot_grant = writer_urgent ? '0 : pick;
 
   // Bank inputs
   always_comb begin
@@ -81,5 +81,7 @@ module idf_gather_arbiter
     (grants & (grants - (SLOTS + 1)'(1))) == '0);
   a_granted_requested: assert property (@(posedge clk) disable iff (!rst_n)
     (slot_grant & ~slot_request) == '0);
+  a_urgent_requested: assert property (@(posedge clk) disable iff (!rst_n)
+    !writer_urgent || writer_request);
 
 endmodule

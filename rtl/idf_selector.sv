@@ -300,7 +300,7 @@ module idf_selector
 
   logic [1:0]  eval_phase;
   logic [18:0] eval_minimum;
-  logic [18:0] waiting_minimum;
+  logic [18:0] square_minimum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,30 +318,33 @@ module idf_selector
 
   // Take the threshold at the shift. A sof accepted later swaps the active
   // copy, and the last groups of a frame must keep their own threshold. It is
-  // kept negated for the test's adder.
+  // kept negated for the test's adder. The copy one cycle behind is the
+  // threshold of the half whose products are formed, since a group is still
+  // under evaluation in the cycle of either half's magnitudes.
   always_ff @(posedge clk) begin
     if (writing) begin
       eval_minimum <= -19'(active_gradient_min);
     end
-    if (shift) begin
-      waiting_minimum <= eval_minimum;
-    end
+    square_minimum <= eval_minimum;
   end
 
   // Gradient stage, pixels 0 to 3 in phase 0 and 4 to 7 in phase 1
+  // Both halves are worked out every cycle and the phase picks one at the
+  // register, so that the phase's wide fanout runs beside the subtractions
+  // rather than in front of them.
+  function automatic logic [7:0] distance(input logic [7:0] first, input logic [7:0] second);
+    return first >= second ? first - second : second - first;
+  endfunction
+
   logic [3:0][7:0] magnitude_x;
   logic [3:0][7:0] magnitude_y;
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 4; u++) begin
-      int               centre;
-      logic signed [8:0] difference_x;
-      logic signed [8:0] difference_y;
-      centre = 18 + u + (eval_phase[0] ? 4 : 0);
-      difference_x = 9'({1'b0, window[centre + 1][2]}) - 9'({1'b0, window[centre - 1][2]});
-      difference_y = 9'({1'b0, window[centre][3]}) - 9'({1'b0, window[centre][1]});
-      magnitude_x[u] <= 8'(difference_x < 0 ? -difference_x : difference_x);
-      magnitude_y[u] <= 8'(difference_y < 0 ? -difference_y : difference_y);
+      magnitude_x[u] <= eval_phase[0] ? distance(window[23 + u][2], window[21 + u][2])
+                                      : distance(window[19 + u][2], window[17 + u][2]);
+      magnitude_y[u] <= eval_phase[0] ? distance(window[22 + u][3], window[22 + u][1])
+                                      : distance(window[18 + u][3], window[18 + u][1]);
     end
   end
 
@@ -376,17 +379,14 @@ module idf_selector
   end
 
   // Threshold stage
-  logic [3:0]  hits;
-  logic [18:0] test_minimum;
-
-  assign test_minimum = test_moved ? waiting_minimum : eval_minimum;
+  logic [3:0] hits;
 
   for (genvar u = 0; u < 4; u++) begin : g_test
     idf_selector_gradient u_gradient (
       .clk              (clk),
       .magnitude_x      (magnitude_x[u]),
       .magnitude_y      (magnitude_y[u]),
-      .negative_minimum (test_minimum),
+      .negative_minimum (square_minimum),
       .hit              (hits[u])
     );
   end

@@ -219,16 +219,26 @@ module idf_selector_direction (
   // Group tracker
   // The offset is saturated to -512..511 and a row adds at most 248 to it, so
   // it never wraps in 11 bits and never crosses zero when it was saturated.
+  // The steps of both margins depend on the offset alone, which changes only
+  // in an advance, and advances are at least two cycles apart, so the steps
+  // are registered every cycle and are current at the next advance.
   logic signed [10:0] offset_next;
   logic signed [10:0] magnitude_now;
   logic signed [10:0] magnitude_next;
   logic signed [4:0]  magnitude_step;
+  logic signed [10:0] step_horizontal;
+  logic signed [11:0] step_vertical;
 
   always_comb begin
     offset_next = offset_x + 11'sd8;
     magnitude_now = offset_x < 0 ? -offset_x : offset_x;
     magnitude_next = offset_next < 0 ? -offset_next : offset_next;
     magnitude_step = 5'(magnitude_next - magnitude_now);
+  end
+
+  always_ff @(posedge clk) begin
+    step_horizontal <= 11'(magnitude_step * 11'sd70);
+    step_vertical <= 12'(magnitude_step * 12'sd169);
   end
 
   always_ff @(posedge clk) begin
@@ -244,14 +254,27 @@ module idf_selector_direction (
       below_epipole <= row_below;
     end else if (advance && advance_center) begin
       offset_x <= offset_next;
-      margin_horizontal <= margin_horizontal + 19'(magnitude_step * 12'sd70);
-      margin_vertical <= margin_vertical + 19'(magnitude_step * 12'sd169);
+      margin_horizontal <= margin_horizontal + 19'(step_horizontal);
+      margin_vertical <= margin_vertical + 19'(step_vertical);
+    end
+  end
+
+  logic advanced_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advanced_last <= 1'b0;
+    end else begin
+      advanced_last <= advance;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && advance && advance_center && advance_first) begin
       assert (ready) else $error("row margins taken before they were ready");
+    end
+    if (rst_n && advance) begin
+      assert (!advanced_last) else $error("advances in consecutive cycles");
     end
   end
 

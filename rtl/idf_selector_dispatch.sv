@@ -3,9 +3,9 @@
 // A group of eight pixels enters with its candidate mask and its direction
 // margins. Each cycle we claim one item: the frame-start token to every slot,
 // then the candidates lowest column first into the group's slot, then the
-// window-end token to every slot. The picked pixel's references along its
-// direction code are registered with the item, and the record is put together
-// and written to the slot queues in the next cycle.
+// window-end token to every slot. The item's record, with the picked pixel's
+// references along its direction code, is put together and registered, and
+// it is written to the slot queues in the next cycle.
 module idf_selector_dispatch
   import idf_pkg::*;
 (
@@ -83,16 +83,20 @@ module idf_selector_dispatch
     return 12'(value);
   endfunction
 
-  // Changes one cycle ahead
-  // The offset changes only in a shift, and shifts are at least two cycles
-  // apart, so a copy of the changes taken every cycle is current whenever a
-  // group enters. It splits the direction work over two cycles.
-  logic [7:0][3:0] enter_delta;
-  logic [7:0]      enter_left;
+  // Changes and margins one cycle ahead
+  // The offset and the margins change only in a shift, and shifts are at
+  // least two cycles apart, so copies taken every cycle are current whenever a
+  // group enters. They split the direction work over two cycles.
+  logic [7:0][3:0]    enter_delta;
+  logic [7:0]         enter_left;
+  logic signed [11:0] enter_horizontal;
+  logic signed [11:0] enter_vertical;
 
   always_ff @(posedge clk) begin
     enter_delta <= offset_delta;
     enter_left <= offset_left;
+    enter_horizontal <= saturate_margin(enter_margin_horizontal);
+    enter_vertical <= saturate_margin(enter_margin_vertical);
   end
 
   // Direction code of every pixel of the entering group
@@ -101,14 +105,10 @@ module idf_selector_dispatch
   logic [7:0][2:0] enter_direction;
 
   always_comb begin
-    logic signed [11:0] enter_horizontal;
-    logic signed [11:0] enter_vertical;
     logic signed [12:0] horizontal_sum;
     logic signed [12:0] vertical_sum;
     logic signed [3:0]  change;
     logic               left;
-    enter_horizontal = saturate_margin(enter_margin_horizontal);
-    enter_vertical = saturate_margin(enter_margin_vertical);
     for (int i = 0; i < 8; i++) begin
       change = enter_delta[i];
       left = enter_left[i];
@@ -217,85 +217,92 @@ module idf_selector_dispatch
     end
   end
 
-  // Gradient low halves
+  // Gradient halves
   // Each gradient is split at bit 4. The low difference and its borrow are
-  // taken here and the high nibbles finish in the next cycle, so that neither
-  // cycle holds a whole carry chain, which synthesis would map as a ripple.
+  // taken here, with the high difference for either borrow, so that the
+  // register stage is followed by one select and neither cycle holds a whole
+  // carry chain.
   logic [4:0] horizontal_low;
   logic [4:0] vertical_low;
+  logic [4:0] horizontal_high;
+  logic [4:0] vertical_high;
+  logic [4:0] horizontal_high_borrowed;
+  logic [4:0] vertical_high_borrowed;
 
   assign horizontal_low = 5'({1'b0, ray_one[0][3:0]}) - 5'({1'b0, ray_one[4][3:0]});
   assign vertical_low = 5'({1'b0, ray_one[2][3:0]}) - 5'({1'b0, ray_one[6][3:0]});
+  assign horizontal_high = 5'({1'b0, ray_one[0][7:4]}) - 5'({1'b0, ray_one[4][7:4]});
+  assign vertical_high = 5'({1'b0, ray_one[2][7:4]}) - 5'({1'b0, ray_one[6][7:4]});
+  assign horizontal_high_borrowed = 5'({1'b0, ray_one[0][7:4]}) + 5'({1'b1, ~ray_one[4][7:4]});
+  assign vertical_high_borrowed = 5'({1'b0, ray_one[2][7:4]}) + 5'({1'b1, ~ray_one[6][7:4]});
 
-  // Record stage
-  // The pixel muxes and the queue writes do not fit in one cycle together, so
-  // the item's fields and samples are registered here.
-  logic [1:0]      staged_kind;
-  logic [5:0]      staged_band;
-  logic [2:0]      staged_window;
-  logic [3:0]      staged_line;
-  logic [4:0]      staged_column;
-  logic [2:0]      staged_pick;
-  logic [2:0]      staged_direction;
-  logic [4:0][7:0] staged_reference;
-  logic [4:0]      staged_horizontal_low;
-  logic [4:0]      staged_vertical_low;
-  logic [3:0]      staged_right_high;
-  logic [3:0]      staged_left_high;
-  logic [3:0]      staged_below_high;
-  logic [3:0]      staged_above_high;
-
-  always_ff @(posedge clk) begin
-    staged_kind <= kind;
-    staged_band <= band;
-    staged_window <= window;
-    staged_line <= line;
-    staged_column <= column;
-    staged_pick <= pick;
-    staged_direction <= code;
-    staged_reference <= reference;
-    staged_horizontal_low <= horizontal_low;
-    staged_vertical_low <= vertical_low;
-    staged_right_high <= ray_one[0][7:4];
-    staged_left_high <= ray_one[4][7:4];
-    staged_below_high <= ray_one[2][7:4];
-    staged_above_high <= ray_one[6][7:4];
-  end
-
-  // Records
+  // Record of this cycle's item, without the gradients' high nibbles
   candidate_t             candidate;
   window_token_t          window_token;
-  logic [RECORD_BITS-1:0] push_data;
-  logic [4:0]             horizontal_high;
-  logic [4:0]             vertical_high;
+  logic [RECORD_BITS-1:0] record;
+  logic                   pixel_item;
 
-  assign horizontal_high = 5'({1'b0, staged_right_high}) - 5'({1'b0, staged_left_high}) - 5'(staged_horizontal_low[4]);
-  assign vertical_high = 5'({1'b0, staged_below_high}) - 5'({1'b0, staged_above_high}) - 5'(staged_vertical_low[4]);
+  assign pixel_item = kind == CAND_PIXEL;
 
   always_comb begin
     candidate = '0;
     candidate.kind = CAND_PIXEL;
-    candidate.x = {staged_window, staged_column, staged_pick};
-    candidate.y = {staged_band, staged_line};
-    candidate.gradient_x = {horizontal_high, staged_horizontal_low[3:0]};
-    candidate.gradient_y = {vertical_high, staged_vertical_low[3:0]};
-    candidate.direction = staged_direction;
-    candidate.reference = staged_reference;
-    candidate.band = staged_band;
+    candidate.x = {window, column, pick};
+    candidate.y = {band, line};
+    candidate.gradient_x = 9'(horizontal_low[3:0]);
+    candidate.gradient_y = 9'(vertical_low[3:0]);
+    candidate.direction = code;
+    candidate.reference = reference;
+    candidate.band = band;
 
     window_token = '0;
     window_token.kind = CAND_WINDOW_END;
-    window_token.band_end = staged_window == 3'd4;
-    window_token.frame_end = staged_window == 3'd4 && staged_band == 6'd49;
-    window_token.band = staged_band;
-    window_token.window = staged_window;
+    window_token.band_end = window == 3'd4;
+    window_token.frame_end = window == 3'd4 && band == 6'd49;
+    window_token.band = band;
+    window_token.window = window;
 
-    case (staged_kind)
-      CAND_FRAME_START: push_data = RECORD_BITS'(CAND_FRAME_START);
-      CAND_WINDOW_END: push_data = RECORD_BITS'(window_token);
-      default: push_data = RECORD_BITS'(candidate);
+    case (kind)
+      CAND_FRAME_START: record = RECORD_BITS'(CAND_FRAME_START);
+      CAND_WINDOW_END: record = RECORD_BITS'(window_token);
+      default: record = RECORD_BITS'(candidate);
     endcase
   end
+
+  // Record stage
+  // The pixel muxes and the queue writes do not fit in one cycle together, so
+  // the record is registered here, and only the high halves of the gradients
+  // are selected behind the register. Tokens stage zero halves, so those bits
+  // of a token come out zero without a mux on the kind.
+  logic [RECORD_BITS-1:0] staged_record;
+  logic                   staged_horizontal_borrow;
+  logic                   staged_vertical_borrow;
+  logic [4:0]             staged_horizontal_high;
+  logic [4:0]             staged_vertical_high;
+  logic [4:0]             staged_horizontal_borrowed;
+  logic [4:0]             staged_vertical_borrowed;
+
+  always_ff @(posedge clk) begin
+    staged_record <= record;
+    staged_horizontal_borrow <= horizontal_low[4];
+    staged_vertical_borrow <= vertical_low[4];
+    staged_horizontal_high <= pixel_item ? horizontal_high : 5'd0;
+    staged_vertical_high <= pixel_item ? vertical_high : 5'd0;
+    staged_horizontal_borrowed <= pixel_item ? horizontal_high_borrowed : 5'd0;
+    staged_vertical_borrowed <= pixel_item ? vertical_high_borrowed : 5'd0;
+  end
+
+  // Finished record
+  candidate_t             finished;
+  logic [RECORD_BITS-1:0] push_data;
+
+  always_comb begin
+    finished = candidate_t'(staged_record);
+    finished.gradient_x[8:4] = staged_horizontal_borrow ? staged_horizontal_borrowed : staged_horizontal_high;
+    finished.gradient_y[8:4] = staged_vertical_borrow ? staged_vertical_borrowed : staged_vertical_high;
+  end
+
+  assign push_data = RECORD_BITS'(finished);
 
   // Mask population, as a balanced tree
   typedef struct packed {

@@ -18,7 +18,7 @@ module idf_writer
   input  logic [5:0]           done_band,
 
   output logic [BANKS-1:0]     write_request,
-  output logic                 write_urgent,
+  output logic [BANKS-1:0]     write_urgent,
   output logic [7:0]           write_address,
   output logic [255:0]         write_data,
   input  logic                 write_grant,
@@ -195,19 +195,43 @@ module idf_writer
   end
 
   // Arbiter request and priority
-  logic requesting;
+  // Each bank's request and priority bit is a register of its own, so that the placer can put it
+  // by that bank's arbiter. They are set from the next state and the registered row verdict.
+  // That verdict is too old in the cycle after a row advance, so no request is raised from it
+  // then. A word loses a cycle to this only when it completes in the cycle after its row's first
+  // beat (an eol on that beat), and a row that waits for a band to finish starts a cycle later.
+  logic                 requesting;
+  logic                 request_next;
+  logic                 urgent_next;
+  logic                 row_advanced;
+  logic [WAIT_BITS-1:0] waited_next;
 
-  assign requesting = complete && permitted;
-  assign write_request = requesting ? word_bank : '0;
-  assign write_urgent = waited == WAIT_BITS'(WRITER_PRIORITY_WAIT);
+  assign request_next = complete_next && permitted && !start_frame && !row_advanced;
+
+  always_comb begin
+    waited_next = waited;
+    if (write_grant) begin
+      waited_next = '0;
+    end else if (requesting && waited != WAIT_BITS'(WRITER_PRIORITY_WAIT)) begin
+      waited_next = waited + WAIT_BITS'(1);
+    end
+  end
+
+  assign urgent_next = request_next && waited_next == WAIT_BITS'(WRITER_PRIORITY_WAIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      row_advanced <= 1'b0;
+      requesting <= 1'b0;
+      write_request <= '0;
+      write_urgent <= '0;
       waited <= '0;
-    end else if (write_grant) begin
-      waited <= '0;
-    end else if (requesting && !write_urgent) begin
-      waited <= waited + WAIT_BITS'(1);
+    end else begin
+      row_advanced <= write_grant && last_in_row;
+      requesting <= request_next;
+      write_request <= request_next ? word_bank : '0;
+      write_urgent <= urgent_next ? word_bank : '0;
+      waited <= waited_next;
     end
   end
 
@@ -235,6 +259,10 @@ module idf_writer
   // Rules
   a_grant_requested: assert property (@(posedge clk) disable iff (!rst_n)
     !write_grant || requesting);
+  a_request_current: assert property (@(posedge clk) disable iff (!rst_n)
+    !requesting || complete && permitted);
+  a_request_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    write_request == (requesting ? word_bank : '0));
   a_one_bank: assert property (@(posedge clk) disable iff (!rst_n)
     word_bank != '0 && (word_bank & (word_bank - BANKS'(1))) == '0);
   a_no_beat_while_full: assert property (@(posedge clk) disable iff (!rst_n)
