@@ -28,8 +28,9 @@ set_output_delay {*}$outside -max 430 $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # Reset and test controls, west edge
-# The top's reset register drives all four slots, the farthest about 400 um away, so the top's
-# side is about 330 ps here. scan_en and test_mode are constant in this mode.
+# Each slot's reset comes from its own copy of the top's last retiming register beside the slot
+# (255 to 316 ps at the pin at placement), so the top's side is taken as 330 ps here. scan_en and
+# test_mode are constant in this mode.
 set control_inputs [get_ports {rst_n test_mode}]
 set_input_delay {*}$outside -max 580 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs

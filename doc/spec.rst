@@ -295,9 +295,14 @@ The latency is six cycles for every slot, against a limit of seven. The word buf
 it, so the far slot never needs a stage of its own. Flow control is by credit: each slot holds as
 many credits as its queue in the top has entries (8), and a grant returns one on ``gat_credit``.
 A slot that loses arbitration waits in its queue. The arbiter is round robin for each bank, and
-the writer wins a bank once it has waited 8 cycles. Three paths close in one cycle with no
-exception: the bank read through the select mux into the return register, the queue head through
-the grant into the bank inputs, and each lane's best-match compare.
+the writer wins a bank once it has waited 8 cycles. Each arbiter sees the writer's request and
+priority in a register of its own, set from the writer's next state, so that no writer logic sits
+in front of a grant. The request is raised from the registered row verdict, which is a cycle
+behind, so a word held for a band to finish, and a word that completes in the cycle after its
+row's first beat (an eol on that beat), ask one cycle later than the rule alone would allow.
+Three paths close in one cycle with no exception: the bank read through the select mux into the
+return register, the queue head through the grant into the bank inputs, and each lane's
+best-match compare.
 
 With four slots drawing random banks, a request meets no other at its bank with probability
 (7/8)^3 = 0.67, and round robin grants one of two conflicting requests at once, so about 82% of
@@ -327,6 +332,31 @@ The minimum length at the pin is 8 cycles: 3 cycles for the retiming pipeline to
 assertion to every partition register, and the rest as margin for the peers, whose own retiming
 is not known here.
 
+The top's second retiming register is built as six copies, because a single register cannot
+reach every corner of the 713 x 475 um top within a cycle (in the placement of run top-14 its
+path to slot 1's tile repeaters arrived 120 ps late). All copies take the first register's
+output, so they change in the same cycle and the reset timing above is unchanged. The
+synthesized netlist must keep all six apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Resets
+   * - ``u_reset.stage[1]``
+     - the copies below (first stage, takes ``rst_n``)
+   * - ``u_reset.stage[2]`` to ``u_reset.stage[5]``
+     - slot 0 to slot 3: the candidate and tile repeaters, the configuration registers and the
+       partition's ``rst_n``
+   * - ``u_reset.stage[6]``
+     - the west region: pixel and DMA ports, selector, router, the shared inbound relay and the
+       outbound relays of slots 1 to 3
+   * - ``u_reset.stage[7]``
+     - the band memory (writer and gather)
+
+Only ``u_reset.stage[1]`` samples the pin, so it is the one register that a scan chain must not
+end on.
+
 Clock gates, SRAMs and the reset retiming stand behind wrappers in the RTL (``idf_clock_gate``
 around ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``, ``idf_sram_256x256``, ``idf_sram_256x64``,
 ``idf_reset_sync``). Scan is inserted by the flow: an odb script swaps flops for ``SDFHx1`` (the
@@ -335,8 +365,11 @@ chains invert, and no scan flop has an asynchronous reset) and stitches them by 
 gave 13,365 flops in a partition and 10,843 in the top's own logic, so a partition has 12 chains
 (1,114 flops each) and the top 58: 4 x 12 partition chains and 10 of its own (1,085 each). The
 register stage in the selector's dispatch (80 flops) took the top's own logic to 12,071 flops
-(synthesis of run top-14), over 10 x 1,200, so the top has 11 chains of its own (1,097 flops
-each) and 59 in all. In ``test_mode`` the reset retiming is bypassed.
+(synthesis of run top-14), over 10 x 1,200, so the top has 11 chains of its own and 59 in all.
+The writer's request registers by bank, the registers that split the selector's threshold and
+direction work over two cycles, the reset copies, the inbound relay's valid registers and the
+router's intake register bring it to 12,274 flops (synthesis of run top-15), about 1,116 flops a
+chain. In ``test_mode`` the reset retiming is bypassed.
 
 Floorplan
 ---------
@@ -369,9 +402,20 @@ grid has 2 um M8 and M9 straps every 6 um, VSS and VDD in turn, M7 strap pairs e
 slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
 
 Each tile stream has a repeater beside its slot's pins. The inbound stream and the outbound streams
-of slots 1 to 3 also pass a relay on the way to the router, so a tile beat takes one or two more
-cycles between the router and a slot. The repeaters and relays are held in placement regions by
-the slots' tile pins and between the first two bank pairs.
+of slots 1 to 3 also pass a relay on the way to the router. The inbound relay is shared by all
+slots, since the router sends one packet at a time, and it keeps one valid register for each
+slot, so that a far slot's repeater sees its valid straight from a register. The repeaters and
+relays are held in placement regions by the slots' tile pins and between the first two bank
+pairs.
+
+The router ends every outbound wire in a register before it decides anything. Its round robin
+grant reads each slot's valid one cycle late, from a register that holds the valids that were
+not taken in the cycle before, and a tile beat goes into an intake register before the router's
+output stage. A slot's ready is set only when the intake will be free for the beat that it lets
+in, so the intake needs no spare register. An inbound beat passes two registers between the
+router and a slot. An outbound beat passes two (slot 0) or three (slots 1 to 3) before the output
+stage. The intake adds one cycle to every packet (258 instead of 257), which the outbound stream,
+busy about 9% of a frame, easily absorbs.
 
 The outlines and the chain counts are recomputed from the trial synthesis. ``runs/`` records each
 figure with the run that made it.

@@ -279,7 +279,8 @@ foreach {left_bank right_bank} $banks pair_left $pair_lefts {
 set relay_centre [expr {([lindex $pair_lefts 0] + $pair_width + [lindex $pair_lefts 1]) / 2}]
 set relay_middle [list [expr {$relay_centre - 12.0}] [expr {$keepout_y + $keepout_size + 2.0}] \
   [expr {$relay_centre + 12.0}] [expr {$north_row - 1.0}]]
-hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*"]
+hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*" \
+  "g_slot\\\[?\\\].u_tile_in_repeater.in_valid*"]
 
 # Outbound relays of the south slots, west of slot 2
 # Their tiles run west along the south margin and then north through the west region to the

@@ -4,6 +4,8 @@
 // that we build from the slot's own tile count, then its 256 beats. Band and window follow from
 // counting each slot's tiles, 250 to a frame. Once all four slots have sent the last tile of a
 // frame, the status packet with the cumulative counters goes out ahead of any further tile.
+// Because the slots' streams cross the top, the grant reads their valids a cycle late, and every
+// tile beat lands in an intake register before the output stage.
 module idf_dma_outbound
   import idf_pkg::*;
 (
@@ -66,8 +68,19 @@ module idf_dma_outbound
   logic             status_pending;
   logic [SLOTS-1:0] eligible;
 
+  // Slots whose beat was held in the previous cycle, which still hold it now
+  logic [SLOTS-1:0] waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= tile_valid & ~tile_ready;
+    end
+  end
+
   assign frame_plus_one = frame + 16'd1;
-  assign eligible = tile_valid & ~(ahead & slot_final);
+  assign eligible = waiting & ~(ahead & slot_final);
 
   // Round robin grant
   logic [1:0] grant;
@@ -114,6 +127,8 @@ module idf_dma_outbound
   logic         offer_last;
   logic         stage_ready;
   logic         accept;
+  logic         intake_valid;
+  logic [127:0] intake_data;
 
   always_comb begin
     unique case (phase)
@@ -126,7 +141,7 @@ module idf_dma_outbound
   always_comb begin
     unique case (phase)
       OUT_IDLE: offer_valid = grant_found;
-      OUT_BODY: offer_valid = tile_valid[active];
+      OUT_BODY: offer_valid = intake_valid;
       default: offer_valid = 1'b1;
     endcase
   end
@@ -143,7 +158,42 @@ module idf_dma_outbound
     end
   end
 
-  assign offer_data = body_data | (phase == OUT_BODY ? '0 : own_beat);
+  // Intake register
+  // It loads whenever it is empty or its beat goes on, so its enable does not wait on a slot's
+  // valid. A slot's ready is set only when the intake will be free for the beat that it lets in.
+  logic       moving;
+  logic       intake_valid_next;
+  logic [8:0] taken;
+  logic       all_taken_next;
+
+  assign moving = (tile_valid & tile_ready) != '0;
+  assign intake_valid_next = moving || intake_valid && !stage_ready;
+  assign all_taken_next = taken == 9'(TILE_BEATS) || moving && taken == 9'(TILE_BEATS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= intake_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!intake_valid || stage_ready) begin
+      intake_data <= body_data;
+    end
+  end
+
+  // Beats taken from the slot in this packet
+  always_ff @(posedge clk) begin
+    if (!rst_n || phase == OUT_IDLE) begin
+      taken <= '0;
+    end else if (moving) begin
+      taken <= taken + 9'd1;
+    end
+  end
+
+  assign offer_data = phase == OUT_BODY ? intake_data : own_beat;
   assign offer_last = phase == OUT_STATUS_BEAT || phase == OUT_BODY && beat == 8'(TILE_BEATS - 1);
 
   assign accept = offer_valid && stage_ready;
@@ -301,7 +351,7 @@ module idf_dma_outbound
     end else begin
       stage_ready <= !spare_valid_next;
       tile_ready <= '0;
-      if (phase_next == OUT_BODY && !spare_valid_next) begin
+      if (phase_next == OUT_BODY && !all_taken_next && (!intake_valid_next || !spare_valid_next)) begin
         tile_ready[active_next] <= 1'b1;
       end
     end
@@ -309,8 +359,8 @@ module idf_dma_outbound
 
   // Contract rules
   always @(posedge clk) begin
-    if (rst_n && phase == OUT_BODY && accept) begin
-      assert (tile_last[active] == offer_last);
+    if (rst_n && moving) begin
+      assert (tile_last[active] == (taken == 9'(TILE_BEATS - 1)));
     end
   end
 

@@ -3,74 +3,76 @@
 // It behaves as idf_skid, but its spare register loads in every cycle in which it is empty, and
 // the main register in every cycle in which it is free. No data enable then depends on the
 // incoming valid, which here arrives over a long wire, and the outgoing ready drives only the
-// main register's enable.
+// main register's enable. A stage that feeds several receivers keeps a valid register for each,
+// of which at most one is set, and out_ready is then the ready of that receiver.
 module idf_relay #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int RECEIVERS = 1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             out_valid,
-  input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [RECEIVERS-1:0] in_valid,
+  output logic                 in_ready,
+  input  logic [WIDTH-1:0]     in_data,
+  output logic [RECEIVERS-1:0] out_valid,
+  input  logic                 out_ready,
+  output logic [WIDTH-1:0]     out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             main_free;
-  logic             arriving;
+  logic [RECEIVERS-1:0] spare_valid;
+  logic [WIDTH-1:0]     spare_data;
+  logic                 main_free;
+  logic [RECEIVERS-1:0] arriving;
 
   // The incoming valid passes a kept buffer, so that synthesis cannot share this stage's
   // transfer term with the sending stage's at the other end of the wire. In run top-9 such a
   // shared gate sat by the sender, and the ready crossed the top twice.
   idf_keep_buffer #(
-    .WIDTH (1)
+    .WIDTH (RECEIVERS)
   ) u_valid_keep (
     .in  (in_valid),
     .out (arriving)
   );
 
-  assign main_free = out_ready || !out_valid;
+  assign main_free = out_ready || out_valid == '0;
 
   // Main register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_valid <= '0;
     end else if (main_free) begin
-      out_valid <= spare_valid || arriving && in_ready;
+      out_valid <= spare_valid | (in_ready ? arriving : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (main_free) begin
-      out_data <= spare_valid ? spare_data : in_data;
+      out_data <= spare_valid != '0 ? spare_data : in_data;
     end
   end
 
   // Spare register, which holds a beat only when the output stalls
-  logic spare_valid_next;
+  logic [RECEIVERS-1:0] spare_valid_next;
 
   always_comb begin
     spare_valid_next = spare_valid;
     if (main_free) begin
-      spare_valid_next = 1'b0;
-    end else if (arriving && in_ready) begin
-      spare_valid_next = 1'b1;
+      spare_valid_next = '0;
+    end else if (arriving != '0 && in_ready) begin
+      spare_valid_next = arriving;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
+      spare_valid <= '0;
     end else begin
       spare_valid <= spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!spare_valid) begin
+    if (spare_valid == '0) begin
       spare_data <= in_data;
     end
   end
@@ -80,7 +82,7 @@ module idf_relay #(
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !spare_valid_next;
+      in_ready <= spare_valid_next == '0;
     end
   end
 

@@ -42,13 +42,21 @@ module idf_top
 );
 
   // Reset retiming
-  logic rst_n_top;
+  // The last retiming register has a copy for each slot (its repeaters, configuration registers
+  // and partition), one for the west region (ports, selector, router and tile relays) and one for
+  // the bank band, because a single register cannot reach every corner of the top in one cycle.
+  logic [SLOTS-1:0] rst_n_slot;
+  logic             rst_n_west;
+  logic             rst_n_band;
 
-  idf_reset_sync #(.STAGES(2)) u_reset (
+  idf_reset_sync #(
+    .STAGES (2),
+    .COPIES (SLOTS + 2)
+  ) u_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n_top)
+    .rst_n_out ({rst_n_band, rst_n_west, rst_n_slot})
   );
 
   // Pixel input registers
@@ -66,7 +74,7 @@ module idf_top
 
   idf_relay #(.WIDTH(66)) u_key_port (
     .clk       (clk),
-    .rst_n     (rst_n_top),
+    .rst_n     (rst_n_west),
     .in_valid  (pix_key_valid),
     .in_ready  (pix_key_ready),
     .in_data   ({pix_key_sof, pix_key_eol, pix_key_data}),
@@ -77,7 +85,7 @@ module idf_top
 
   idf_relay #(.WIDTH(66)) u_new_port (
     .clk       (clk),
-    .rst_n     (rst_n_top),
+    .rst_n     (rst_n_west),
     .in_valid  (pix_new_valid),
     .in_ready  (pix_new_ready),
     .in_data   ({pix_new_sof, pix_new_eol, pix_new_data}),
@@ -98,7 +106,7 @@ module idf_top
 
   idf_relay #(.WIDTH(129)) u_dma_in_port (
     .clk       (clk),
-    .rst_n     (rst_n_top),
+    .rst_n     (rst_n_west),
     .in_valid  (dma_in_valid),
     .in_ready  (dma_in_ready),
     .in_data   ({dma_in_last, dma_in_data}),
@@ -109,7 +117,7 @@ module idf_top
 
   idf_relay #(.WIDTH(129)) u_dma_out_port (
     .clk       (clk),
-    .rst_n     (rst_n_top),
+    .rst_n     (rst_n_west),
     .in_valid  (outbound_valid),
     .in_ready  (outbound_ready),
     .in_data   ({outbound_last, outbound_data}),
@@ -133,7 +141,7 @@ module idf_top
 
   idf_selector u_selector (
     .clk           (clk),
-    .rst_n         (rst_n_top),
+    .rst_n         (rst_n_west),
     .key_valid     (key_valid),
     .key_ready     (key_ready),
     .key_data      (key_data),
@@ -163,7 +171,7 @@ module idf_top
 
   idf_band_memory u_band (
     .clk           (clk),
-    .rst_n         (rst_n_top),
+    .rst_n         (rst_n_band),
     .new_valid     (new_valid),
     .new_ready     (new_ready),
     .new_data      (new_data),
@@ -198,7 +206,7 @@ module idf_top
 
   idf_dma_router u_router (
     .clk              (clk),
-    .rst_n            (rst_n_top),
+    .rst_n            (rst_n_west),
     .in_valid         (inbound_valid),
     .in_ready         (inbound_ready),
     .in_data          (inbound_data),
@@ -250,27 +258,30 @@ module idf_top
   logic [SLOTS-1:0] slot_cfg_ack;
 
   // Inbound tile relay
-  // One relay serves every slot, because the router sends one packet at a time. It carries the
-  // one-hot slot, so that each slot's repeater takes only its own beats.
-  logic                    relay_in_valid;
+  // One relay serves every slot, because the router sends one packet at a time. It keeps a valid
+  // register for each slot, since the far slots' repeaters have no time left for a select after
+  // the wire.
+  logic [SLOTS-1:0]        relay_in_valid;
   logic                    relay_in_ready;
-  logic [SLOTS-1:0]        relay_in_slot;
   logic [127:0]            relay_in_data;
   logic                    relay_in_last;
   logic [SLOTS-1:0]        repeater_in_ready;
 
-  idf_relay #(.WIDTH(SLOTS + 129)) u_tile_in_relay (
+  idf_relay #(
+    .WIDTH     (129),
+    .RECEIVERS (SLOTS)
+  ) u_tile_in_relay (
     .clk       (clk),
-    .rst_n     (rst_n_top),
-    .in_valid  (route_in_valid != '0),
+    .rst_n     (rst_n_west),
+    .in_valid  (route_in_valid),
     .in_ready  (route_in_ready),
-    .in_data   ({route_in_valid, route_in_last, route_in_data}),
+    .in_data   ({route_in_last, route_in_data}),
     .out_valid (relay_in_valid),
     .out_ready (relay_in_ready),
-    .out_data  ({relay_in_slot, relay_in_last, relay_in_data})
+    .out_data  ({relay_in_last, relay_in_data})
   );
 
-  assign relay_in_ready = (relay_in_slot & repeater_in_ready) != '0;
+  assign relay_in_ready = (relay_in_valid & repeater_in_ready) != '0;
 
   // Outbound tiles beside each slot, before the relays
   logic [SLOTS-1:0]        repeater_out_valid;
@@ -282,7 +293,7 @@ module idf_top
     // Two more candidate entries beside each slot, so that one slow slot stalls the selector later
     idf_skid #(.WIDTH(96)) u_cand_repeater (
       .clk       (clk),
-      .rst_n     (rst_n_top),
+      .rst_n     (rst_n_slot[slot]),
       .in_valid  (queue_valid[slot]),
       .in_ready  (queue_ready[slot]),
       .in_data   (queue_data[slot]),
@@ -294,8 +305,8 @@ module idf_top
     // Tile repeaters beside the slot
     idf_relay #(.WIDTH(129)) u_tile_in_repeater (
       .clk       (clk),
-      .rst_n     (rst_n_top),
-      .in_valid  (relay_in_valid && relay_in_slot[slot]),
+      .rst_n     (rst_n_slot[slot]),
+      .in_valid  (relay_in_valid[slot]),
       .in_ready  (repeater_in_ready[slot]),
       .in_data   ({relay_in_last, relay_in_data}),
       .out_valid (slot_tile_in_valid[slot]),
@@ -305,7 +316,7 @@ module idf_top
 
     idf_relay #(.WIDTH(129)) u_tile_out_repeater (
       .clk       (clk),
-      .rst_n     (rst_n_top),
+      .rst_n     (rst_n_slot[slot]),
       .in_valid  (slot_tile_out_valid[slot]),
       .in_ready  (slot_tile_out_ready[slot]),
       .in_data   ({slot_tile_out_last[slot], slot_tile_out_data[slot]}),
@@ -342,7 +353,7 @@ module idf_top
 
       idf_relay #(.WIDTH(129)) u_tile_out_relay (
         .clk       (clk),
-        .rst_n     (rst_n_top),
+        .rst_n     (rst_n_west),
         .in_valid  (repeater_out_valid[slot]),
         .in_ready  (repeater_out_ready[slot]),
         .in_data   ({repeater_out_last[slot], repeater_out_data[slot]}),
@@ -354,7 +365,7 @@ module idf_top
 
     // The configuration bus is registered beside each slot to limit its fanout
     always_ff @(posedge clk) begin
-      if (!rst_n_top) begin
+      if (!rst_n_slot[slot]) begin
         slot_cfg_valid[slot] <= 1'b0;
         part_cfg_ack[slot] <= 1'b0;
       end else begin
@@ -371,7 +382,7 @@ module idf_top
 
   idf_core u_core0 (
     .clk              (clk),
-    .rst_n            (rst_n_top),
+    .rst_n            (rst_n_slot[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[0*CORE_SCAN_CHAINS +: CORE_SCAN_CHAINS]),
@@ -403,7 +414,7 @@ module idf_top
 
   idf_core u_core1 (
     .clk              (clk),
-    .rst_n            (rst_n_top),
+    .rst_n            (rst_n_slot[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[1*CORE_SCAN_CHAINS +: CORE_SCAN_CHAINS]),
@@ -435,7 +446,7 @@ module idf_top
 
   idf_core u_core2 (
     .clk              (clk),
-    .rst_n            (rst_n_top),
+    .rst_n            (rst_n_slot[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[2*CORE_SCAN_CHAINS +: CORE_SCAN_CHAINS]),
@@ -467,7 +478,7 @@ module idf_top
 
   idf_core u_core3 (
     .clk              (clk),
-    .rst_n            (rst_n_top),
+    .rst_n            (rst_n_slot[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[3*CORE_SCAN_CHAINS +: CORE_SCAN_CHAINS]),
