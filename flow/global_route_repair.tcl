@@ -88,7 +88,22 @@ if {$design eq "idf_top"} {
       }
     }
   }
-  puts "Held across the macros: [llength $held_nets] nets, [llength $held_insts] cells"
+
+  # Nets on the held cells
+  # The resizer cannot put a buffer before a held load (RSZ-3006). In top-14 the slew step stopped
+  # 40 times on such loads, and the router's incremental state was then broken (GRT-0228 in the
+  # setup step, and a crash on the retry), so every net on a held cell is held too.
+  set spanning [llength $held_nets]
+  foreach inst $held_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
+  puts "Held across the macros: $spanning nets and [llength $held_insts] cells on them, [expr {[llength $held_nets] - $spanning}] more nets on those cells"
 }
 
 # A repair step, retried at the top when the resizer stops on a held net or cell
