@@ -81,10 +81,8 @@
    "+test=extremes",
    "+test=band_change",
    "+test=stalls",
-   "+test=lengths",
    "+test=reset_in",
-   "+test=reset_out",
-   "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+   "+test=reset_out +verilator+rand+reset+2 +verilator+seed+3"
   ]
  },
  "spec": "doc/spec.rst",

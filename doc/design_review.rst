@@ -132,9 +132,11 @@ run that covers it. A check that has not run on the design yet is marked as such
 Surviving mutants
 -----------------
 
-The mutant check draws 30 mutants over all modules and catches 25 (bar 26). The draw follows
-the RTL, and the candidate queue of commit c679190 brought two new survivors, which the bench now
-answers in part. The survivors were traced by hand and by bound monitors outside the bench.
+The mutant check draws 30 mutants over all modules and 20 more in control logic. With the register
+stage in the selector's dispatch (commit 973e5f9) the draw moved, and CI read 24 of 30 (bar 26).
+The denser ``steep`` pose below now catches the gather queue mutant, which brings the score to
+25 of 30, one short of the bar. The survivors were traced by hand and by monitors bound to a copy of the RTL outside the
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +144,7 @@ answers in part. The survivors were traced by hand and by bound monitors outside
    * - Mutant
      - Finding
      - Test
-   * - ``inflight_empty`` dropped from the drain condition of the search unit (``u_core3``)
+   * - ``inflight_empty`` stuck at 1 in the drain condition of the search unit (``u_core3``)
      - Every gather request is booked by a lane, and a lane goes idle only after it has loaded
        every word it booked, so idle lanes already imply nothing in flight.
      - none possible under legal traffic
@@ -153,24 +155,30 @@ answers in part. The survivors were traced by hand and by bound monitors outside
      - none possible under legal traffic
    * - bit 0 of the candidate queue's next count stuck at 1 (``u_core0``)
      - The queue then stops at four entries, which only lowers throughput. The workload run fails
-       below the target, but the mutant reads 128.29 candidates per kcycle (171.05 at four lanes)
-       against 128.85 (171.81), still above 170.
+       below the target, but with the RTL of c679190 the mutant read 128.29 candidates per kcycle
+       (171.05 at four lanes) against 128.85 (171.81), still above 170.
      - open, inside the target's margin
-   * - word buffer match without the valid or pending flag
-     - Lane 0 of ``u_core0`` can hit a cleared entry, whose tags survive the band-end clear and
-       a reset, and then books a word that is never fetched.
-     - ``reset_out`` (two resets while slot 0 fetches its first words), on one timing window
-   * - bit 2 of ``markers_ahead``
+   * - bit 2 of ``markers_ahead`` stuck at 0
      - A slot holds two tiles and inbound tiles come in band, window and slot order, so no slot
        runs more than one band ahead. The monitor saw at most 1.
      - none possible under the processing order
-   * - bank bit of slot 3's fourth gather queue entry
-     - The bit is read only when the queue is four deep as its head leaves. The denser ``steep``
-       case fills slot 3's queue to four entries once, and the wrong bank changes a pixel of slot
-       3's tile 3.
-     - ``steep``, on a single event
-   * - slot-3 priority at bank 1
-     - It only delays grants. The order between slots shows at the partition gather ports, which
-       the bench does not drive, and the specification bounds the latency only without
-       conflicts. The workload reads 128.95 with the mutant.
+   * - bank bit 0 of slot 3's fourth gather queue entry inverted
+     - The bit is read only when the queue is four deep as an entry moves up. A slot asks for at
+       most about one word every two cycles, because each of its seven word buffer entries is
+       busy for about ten cycles, and slot 3 loses a conflict only right after its own grant at
+       the same bank, so four entries are rare. The ``steep`` pose puts every candidate on one
+       new-frame column, and slot 3's queue reaches four entries three times in the band. The
+       wrong bank changes two beats of slot 3's tile 4.
+     - ``steep``, on a few events
+   * - slot-3 priority at bank 1 stuck at 0
+     - It only delays slot 3's grants at one bank. The order between slots shows only at the
+       partition gather ports, which the bench does not drive, and the specification bounds the
+       latency only without conflicts. With the RTL of c679190 the workload read 128.95 with the
+       mutant.
      - open, a delay only
+   * - ``!start_after`` stuck at 1 in the dispatch's ``done_next`` (control draw)
+     - The window moves on while a frame-start token still waits for room, so a slot can miss its
+       token and keep the old configuration. It needs the keyframe's first beat of a frame while
+       one slot queue is full, which legal traffic can give (dense candidates in the last window of
+       band 49). No case has that yet.
+     - open

@@ -447,10 +447,12 @@ def case_frames():
         (0, 25, 0, 3): [config_entry(1, beats=11)],
         (0, 31, 2, 1): [other_entry(9, 300, 3)],
         (0, 49, 4, 3): [config_entry(2)],
+        (0, 40, 3, 1): [other_entry(3, 40, 5)],
+        (1, 9, 2, 0): [other_entry(7, 0, 6)],
         (1, 18, 0, 0): [other_entry(15, 1, 4)],
     }
-    tile_lengths = {(0, 10, 0, 1): 100, (0, 11, 2, 3): 0, (0, 16, 4, 0): 257, (0, 21, 1, 2): 400,
-                    (1, 12, 3, 3): 255, (1, 27, 2, 0): 300}
+    tile_lengths = {(0, 3, 2, 2): 1, (0, 10, 0, 1): 100, (0, 11, 2, 3): 0, (0, 16, 4, 0): 257, (0, 21, 1, 2): 400,
+                    (1, 8, 4, 1): 520, (1, 12, 3, 3): 255, (1, 27, 2, 0): 300, (1, 40, 1, 3): 128}
     tile_headers = {(0, 5, 0, 0): (63, 7, 0xBEEF), (0, 5, 0, 1): (0, 0, 0), (1, 30, 4, 2): (2, 2, 7)}
     script = build_script(frames, bands, inserts, tile_lengths, tile_headers)
     script[0]["beats"] = 5
@@ -478,14 +480,15 @@ def case_adjacent():
 
 
 def case_steep():
-    # Dense segments at about 76 degrees with no prior read a new row at almost every step and
-    # load every bank, and most of their 64 steps reach past the band rows and are clipped. All
-    # four slots ask for words at once, so bank conflicts back the gather queues up. Every
-    # searched candidate is accepted, so that a wrong word read anywhere changes a result.
-    frames = [{"key_scene": scene(0x57EE9, region_shift=4), "warp": shift_warp(4, 16, seed=0x73), "prior": prior()}]
-    motion = (2.0, 8.0)
-    configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
-                                far_epipole(*motion), gradient_min=12000, ssd_max=(1 << 27) - 1, ratio_min=0.0)]
+    # Dense segments at about 88 degrees with no prior read a new row at almost every step and
+    # load every bank, and most of their steps reach past the band rows and are clipped. The pose
+    # puts every candidate of the band on one new-frame column (800.5), so the four slots ask for
+    # words of one column at once and their three lanes meet on one bank eight rows apart. That
+    # backs slot 3's gather queue up to four entries a few times in the band. Every searched
+    # candidate is accepted, so that a wrong word read anywhere changes a result.
+    frames = [{"key_scene": scene(994162, region_shift=4), "warp": shift_warp(4, 16, seed=0x73), "prior": prior()}]
+    configs = [config_registers([0, 0, 800.5, 1 / 64, 1, -40, 0, 0, 1], [-1, 24, 0], (0.25, 4.0), far_epipole(-1, 24),
+                                gradient_min=16000, ssd_max=(1 << 27) - 1, ratio_min=0.0)]
     bands = 1
     return {"name": "steep", "bands": bands, "frames": frames, "configs": configs,
             "script": build_script(frames, bands), "injections": []}
@@ -545,16 +548,6 @@ def short_scene(name, seed, bands, **extra):
     return case
 
 
-def case_lengths():
-    inserts = {(0, 0, 1, 1): [other_entry(0, 2, 5)],
-               (0, 1, 2, 3): [other_entry(7, 0, 6), other_entry(3, 40, 7)]}
-    tile_lengths = {(0, 0, 0, 2): 1, (0, 0, 2, 0): 0, (0, 0, 3, 3): 255, (0, 1, 0, 1): 257, (0, 1, 4, 2): 520,
-                    (0, 1, 3, 0): 128}
-    case = short_scene("lengths", 0x1E6, 2, inserts=inserts, tile_lengths=tile_lengths)
-    case["script"][0]["beats"] = 12
-    return case
-
-
 def case_reconfig():
     # The first configuration stops before depth_min_z, which keeps its reset value, and a second
     # one follows the tiles of window 2. The run resets the engine while the second one is written.
@@ -574,7 +567,6 @@ CASES = {
     "extremes": case_extremes,
     "band_change": case_band_change,
     "stalls": lambda: short_scene("stalls", 0x57A11, 2),
-    "lengths": case_lengths,
     "short": lambda: short_scene("short", 0x5E7, 1),
     "reconfig": case_reconfig,
 }

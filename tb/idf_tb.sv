@@ -123,6 +123,7 @@ module idf_tb;
   int reset_tile [MAX_RESETS];
   int reset_beat [MAX_RESETS];
   int reset_length [MAX_RESETS];
+  int random_from;
   logic [31:0] seed;
 
   localparam int RESET_INBOUND = 0;
@@ -187,6 +188,7 @@ module idf_tb;
     hold_index = 0;
     hold_packet = -1;
     hold_rows = 0;
+    random_from = -1;
     seed_value = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed_value));
@@ -213,15 +215,12 @@ module idf_tb;
         hold_frame = 1;
         hold_index = 34 * KEY_BEATS_PER_BAND;
         hold_rows = 16 * 33 + 56;
+        test_mode_on = 1;
       end
       "adjacent", "steep", "diagonal", "extremes": begin
       end
       "band_change": begin
         watchdog_cycles = 100000;
-      end
-      "lengths": begin
-        out_ready = 128;
-        test_mode_on = 1;
       end
       "stalls": begin
         key_idle = 64;
@@ -246,22 +245,17 @@ module idf_tb;
         for (int delay = 1; delay <= 6; delay++) add_reset(RESET_CONFIG, delay, 6, RESET_MIN_CYCLES);
       end
       // Slot 0 fetches the words of its first candidate around the first two resets, and the
-      // restarted case asks for those words again, which the word buffer must not find.
+      // restarted case asks for those words again, which the word buffer must not find. Four
+      // resets at random cycles follow, with heavier idle and backpressure from the first of them.
       "reset_out": begin
+        logic [31:0] state;
         case_name = "short";
         add_reset(RESET_CYCLE, 5038, 0, RESET_MIN_CYCLES);
         add_reset(RESET_CYCLE, 5052, 0, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 1, 0, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 2, 128, RESET_MIN_CYCLES);
         add_reset(RESET_OUTBOUND, 3, TILE_BEATS, RESET_MIN_CYCLES);
-      end
-      "reset_random": begin
-        logic [31:0] state;
-        case_name = "short";
-        key_idle = 48;
-        new_idle = 48;
-        in_idle = 48;
-        out_ready = 96;
+        random_from = resets;
         state = seed;
         for (int i = 0; i < 4; i++) begin
           state = next_random(state);
@@ -440,6 +434,16 @@ module idf_tb;
         reset_hold <= reset_length[resets_done];
         resets_done <= resets_done + 1;
       end
+    end
+  end
+
+  // Heavier idle and backpressure from the first random reset on
+  always @(posedge clk) begin
+    if (reset_request && resets_done == random_from) begin
+      key_idle <= 48;
+      new_idle <= 48;
+      in_idle <= 48;
+      out_ready <= 96;
     end
   end
 

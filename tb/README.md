@@ -17,25 +17,22 @@ hand-worked examples of the arithmetic.
 | plusargs | case | what it exercises |
 |---|---|---|
 | `+test=workload` | workload | sustained dense search over four bands, prints the throughput figures |
-| `+test=frames` | frames | two whole frames with different poses, status packets, bad packets, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, then the first band of a third frame whose top is dark for slot 3 |
+| `+test=frames` | frames | two whole frames with different poses, status packets, short and long tiles and configurations, unknown packet types, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, then the first band of a third frame whose top is dark for slot 3, all with `test_mode` held high |
 | `+test=adjacent` | adjacent | runs of neighbouring candidates with equal segments, so results of one tile word reach fusion together |
-| `+test=steep` | steep | dense segments at about 76 degrees with no prior, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
+| `+test=steep` | steep | dense segments at about 88 degrees with no prior, all on one new-frame column, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
 | `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
 | `+test=band_change` | band_change | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0 |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
-| `+test=lengths` | lengths | short and long tiles and configurations, unknown packet types, with `test_mode` held high |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat |
-| `+test=reset_out` | short | reset twice while slot 0 fetches the words of its first candidate, then at the header, middle and last beat of outbound tiles |
-| `+test=reset_random +seed=N +verilator+rand+reset+2` | short | random start state, then resets at random cycles with random idle and backpressure |
+| `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
 
-Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of `reset_random`. The
-configuration resets of `reset_in` land while the second configuration of `reconfig` is written.
-Its first configuration is short, so depth_min_z must come back from each of them at its reset
-value. The
-random start state needs a build with `--x-initial unique`, which `signoff` uses. After
-each reset every stream offers its first beat in the first cycle, and the run starts the case
-again from its first configuration packet.
+Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of the random resets of
+`reset_out`. The configuration resets of `reset_in` land while the second configuration of
+`reconfig` is written. Its first configuration is short, so depth_min_z must come back from each
+of them at its reset value. The random start state needs a build with `--x-initial unique`, which
+`signoff` uses. After each reset every stream offers its first beat in the first cycle, and the
+run starts the case again from its first configuration packet.
 
 ## Held keyframe
 
@@ -57,11 +54,16 @@ from the model's.
 ## Deep gather queues
 
 A slot's gather queue in the top grows only while its head loses arbitration and requests keep
-arriving. In `steep` every slot asks for a new word at almost every step, and the conflicts
-fill slot 3's queue to four entries once, near cycle 43,200. A monitor on a copy of the RTL
-outside the bench showed this, and at most three entries for slot 3 in the workload and diagonal
-runs. The run checks those words only through the tiles, so a change of timing in the gather can
-move the event away without any run failing.
+arriving. Two things keep it short. A partition has seven word buffer entries and each is busy
+for about ten cycles per word, so a slot asks for at most about one word every two cycles. The
+round robin also favours slot 3, which loses a conflict only when it was granted the same bank
+last. The pose of `steep` therefore puts every candidate of the band on one new-frame column, so
+that all four slots read the same column at once and the three lanes of a slot, which start 16
+cycles apart, often ask for one bank eight rows apart. Slot 3's queue then reaches four entries
+three times in the band (near cycles 30,200 and 77,100), and a wrong bank in its fourth entry
+changes beats 204 and 208 of its tile 4. A monitor on a copy of the RTL outside the bench showed
+this. The run checks those words only through the tiles, so it rests on a few events, and a change
+of timing in the gather or the client can move them away without any run failing.
 
 ## Stale words after a band end or a reset
 
