@@ -245,8 +245,8 @@ something follows the table.
      - as top-7
    * - top-14
      - idf_top
-     - 973e5f9 (dispatch stage), flow of 6115c7f, core-8's views
-     - global route and repair (running)
+     - 973e5f9 (dispatch stage), flow of 6115c7f to ceec459, core-8's views
+     - global route; repair stopped on GRT-0228 (three tries)
      - 104,769 (64,244 synthesized, 12,071 scan flops)
      - -119.7 placed; -159.6 (clock tree); -191.8 on global routing before repair
      - -38,720 placed; -41,097 on global routing
@@ -254,6 +254,17 @@ something follows the table.
      - 0 (31 min, resistance-aware)
      - not run
      - as top-7, 45.6%
+   * - top-15
+     - idf_top
+     - 114973b (selector, writer, reset copies, outbound intake), flow of 8e171c5, core-8's views
+     - running
+     - 66,510 synthesized, 12,274 flops
+     -
+     -
+     -
+     -
+     -
+     - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the

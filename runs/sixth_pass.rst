@@ -119,3 +119,92 @@ endpoints at placement fall into a few groups, all RTL paths:
      - themselves
      - 134
      - -43.9
+
+The global route repair of top-14 never finished. The slew step stopped 40 times on loads that
+the repair holds (RSZ-3006 on cells of nets across the macros), and each time the step started
+again with one more net held, as it had in top-12. The setup step then stopped in the router:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (805, 814) usage=65535 limit=3300
+
+The edge usage had run below zero. Rebuilding the incremental routes between the steps
+(9ff54d1) and leaving out load splitting (ceec459) each met the same error on the same edge, the
+first followed by a crash in the router's congestion report. So the state had broken in the
+slew step's stopped moves. The repair now also holds every net on a held cell (8e171c5), so no
+move can stop on a held load. Top-14 was left at its global routes, since top-15 has the RTL
+below and needs the machine for its own detailed route.
+
+Top RTL paths
+-------------
+
+The groups of top-14's placement were taken in two changes, each placed once on its own with the
+flow of 6115c7f and core-8's views (placement only, so their figures are trials, not runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement at SS, ideal clocks
+     - WNS (ps)
+     - TNS (ns)
+     - Violating endpoints
+   * - top-14 (dispatch stage)
+     - -119.7
+     - -38.7
+     - 933
+   * - selector and writer change alone (c47d6cf)
+     - -46.1
+     - -0.14
+     - 32
+   * - reset and tile change alone (114973b without c47d6cf)
+     - -29.4
+     - -0.62
+     - 100
+
+The selector computes both halves' gradient differences every cycle and lets the phase choose at
+the register, its window threshold follows the half under test, the dispatch builds the whole
+record ahead of its stage, and the direction unit registers its margin steps, which is safe
+because advances are at least two cycles apart (an assertion checks it). The writer's request
+and priority are one register per bank, set from its next state. The top's last reset register
+has six kept copies (one for each slot, one for the west logic, one for the band memory), the
+shared inbound relay keeps a valid register for each slot, and the outbound router takes each
+beat through an intake register before it decides on it. Each group also improved in the trial
+of the other change, so part of each gain is placement variation. What was left in each trial:
+
+.. code-block:: text
+
+   selector and writer alone            reset and tile alone
+   -46.1   1  -> u_reset                -29.4  23  -> (scan ports in function mode)
+   -43.2  12  -> (ports)                -25.3  32  u_selector.u_dispatch -> its slot queues
+   -42.8   3  tile_in_repeater          -24.9  13  u_selector.u_dispatch -> cand repeaters
+   -10.6   1  cand_repeater -> queue    -10.2   2  tile_in_repeater -> tile_in_repeater
+
+Top-15 has both changes (66,510 cells and 12,274 flops at synthesis, about 1,116 flops on each
+of the top's 11 chains) and is built by make from synthesis with the flow of 8e171c5.
+
+Testbench and mutants
+---------------------
+
+With the RTL of 114973b the mutant draw caught 25 of 30 with the twelve-run bench. The bench now
+has ten runs: the lengths packets run inside ``frames`` (which holds ``test_mode`` high) and the
+random resets inside ``reset_out``. A new steep pose puts every candidate of the band on one
+new-frame column, which fills slot 3's gather queue to four entries three times a band, and the
+bank bit of its fourth entry is caught again (two beats of slot 3's tile 4 change). The draw then
+reads 26 of 30 (the bar), the control draw 18 of 20, and coverage 99.55% of lines and 98.72% of
+branches. The four survivors are the search drain condition, the partition's commit decode, bit
+2 of ``markers_ahead`` (none can change an output under legal traffic) and bit 0 of the candidate
+queue's count (a four-entry queue, 171.05 scaled against 170). The control survivor in the
+dispatch's ``done_next`` needs a frame start while one slot queue is full, which no case has yet.
+
+The ten runs simulate 1.29 million cycles against 1.32 million before. The bench check took 57 s
+while two mutant runs shared the machine, so the 40 s limit for all runs is still not shown to be
+met.
+
+Core-8's own checks
+-------------------
+
+On core-8's final database (after the second ECO) the chain report gives 12 chains of up to
+1,176 flops, the scan shift simulation passes through all 12 (1,303 shift cycles), the
+four-state reset simulation passes (7 control outputs), the floorplan check passes all 23 items
+(54.3% at floorplan, 61.3% placed), and the clock report on sign-off's extraction gives a
+register insertion of 303.9 ps mean at TT (59.2 ps spread) and 9.1% SLVT cells.

@@ -16,52 +16,51 @@ moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specific
 Figures come from the runs named in the table (records in `runs/`). The partition runs are
 core-6 (RTL 5e1d769, flow 5eec4fe), core-7 (the same RTL from its clock tree, flow 4b36b55) and
 core-8 (RTL c679190 with the candidate queue, built by make from synthesis with the flow of
-c679190 and the ECO script of b3e4897). The top runs are top-7 to top-12 with the commits that
-`runs/third_pass.rst`, `runs/fourth_pass.rst` and `runs/fifth_pass.rst` name. Top-12 has the top
-RTL of c9f0695, core-6's views, the flow of 5da38ae and the ECO script of b3e4897. The RTL of both
-levels is complete at full size, and the testbench passes all twelve runs against the reference
-model at 128.85 candidates per kcycle (171.8 scaled to four lanes, against 170).
+c679190, its ECO rerun with the script of 6115c7f). The top runs are top-7 to top-15 with the
+commits that `runs/third_pass.rst` to `runs/sixth_pass.rst` name. Top-12 has the top RTL of
+c9f0695, core-6's views, the flow of 5da38ae and the ECO script of b3e4897. Top-15 has the top RTL
+of 114973b, the flow of 8e171c5 and core-8's views. The RTL of both levels is complete at full
+size, and the testbench passes its ten runs against the reference model at 128.88 candidates per
+kcycle (171.8 scaled to four lanes, against 170).
 
 The partition is scan-stitched, clock-tree-built, routed with no router violations, mended by the
 Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF and its Liberty views
-(one corner a session, on sign-off's extraction). Core-7's `signoff` run is SIGNOFF OPEN (size,
-and 28 pins of one 70-load net at FF). Core-8, with the new RTL, reached +5.2 ps at SS and +5.3 ps
-of hold at FF after its ECO on sign-off's extraction. Its own sign-off run had passed lock,
-placement, structure, design, grid, macros, crossings, lvs and equiv, with size open, when the
-session ended, so it is not recorded.
+(one corner a session, on sign-off's extraction). Core-8's `signoff` run is SIGNOFF OPEN with 25
+checks passing: size is open (95,344 cells against 78,000) and so is electrical, on two nets at
+up to 541 ps of slew (a reset bypass net that the flow's SDC held constant, and 11 scan enable
+pins). The flow now repairs the first kind (8147ef7), which no partition run has used yet.
 
-The top is routed with no router violations (top-12: 2 h 11 min at 6 threads, 31 GB) and
-written to a GDS with the four partitions of core-6. Its first full `signoff` run was stopped
-for memory in DRC, and the repeat without DRC had not finished its routing check when this was
-written. The checks that finished fail: setup misses by 225.9 ps at SS and hold by 143.1 ps at FF, 933 pins are over the
-slew limit, and the clock reaches the tile repeaters in the margins behind the partitions 50 to
-330 ps late (on a diagnostic of the same tree) and the reset synchroniser's port register 162 ps
-late. The flow's own extraction had read +1.5 ps of setup on the same database, so the top is
-judged on sign-off's extraction only. The clock tree script now gives each margin a tree of its
-own (commit 6b5ba17), which cleared hold at global routing on a diagnostic of top-12's
-placement, but no top has been routed with it yet. RTL freeze is not declared, since the
-selector's dispatch path needs a register stage that costs the top 80 flops and so an eleventh
-scan chain. Nothing is signed off. Open items stand in `signoff/pending`.
+The top was routed once, in top-12 (2 h 11 min at 6 threads, 31 GB), with the four partitions of
+core-6. On sign-off's extraction it misses setup by 225.9 ps at SS and hold by 143.1 ps at FF, and
+933 pins are over the slew limit. Its sign-off run never finished DRC (memory) or the routing
+check. Since then the clock tree gives the tile margins trees of their own and the reset's first
+register a leaf near the mean, and the top's RTL has a register stage in the selector's dispatch,
+an eleventh scan chain of its own, faster selector and writer paths, copies of the last reset
+register and an intake register in the outbound router. Top-14 (dispatch stage only) placed at
+-119.7 ps and reached global routing with hold at -7.2 ps at FF, but its repair stopped three
+times in the router (GRT-0228). Trial placements of the two later RTL changes read -46.1 and
+-29.4 ps each, and top-15, which has both, is being built. RTL freeze is not declared until a
+routed top confirms these paths. Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS after the Vt-only ECO (signoff), +5.2 ps on sign-off's extraction with the candidate queue; top: -225.9 ps at SS after the ECO (signoff, missed) | core-7, core-8, top-12 |
-| Placement slack with scan | within about -46 ps | partition -7.4 ps; top -149.6 ps (missed) | core-6, top-10 |
-| Sign-off of the partition | SIGNOFF PASS | OPEN: size, and electrical on 28 pins at FF (334 ps against 320 ps); 25 checks pass | core-7 |
-| Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped on grid via rules, and the routing check was unfinished (74 results in its first 12 tiles) when the session ended | top-12 |
-| Hold | SS, TT, FF | partition: +4.2 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-7, top-12 |
+| Clock | 926 ps (1.08 GHz) | partition: +5.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed) | core-8, top-12 |
+| Placement slack with scan | within about -46 ps | partition -7.4 ps; top -119.7 ps with the dispatch stage (missed), -46.1 and -29.4 ps in trial placements of the two later RTL changes each alone | core-6, top-14, trials |
+| Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 16 pins of two nets at SS (541 ps against 320 ps); 25 checks pass | core-8 |
+| Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped for memory with only markers of rules that are not judged in its first window, and the routing check unfinished (74 markers in its first 12 tiles) | top-12 |
+| Hold | SS, TT, FF | partition: +2.1 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-8, top-12 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1: 112 port rows, the ready outputs of the tile and candidate ports up to 306 ps over (missed) | top-12 |
-| Scan chains | at most 1,200 flops | partition 12 of 1,113 to 1,114, shifted through in simulation; top 10 of up to 1,200 (11,991 flops) and the 48 partition chains, traced on the final database | core-6, top-12 |
-| SLVT share | at most 25% | partition 8.1% after the ECO, top 7.8% (own clock report) | core-7, top-12 |
-| Clock slew | 60 ps at TT | partition 43.2 ps at TT (signoff); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-6, top-12 |
-| Partition outline | near 3:2, 54% | 203.9 x 138.2 um die, 201.7 x 136.1 um core, 54.4% at floorplan | core-6 |
+| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own for 12,274 flops at synthesis (top-15), 10 of up to 1,200 and the 48 partition chains traced on top-12's final database | core-8, top-12, top-15 |
+| SLVT share | at most 25% | partition 9.1% after the ECO, top 7.8% (own clock report) | core-8, top-12 |
+| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass, after the ECO moved one leaf to LVT); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-8, top-12 |
+| Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 54.3% at floorplan | core-8 |
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 43.6% at floorplan, 10.4 um between slots | top-7 to top-11 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes) | core-6, top-12 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
-| Throughput | 170 candidates per kcycle at four lanes | 128.85 at three lanes, 171.8 scaled | bench (RTL c679190) |
-| Cells | about 120,000 in all | 102,418 per partition and 65,291 at the top synthesized (missed) | core-8, top-10 |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30 (missed), 17 of 20 | CI (RTL c679190) |
-| Coverage | 90% of lines and branches | 99.54% of lines, 98.77% of branches | CI (RTL c679190) |
+| Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL 114973b) |
+| Cells | about 120,000 in all | 102,418 per partition and 66,510 at the top synthesized (missed) | core-8, top-15 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | RTL of 114973b, bench of bae4a07 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.72% of branches | RTL of 114973b, bench of bae4a07 |
 
 ## Layout of the repository
 
@@ -118,18 +117,22 @@ grid changes.
   placement estimate. The flow's own extraction read +1.5 ps on the same database and cannot
   judge the top. A detailed route of the top takes over two hours and 31 GB, and its sign-off
   run needs the machine to itself (its parent process reached 34.5 GB with the DRC results).
-- The top's DRC has not run through: its first window held 2,549 results, most of them via rules
-  between the grid's straps from M4 to M8.
-- The selector's dispatch path has about 940 ps of logic after repair. A register stage that
-  keeps the order and the throughput (128.88) adds 80 flops to the top, whose ten own chains have
-  9 free places, so it waits for an eleventh scan chain.
+- The top's DRC has not run through. Its first window held 2,549 markers, all in rules that
+  stock blocks break too (via arrays under the grid's straps, M4 spacing), which sign-off notes
+  and does not judge, and the run was stopped for memory beside another run.
+- The top's repair after global routing holds the nets that span a macro, every cell on them and,
+  since top-14, every other net on those cells, because the router's incremental route stops on
+  such nets (GRT-0183) and a stopped move left its state broken (GRT-0228). Those nets keep only
+  the repairs of placement and the tree stage.
+- Sign-off's routing check on top-12 found 74 markers in its first 12 tiles (end-of-line
+  keep-outs and corner spacings, mostly on M3) where the router had reported none. Their cause
+  is not known yet.
 - In function mode the north slots' scan outputs and inputs cross the die to the south scan pins
   within the 480 ps port budget that covers every port. The partition's clock-to-scan_out arc is
   589 ps at SS (core-6 views), so slot 1's scan outputs missed by 240 ps after the clock tree in top-10 and by 100 ps in top-11. A
   register beside the pins, or scan pins nearer the north slots, is the likely fix.
-- The top's flops fill its ten own chains to 11,991 of 12,000 places. One more chain needs a
-  new scan port pair in the RTL. The candidate repeaters keep the original relay stage
-  (`idf_skid`), because the new one kept 96 more flops whose inputs are constant.
+- The candidate repeaters keep the original relay stage (`idf_skid`), because the new one kept
+  96 more flops whose inputs are constant.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
   new delay cells stopped the incremental detailed route on pins that lost their access points.
   It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
@@ -141,12 +144,14 @@ grid changes.
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
   against sign-off's 55.4 mW, so its figures at the top are far too high and are not used.
-- Five mutants of the 30 drawn over all modules survive (bar: four). Three cannot change an
-  output under legal traffic, one only delays grants, and one only lowers throughput inside the
-  target's margin (doc/design_review.rst). Two catches rest on single events (a reset window and
-  one four-deep gather queue), which a change of timing can lose without any run failing.
+- Four mutants of the 30 drawn over all modules survive (the bar allows four). Three cannot
+  change an output under legal traffic, and one only lowers throughput inside the target's
+  margin (doc/design_review.rst). Two catches rest on few events (a reset window, and slot 3's
+  gather queue at four entries three times a band), which a change of timing can lose without
+  any run failing, as the dispatch stage did once.
 - The RTL assertions are switched off by the testbench until the first reset has reached every
   register, because a random start state reads them before reset.
 - Icarus cannot parse some of the RTL, so the four-state reset check runs on netlists only.
-- The twelve bench runs take about 32 s on a quiet machine and 41 to 45 s under load, against a
-  limit of 40 s for all of them together. The run of two whole frames alone needs 660,000 cycles.
+- The bench's ten runs simulate 1.29 million cycles, about 25 s of simulation summed, and
+  sign-off's bench check took 57 s while two mutant runs shared the machine, against a limit of
+  40 s for all runs together. The run of two whole frames alone needs 750,000 cycles.
