@@ -257,10 +257,10 @@ something follows the table.
    * - top-15
      - idf_top
      - 114973b (selector, writer, reset copies, outbound intake), flow of 8e171c5, core-8's views
-     - running
-     - 66,510 synthesized, 12,274 flops
-     -
-     -
+     - clock tree (running)
+     - 102,422 placed (66,510 synthesized, 12,274 scan flops)
+     - -22.5 placed
+     - -89 placed
      -
      -
      -

@@ -181,6 +181,23 @@ of the other change, so part of each gain is placement variation. What was left 
 
 Top-15 has both changes (66,510 cells and 12,274 flops at synthesis, about 1,116 flops on each
 of the top's 11 chains) and is built by make from synthesis with the flow of 8e171c5.
+Its placement, with scan flops in, reads:
+
+.. code-block:: text
+
+   design idf_top   cells 102,422   utilization 45.5%   SLVT 0.1%
+   wns_ps -22.5     tns_ps -89.1
+
+   -22.52  g_slot[0].u_tile_in_repeater.in_data[6]  -> g_slot[3].u_tile_in_repeater.out_data[6]
+   -16.06  u_core0 -> scan_out[9]
+   -11.01  g_slot[0].u_tile_in_repeater.in_data[11] -> g_slot[3].u_tile_in_repeater.out_data[11]
+
+The worst path is the shared inbound relay's data register (named after slot 0's repeater input)
+reaching slot 3's repeater across the die: 611 ps of wire and buffers after 109 ps of
+clock-to-output. The second is the north slots' scan outputs in function mode, against the
+480 ps port budget. Both levels are now placed within about -46 ps: core-8 at -7.6 ps (its
+placement, and -7.6 ps again in CI's build of the partition on a clean clone of bae4a07) and
+top-15 at -22.5 ps.
 
 Testbench and mutants
 ---------------------

@@ -39,13 +39,13 @@ an eleventh scan chain of its own, faster selector and writer paths, copies of t
 register and an intake register in the outbound router. Top-14 (dispatch stage only) placed at
 -119.7 ps and reached global routing with hold at -7.2 ps at FF, but its repair stopped three
 times in the router (GRT-0228). Trial placements of the two later RTL changes read -46.1 and
--29.4 ps each, and top-15, which has both, is being built. RTL freeze is not declared until a
+-29.4 ps each, and top-15, which has both, placed at -22.5 ps and is being built on. RTL freeze is not declared until a
 routed top confirms these paths. Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 926 ps (1.08 GHz) | partition: +5.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed) | core-8, top-12 |
-| Placement slack with scan | within about -46 ps | partition -7.4 ps; top -119.7 ps with the dispatch stage (missed), -46.1 and -29.4 ps in trial placements of the two later RTL changes each alone | core-6, top-14, trials |
+| Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps | core-8, top-15 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 16 pins of two nets at SS (541 ps against 320 ps); 25 checks pass | core-8 |
 | Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped for memory with only markers of rules that are not judged in its first window, and the routing check unfinished (74 markers in its first 12 tiles) | top-12 |
 | Hold | SS, TT, FF | partition: +2.1 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-8, top-12 |
