@@ -199,6 +199,12 @@ clock-to-output. The second is the north slots' scan outputs in function mode, a
 placement, and -7.6 ps again in CI's build of the partition on a clean clone of bae4a07) and
 top-15 at -22.5 ps.
 
+.. figure:: idf_top_place.png
+
+   Top-15 placed: the four partitions, the eight banks in the middle band with the keep-out
+   west of the second pair, the line buffers at the west edge, and the placement regions of the
+   relays and margins (grey).
+
 Testbench and mutants
 ---------------------
 
