@@ -201,8 +201,8 @@ top-15 at -22.5 ps.
 
 .. figure:: idf_top_place.png
 
-   Top-15 placed: the four partitions, the eight banks in the middle band with the keep-out
-   west of the second pair, the line buffers at the west edge, and the placement regions of the
+   Top-15 placed: the four partitions, the eight banks in the middle band with the keep-out (dark red)
+   between the first and second bank pairs, the line buffers at the west edge, and the placement regions of the
    relays and margins (grey).
 
 Testbench and mutants
