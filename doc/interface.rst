@@ -106,11 +106,12 @@ Top level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 59
-     - south
+     - north (chains 0 to 23), south
      - scan chains
 
 Chains 12s to 12s+11 of the top's scan ports are the chains of partition ``u_core<s>``. Chains 48
-to 58 are the top's own.
+to 58 are the top's own. The chains of the north slots leave the north edge above each slot's west
+side, and the others the south edge.
 
 Partition ports
 ---------------

@@ -313,9 +313,11 @@ foreach {left_buffer right_buffer} $buffers buffer_y $buffer_rows {
 
 # Pins
 # Pixel streams enter west by the line buffers and DMA streams north above the router's corner.
-# The scan chains of each slot leave the south edge below the slot's west side, where its scan
-# pins are, and the top's own chains and test controls further west. The clock and reset sit in
-# the middle of the south edge.
+# The scan chains of each slot leave the die edge nearest to the slot, by the slot's west side,
+# where its scan pins are. The north slots' chains crossed the die to the south edge in top-15,
+# where the scan outputs missed their function-mode budget by 124 ps after the clock tree. The
+# top's own chains and test controls stand further west on the south edge, and the clock and
+# reset in its middle.
 set pixel_low [expr {$die_height / 2 - 60}]
 set pixel_high [expr {$die_height / 2 + 60}]
 set dma_high [expr {$west_column - 2}]
@@ -329,9 +331,11 @@ foreach slot {0 1 2 3} column [list $west_column $east_column $west_column $east
   for {set chain [expr {$slot_chains * $slot}]} {$chain < $slot_chains * ($slot + 1)} {incr chain} {
     lappend chains scan_in\[$chain\] scan_out\[$chain\]
   }
-  set side [expr {$slot < 2 ? -30 : 0}]
-  set_io_pin_constraint -pin_names [get_ports $chains] \
-    -region bottom:[expr {$column + $side - 25}]-[expr {$column + $side + 5}]
+  if {$slot < 2} {
+    set_io_pin_constraint -pin_names [get_ports $chains] -region top:[expr {$column + 5}]-[expr {$column + 35}]
+  } else {
+    set_io_pin_constraint -pin_names [get_ports $chains] -region bottom:[expr {$column - 25}]-[expr {$column + 5}]
+  }
 }
 set own_chains {scan_en test_mode}
 for {set chain [expr {4 * $slot_chains}]} {$chain < $top_chains} {incr chain} {
