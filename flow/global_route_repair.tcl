@@ -161,11 +161,12 @@ proc repair_step {script} {
 
 # Repair
 global_route -start_incremental
-# Slew is repaired to 15% under the limit, because sign-off's extraction of the routed partition
-# (run core-6) read up to 360 ps on scan enable pins that this estimate had left under 320 ps.
+# Slew is repaired to 25% under the limit, because sign-off's extraction of the routed partition
+# read up to 360 ps on scan enable pins that this estimate had left under 320 ps (core-6), and
+# 329 ps on pins that a margin of 15% had left under 272 ps (core-8).
 # test_mode's case is lifted for the slew repair, as in the placement and tree stages.
 unset_case_analysis [get_ports test_mode]
-repair_step {repair_design -slew_margin 15}
+repair_step {repair_design -slew_margin 25}
 set_case_analysis 0 [get_ports test_mode]
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
