@@ -257,13 +257,13 @@ something follows the table.
    * - top-15
      - idf_top
      - 114973b (selector, writer, reset copies, outbound intake), flow of 8e171c5, core-8's views
-     - clock tree (running)
-     - 102,422 placed (66,510 synthesized, 12,274 scan flops)
-     - -22.5 placed
-     - -89 placed
-     -
-     -
-     -
+     - global route and repair; detailed route running
+     - 105,737 (66,510 synthesized, 12,274 scan flops)
+     - -22.5 placed; -123.9 (clock tree); -98.4 on global routing after repair
+     - -89 placed; -4,302 on global routing
+     - +9.0 FF (clock tree); -13.8 FF on global routing
+     - 0 (resistance-aware)
+     - not run
      - as top-7
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``

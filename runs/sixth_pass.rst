@@ -205,6 +205,41 @@ top-15 at -22.5 ps.
    between the first and second bank pairs, the line buffers at the west edge, and the placement regions of the
    relays and margins (grey).
 
+Top-15 then went through its clock tree and global routing with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - TNS (ns)
+     - Hold WNS SS / FF (ps)
+   * - placement (ideal clocks)
+     - -22.5
+     - -0.09
+     - not timed
+   * - clock tree, after repair
+     - -123.9
+     - -3.05
+     - +36.9 / +9.0
+   * - global route, before repair
+     - -135.4
+     - -19.5
+     - +30.6 / -16.5
+   * - global route, after repair
+     - -98.4
+     - -4.30
+     - +31.1 / -13.8
+
+The repair held the 6,990 nets across the macros, the 15,314 cells on them and 17,508 more nets
+on those cells, and it ran through without a single stop (top-14: 40). After the tree the worst
+paths were the north slots' scan outputs in function mode (-124 ps), which cross the die to the
+south scan pins; the floorplan now puts those pins on the north edge (632355a) for the next run.
+After the repair the worst are the shared inbound relay's data register to the repeaters of
+slots 1 and 3 (-98.4 and -89.2 ps), which a relay register for each slot would shorten, then
+the scan outputs (-69.3 ps) and the writer's data into the banks (-13.8 ps). Its detailed route
+was started at 6 threads.
+
 Testbench and mutants
 ---------------------
 

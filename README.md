@@ -39,7 +39,8 @@ an eleventh scan chain of its own, faster selector and writer paths, copies of t
 register and an intake register in the outbound router. Top-14 (dispatch stage only) placed at
 -119.7 ps and reached global routing with hold at -7.2 ps at FF, but its repair stopped three
 times in the router (GRT-0228). Trial placements of the two later RTL changes read -46.1 and
--29.4 ps each, and top-15, which has both, placed at -22.5 ps and is being built on. RTL freeze is not declared until a
+-29.4 ps each. Top-15, which has both, placed at -22.5 ps and read -98.4 ps of setup and -13.8 ps
+of hold at FF on its global routes after repair, and its detailed route is running. RTL freeze is not declared until a
 routed top confirms these paths. Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
@@ -127,10 +128,10 @@ grid changes.
 - Sign-off's routing check on top-12 found 74 markers in its first 12 tiles (end-of-line
   keep-outs and corner spacings, mostly on M3) where the router had reported none. Their cause
   is not known yet.
-- In function mode the north slots' scan outputs and inputs cross the die to the south scan pins
-  within the 480 ps port budget that covers every port. The partition's clock-to-scan_out arc is
-  589 ps at SS (core-6 views), so slot 1's scan outputs missed by 240 ps after the clock tree in top-10 and by 100 ps in top-11. A
-  register beside the pins, or scan pins nearer the north slots, is the likely fix.
+- In function mode the north slots' scan outputs and inputs crossed the die to the south scan pins
+  within the 480 ps port budget that covers every port, and after top-15's clock tree they missed
+  it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a), which
+  no top run has used yet.
 - The candidate repeaters keep the original relay stage (`idf_skid`), because the new one kept
   96 more flops whose inputs are constant.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
