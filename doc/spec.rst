@@ -368,8 +368,9 @@ register stage in the selector's dispatch (80 flops) took the top's own logic to
 (synthesis of run top-14), over 10 x 1,200, so the top has 11 chains of its own and 59 in all.
 The writer's request registers by bank, the registers that split the selector's threshold and
 direction work over two cycles, the reset copies, the inbound relay's valid registers and the
-router's intake register bring it to 12,274 flops (synthesis of run top-15), about 1,116 flops a
-chain. In ``test_mode`` the reset retiming is bypassed.
+router's intake register bring it to 12,274 flops (synthesis of run top-15). A data register of
+the inbound relay for each slot (387 more) brings it to 12,661 (synthesis of run top-16), about
+1,151 flops a chain. In ``test_mode`` the reset retiming is bypassed.
 
 Floorplan
 ---------
@@ -403,10 +404,13 @@ slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
 
 Each tile stream has a repeater beside its slot's pins. The inbound stream and the outbound streams
 of slots 1 to 3 also pass a relay on the way to the router. The inbound relay is shared by all
-slots, since the router sends one packet at a time, and it keeps one valid register for each
-slot, so that a far slot's repeater sees its valid straight from a register. The repeaters and
-relays are held in placement regions by the slots' tile pins and between the first two bank
-pairs.
+slots, since the router sends one packet at a time, and it keeps one valid register and one
+data register for each slot, so that a far slot's repeater sees its valid and its data straight
+from a register. A slot's data register loads whenever its valid is clear or its repeater takes
+the beat. The repeaters and relays are held in placement regions by the slots' tile pins and
+between the first two bank pairs; the data registers for the east slots 1 and 3 stand in the
+margins of slots 0 and 2, west of their tile regions, about halfway to the east slots' tile
+pins.
 
 The router ends every outbound wire in a register before it decides anything. Its round robin
 grant reads each slot's valid one cycle late, from a register that holds the valids that were

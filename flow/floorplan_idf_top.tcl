@@ -279,8 +279,26 @@ foreach {left_bank right_bank} $banks pair_left $pair_lefts {
 set relay_centre [expr {([lindex $pair_lefts 0] + $pair_width + [lindex $pair_lefts 1]) / 2}]
 set relay_middle [list [expr {$relay_centre - 12.0}] [expr {$keepout_y + $keepout_size + 2.0}] \
   [expr {$relay_centre + 12.0}] [expr {$north_row - 1.0}]]
-hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* "g_slot\\\[?\\\].u_tile_in_repeater.in_data*" \
+hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* \
+  "g_slot\\\[0\\\].u_tile_in_repeater.in_data*" "g_slot\\\[2\\\].u_tile_in_repeater.in_data*" \
   "g_slot\\\[?\\\].u_tile_in_repeater.in_valid*"]
+
+# Data registers of the shared inbound relay for the east slots
+# Each stands in the margin of its row's west slot, west of that slot's tile region, which
+# splits the way from the shared relay to the east slot's tile repeaters (about 520 um, which
+# one register in the middle strip reached at -98.4 ps in run top-15) into two cycles.
+set relay_in_width 38.0
+lassign [pin_box [$block findInst u_core0] tile_*] pin_x0 pin_y0 pin_x1 pin_y1
+set relay_in_x1 [expr {$pin_x0 - $tile_reach - 2.0}]
+set relay_in_x0 [expr {$relay_in_x1 - $relay_in_width}]
+if {$relay_in_x0 < $west_column + 5.0} {
+  error "no room for the inbound data registers between slot 0's west edge and its tile region"
+}
+hold_in_region relays_in1 [list $relay_in_x0 [expr {$pin_y1 + 0.5}] $relay_in_x1 [expr {$pin_y1 + $tile_depth}]] \
+  [list "g_slot\\\[1\\\].u_tile_in_repeater.in_data*"]
+lassign [pin_box [$block findInst u_core2] tile_*] pin_x0 pin_y0 pin_x1 pin_y1
+hold_in_region relays_in3 [list $relay_in_x0 [expr {$pin_y0 - $tile_depth}] $relay_in_x1 [expr {$pin_y0 - 0.5}]] \
+  [list "g_slot\\\[3\\\].u_tile_in_repeater.in_data*"]
 
 # Outbound relays of the south slots, west of slot 2
 # Their tiles run west along the south margin and then north through the west region to the

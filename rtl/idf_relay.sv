@@ -3,8 +3,11 @@
 // It behaves as idf_skid, but its spare register loads in every cycle in which it is empty, and
 // the main register in every cycle in which it is free. No data enable then depends on the
 // incoming valid, which here arrives over a long wire, and the outgoing ready drives only the
-// main register's enable. A stage that feeds several receivers keeps a valid register for each,
-// of which at most one is set, and out_ready is then the ready of that receiver.
+// main register's enable. A stage that feeds several receivers keeps a valid register and a data
+// register for each, of which at most one valid is set, and takes a ready from each. A
+// receiver's data register loads whenever its valid is clear or its receiver takes the beat, so
+// that its enable depends on that receiver alone and the register can stand on the way to it;
+// it holds the same data as one shared register would whenever its valid is set.
 module idf_relay #(
   parameter int WIDTH = 64,
   parameter int RECEIVERS = 1
@@ -15,8 +18,8 @@ module idf_relay #(
   output logic                 in_ready,
   input  logic [WIDTH-1:0]     in_data,
   output logic [RECEIVERS-1:0] out_valid,
-  input  logic                 out_ready,
-  output logic [WIDTH-1:0]     out_data
+  input  logic [RECEIVERS-1:0] out_ready,
+  output logic [RECEIVERS-1:0][WIDTH-1:0] out_data
 );
 
   logic [RECEIVERS-1:0] spare_valid;
@@ -34,7 +37,8 @@ module idf_relay #(
     .out (arriving)
   );
 
-  assign main_free = out_ready || out_valid == '0;
+  // At most one valid is set, so the main register is free when that receiver takes its beat.
+  assign main_free = (out_valid & out_ready) != '0 || out_valid == '0;
 
   // Main register
   always_ff @(posedge clk) begin
@@ -45,9 +49,12 @@ module idf_relay #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      out_data <= spare_valid != '0 ? spare_data : in_data;
+  // Data register of each receiver
+  for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (!out_valid[receiver] || out_ready[receiver]) begin
+        out_data[receiver] <= spare_valid != '0 ? spare_data : in_data;
+      end
     end
   end
 

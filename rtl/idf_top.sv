@@ -260,11 +260,13 @@ module idf_top
   // Inbound tile relay
   // One relay serves every slot, because the router sends one packet at a time. It keeps a valid
   // register for each slot, since the far slots' repeaters have no time left for a select after
-  // the wire.
+  // the wire, and a data register for each slot, which stands on the way to that slot (run
+  // top-15: one shared data register reached the repeaters of slots 1 and 3 at -98.4 ps after
+  // the global route's repair).
   logic [SLOTS-1:0]        relay_in_valid;
-  logic                    relay_in_ready;
-  logic [127:0]            relay_in_data;
-  logic                    relay_in_last;
+  logic [SLOTS-1:0][127:0] relay_in_data;
+  logic [SLOTS-1:0]        relay_in_last;
+  logic [SLOTS-1:0][128:0] relay_in_beat;
   logic [SLOTS-1:0]        repeater_in_ready;
 
   idf_relay #(
@@ -277,11 +279,13 @@ module idf_top
     .in_ready  (route_in_ready),
     .in_data   ({route_in_last, route_in_data}),
     .out_valid (relay_in_valid),
-    .out_ready (relay_in_ready),
-    .out_data  ({relay_in_last, relay_in_data})
+    .out_ready (repeater_in_ready),
+    .out_data  (relay_in_beat)
   );
 
-  assign relay_in_ready = (relay_in_valid & repeater_in_ready) != '0;
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_relay_beat
+    assign {relay_in_last[slot], relay_in_data[slot]} = relay_in_beat[slot];
+  end
 
   // Outbound tiles beside each slot, before the relays
   logic [SLOTS-1:0]        repeater_out_valid;
@@ -308,7 +312,7 @@ module idf_top
       .rst_n     (rst_n_slot[slot]),
       .in_valid  (relay_in_valid[slot]),
       .in_ready  (repeater_in_ready[slot]),
-      .in_data   ({relay_in_last, relay_in_data}),
+      .in_data   ({relay_in_last[slot], relay_in_data[slot]}),
       .out_valid (slot_tile_in_valid[slot]),
       .out_ready (slot_tile_in_ready[slot]),
       .out_data  ({slot_tile_in_last[slot], slot_tile_in_data[slot]})
