@@ -286,12 +286,14 @@ hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* \
 # Data registers of the shared inbound relay for the east slots
 # Each stands in the margin of its row's west slot, west of that slot's tile region, which
 # splits the way from the shared relay to the east slot's tile repeaters (about 520 um, which
-# one register in the middle strip reached at -98.4 ps in run top-15) into two cycles.
-set relay_in_width 38.0
+# one register in the middle strip reached at -98.4 ps in run top-15) into two cycles. The
+# region spans the margin from the slot's west edge: global placement subtracts the area of
+# every fixed cell of the die (584 um2 of taps and end caps in run top-16) from each region's area, and a
+# 38 um strip then read as 109% full.
 lassign [pin_box [$block findInst u_core0] tile_*] pin_x0 pin_y0 pin_x1 pin_y1
+set relay_in_x0 [expr {$west_column + 2.0}]
 set relay_in_x1 [expr {$pin_x0 - $tile_reach - 2.0}]
-set relay_in_x0 [expr {$relay_in_x1 - $relay_in_width}]
-if {$relay_in_x0 < $west_column + 5.0} {
+if {$relay_in_x1 - $relay_in_x0 < 60.0} {
   error "no room for the inbound data registers between slot 0's west edge and its tile region"
 }
 hold_in_region relays_in1 [list $relay_in_x0 [expr {$pin_y1 + 0.5}] $relay_in_x1 [expr {$pin_y1 + $tile_depth}]] \
