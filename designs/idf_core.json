@@ -78,11 +78,10 @@
    "+test=steep",
    "+test=diagonal",
    "+test=extremes",
+   "+test=band_change",
    "+test=stalls",
-   "+test=lengths",
    "+test=reset_in",
-   "+test=reset_out",
-   "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+   "+test=reset_out +verilator+rand+reset+2 +verilator+seed+3"
   ],
   "instance": "dut.u_core0"
  },
