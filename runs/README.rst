@@ -177,6 +177,17 @@ something follows the table.
      - 0
      - 0 router violations (60 min, 31.4 GB); signoff DRC pass
      - 210.8 x 138.2 um die, 61.3% routed
+   * - core-9
+     - idf_core
+     - c679190 as core-8, flow of b968ab6 (slew repair with test_mode's case lifted, 25% slew margin at global routing)
+     - routed, ECO, GDS, views; signoff running
+     - 110,038 placed
+     - +6.2 after the ECO on sign-off's extraction (-3.0 before); -31.1 on global routing after repair
+     - 0 after the ECO; -530 on global routing
+     - +5.0 FF after the ECO; +2.4 FF on global routing
+     - 0
+     - 0 router violations (1 h 25 min at 8 threads, 31.6 GB)
+     - as core-8, 59.6% placed
    * - top-7
      - idf_top
      - 3b11f8f, views of core-5 from signoff's extraction
@@ -257,7 +268,7 @@ something follows the table.
    * - top-15
      - idf_top
      - 114973b (selector, writer, reset copies, outbound intake), flow of 8e171c5, core-8's views
-     - global route and repair; detailed route running
+     - global route and repair; its detailed route ended with the session, and the build folder was lost before it restarted
      - 105,737 (66,510 synthesized, 12,274 scan flops)
      - -22.5 placed; -123.9 (clock tree); -98.4 on global routing after repair
      - -89 placed; -4,302 on global routing
@@ -265,10 +276,22 @@ something follows the table.
      - 0 (resistance-aware)
      - not run
      - as top-7
+   * - top-16
+     - idf_top
+     - eb8f02e (a data register of the inbound relay for each slot), floorplan of 7959402, flow of b968ab6, core-9's views from its clock tree
+     - global route and repair; detailed route running
+     - 104,448 placed (67,519 synthesized, 12,661 scan flops)
+     - -39.9 placed; -48.5 (clock tree); -71.3 on global routing before repair, -54.6 after
+     - -606 placed; -1,166 on global routing after repair
+     - +8.5 FF (clock tree); -11.2 FF on global routing
+     - 0 (resistance-aware)
+     - not run
+     - as top-7, 45.6%
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
 signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
-OPEN, top-14) and
+OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
+top-16) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -1,0 +1,165 @@
+Seventh pass: the rebuild, per-slot inbound data registers, core-9 and top-16
+=============================================================================
+
+The build folder of the sixth pass was gone at the start of this pass, with top-15's global
+routes and core-8's views, so both levels were built again by make from synthesis. Core-9 has
+the RTL of core-8 and the flow of b968ab6 (the slew repair with ``test_mode``'s case lifted and a
+25% slew margin at global routing). Its placement and clock tree came out as in the sixth pass to
+the tenth of a picosecond (-7.6 ps placed, +1.7 ps setup and +6.9 ps hold at FF after the tree),
+so the flow repeats at a fixed thread count on this machine too.
+
+Inbound relay data registers (commits eb8f02e and 7959402)
+----------------------------------------------------------
+
+On top-15's global routes the worst paths ran from the shared inbound relay's one data register,
+held in the strip between the first two bank pairs, to the tile repeaters of the east slots:
+
+.. code-block:: text
+
+   -98.4  g_slot[0].u_tile_in_repeater.in_data*  -> g_slot[1].u_tile_in_repeater.*
+   -89.2  g_slot[0].u_tile_in_repeater.in_data*  -> g_slot[3].u_tile_in_repeater.*
+
+That way is about 520 um, most of it in the margins around slot 0 and slot 2, where repair can
+place buffers. The relay now keeps a data register for each slot as well as a valid register. A
+slot's data register loads whenever its valid is clear or its repeater takes the beat, so its
+enable depends on that slot alone, and it holds what the shared register held whenever its valid
+is set. The registers of slots 0 and 2 stay in the middle strip, and those of slots 1 and 3 stand
+in the north and south margins of slots 0 and 2, west of their tile regions, which splits the way
+to the east slots into about 220 um and 240 to 350 um.
+
+The bench passes its ten runs at 128.88 candidates per kcycle as before, mutants read 26 of 30
+(control 18 of 20) and coverage 99.55% of lines and 98.72% of branches (``signoff run
+signoff/idf_top.toml --only design,bench`` and ``--only mutants,coverage``). Synthesis of the top
+gives 67,519 cells and 12,661 flops (387 more), 1,151 on each of its 11 chains.
+
+The first global placement with the new regions stopped:
+
+.. code-block:: text
+
+   [INFO GPL-0017] Fixed instances area:          583.929 um^2
+   [INFO GPL-0019] Utilization:                   109.340 %
+   [ERROR GPL-0301] Utilization 109.340 % exceeds 100%.
+
+Global placement subtracts the area of every fixed cell of the die (12,327 taps and 3,504 end
+caps) from each region's own area, so a 38 x 17 um strip read as full. The regions now span the
+margin from the west slot's west edge to its tile region, 76 x 17 um.
+
+Core-9
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+   * - placed
+     - -7.6
+     - -292
+     -
+   * - clock tree, after repair
+     - +1.7
+     - 0
+     - +6.9
+   * - global route, after repair
+     - -31.1
+     - -530
+     - +2.4
+   * - routed, sign-off's extraction
+     - -3.0
+     - -3.9
+     - +4.3
+   * - after the ECO (28 Vt swaps)
+     - +6.2
+     - 0
+     - +5.0
+
+The global route has no overflow, and the detailed route ends with 0 violations after 1 h 25 min
+at 8 threads (31.6 GB peak). The ECO moved one clock buffer and one slew driver to a faster
+flavour and three cells to RVT for hold.
+
+Top-16
+------
+
+Top-16 has the RTL of eb8f02e, the floorplan of 7959402, the flow of b968ab6 and core-9's views
+written from its clock tree database (``abstract.tcl`` with ``SOURCE_ODB`` on ``5_cts.odb``, one
+corner a session), kept apart from the partition's build folder so that the routed partition's
+views do not start the top again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-15
+     - top-16
+   * - placed
+     - -22.5 (TNS -89)
+     - -39.9 (TNS -606)
+   * - clock tree, after repair
+     - -123.9, hold +9.0 FF
+     - -48.5 (TNS -766), hold +8.5 FF
+   * - global route, before repair
+     - -135.4
+     - -71.3 (TNS -6,975), hold -3.8 FF
+   * - global route, after repair
+     - -98.4 (TNS -4,302), hold -13.8 FF
+     - -54.6 (TNS -1,166), hold -11.2 FF
+
+.. figure:: idf_top16_place.png
+
+   Top-16 placed (picture written by the placement stage's reports): the new regions of the
+   east slots' inbound data registers lie in the north and south margins of slots 0 and 2, west
+   of those slots' tile regions.
+
+Both global routes have no overflow, and top-16's repair ran through without a stop (7,050 nets
+across the macros and the 15,679 cells on them held). The placement is worse than top-15's
+because slot 0's outbound tile data now meets the new region above slot 0, which keeps the
+repair's buffers out of the margin on its way to the router (-39.9 ps, intake register of the
+outbound router), but from the clock tree on every stage reads better. The worst paths on the
+global routes after repair:
+
+.. code-block:: text
+
+   -54.6  g_slot[3].u_tile_in_repeater.in_data[43] -> g_slot[3].u_tile_in_repeater.out_data[43]
+   -47.4  u_band.g_bank[0].u_bank.u_macro           -> u_band.u_gather.return_data[272]
+   -11.2  u_band.g_bank[0].u_bank.write_data[138]   -> u_band.g_bank[0].u_bank.u_macro
+
+The first is slot 3's new data register, and it is a clock skew: the register's clock
+arrives at 734 ps and that of slot 3's tile repeaters at 466 ps (early, with the 5% derate),
+while its data path takes 657 ps. Clock arrivals at
+SS on the global routes, read from ``5_2_grt.odb`` with a diagnostic script outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Median arrival (ps)
+     - Tree estimate at the clock tree stage (ps)
+   * - all 12,661
+     - 687
+     - mean 662
+   * - tile margins of slots 0 and 2
+     - 620, 630
+     - 659, 662
+   * - tile margins of slots 1 and 3
+     - 529, 527
+     - 676, 649
+   * - relays_in1, relays_in3 (register tree)
+     - 691, 742
+     -
+
+The margin trees of the east slots run 722 um and more from the clock port's buffer through 9
+and 14 branch buffers, which the tree stage costs at 30 ps a buffer and 0.4 ps a um. On the global
+routes they come out about 150 ps earlier than that, and the west margins about 35 ps earlier. The
+new data registers hang on the register tree and are not on the margin trees of the margins they
+stand in. The next top run should put them on those margin trees. Whether the branch costs are
+wrong for sign-off's extraction too is to be read on the routed database before they are
+changed, since in top-12 sign-off's extraction read the top's insertion delay at about 800 ps
+where the flow's read 484.
+
+The second path is a bank's read data into the gather's return registers through an AO221x1 at
+296 ps of slew, a cell on a net across a macro that the repair holds. The third is the writer's
+one write data register, which feeds all eight banks (synthesis names it after bank 0's port).
+
+Top-16's detailed route was started at 6 threads from the repaired global routes.

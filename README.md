@@ -13,55 +13,58 @@ moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specific
 
 ## Status
 
-Figures come from the runs named in the table (records in `runs/`). The partition runs are
-core-6 (RTL 5e1d769, flow 5eec4fe), core-7 (the same RTL from its clock tree, flow 4b36b55) and
-core-8 (RTL c679190 with the candidate queue, built by make from synthesis with the flow of
-c679190, its ECO rerun with the script of 6115c7f). The top runs are top-7 to top-15 with the
-commits that `runs/third_pass.rst` to `runs/sixth_pass.rst` name. Top-12 has the top RTL of
-c9f0695, core-6's views, the flow of 5da38ae and the ECO script of b3e4897. Top-15 has the top RTL
-of 114973b, the flow of 8e171c5 and core-8's views. The RTL of both levels is complete at full
+Figures come from the runs named in the table (records in `runs/`). The build folder of the
+sixth pass was lost before this pass, so both levels were built again from synthesis by make.
+Core-9 has the partition RTL of c679190 and the flow of b968ab6, and its placement and tree
+came out as before to the tenth of a picosecond. Top-16 has the top RTL of eb8f02e (a data
+register of the inbound relay for each slot), the floorplan of 7959402, the flow of b968ab6 and
+core-9's views written from its clock tree database. Older runs: core-8 (RTL c679190, its ECO
+rerun with the script of 6115c7f), top-12 (top RTL c9f0695, core-6's views, flow 5da38ae, ECO
+b3e4897), and top-15 (top RTL 114973b, flow 8e171c5, core-8's views), with the commits that
+`runs/third_pass.rst` to `runs/seventh_pass.rst` name. The RTL of both levels is complete at full
 size, and the testbench passes its ten runs against the reference model at 128.88 candidates per
 kcycle (171.8 scaled to four lanes, against 170).
 
 The partition is scan-stitched, clock-tree-built, routed with no router violations, mended by the
-Vt-only ECO on sign-off's extraction, and written to a GDS with its LEF and its Liberty views
-(one corner a session, on sign-off's extraction). Core-8's `signoff` run is SIGNOFF OPEN with 25
-checks passing: size is open (95,344 cells against 78,000) and so is electrical, on two nets at
-up to 541 ps of slew (a reset bypass net that the flow's SDC held constant, and 11 scan enable
-pins). The flow now repairs the first kind (8147ef7), which no partition run has used yet.
+Vt-only ECO on sign-off's extraction (core-9: -3.0 ps before, +6.2 ps after), and written to a GDS
+with its LEF and its Liberty views (one corner a session, on sign-off's extraction). Core-8's
+`signoff` run is SIGNOFF OPEN with 25 checks passing, with size (95,344 cells against 78,000)
+and electrical (two nets at up to 541 ps of slew) open. Core-9's own sign-off run was started in
+this pass; see `runs/seventh_pass.rst` for how far it got.
 
 The top was routed once, in top-12 (2 h 11 min at 6 threads, 31 GB), with the four partitions of
 core-6. On sign-off's extraction it misses setup by 225.9 ps at SS and hold by 143.1 ps at FF, and
 933 pins are over the slew limit. Its sign-off run never finished DRC (memory) or the routing
-check. Since then the clock tree gives the tile margins trees of their own and the reset's first
-register a leaf near the mean, and the top's RTL has a register stage in the selector's dispatch,
-an eleventh scan chain of its own, faster selector and writer paths, copies of the last reset
-register and an intake register in the outbound router. Top-14 (dispatch stage only) placed at
--119.7 ps and reached global routing with hold at -7.2 ps at FF, but its repair stopped three
-times in the router (GRT-0228). Trial placements of the two later RTL changes read -46.1 and
--29.4 ps each. Top-15, which has both, placed at -22.5 ps and read -98.4 ps of setup and -13.8 ps
-of hold at FF on its global routes after repair, and its detailed route is running. RTL freeze is not declared until a
-routed top confirms these paths. Nothing is signed off. Open items stand in `signoff/pending`.
+check. Since then the clock tree gives the tile margins trees of their own, and the top's RTL has
+a register stage in the selector's dispatch, an eleventh scan chain of its own, faster selector
+and writer paths, copies of the last reset register, an intake register in the outbound router
+and a data register of the inbound relay for each slot. Top-16 reads -54.6 ps of setup (TNS
+-1.2 ns) and -11.2 ps of hold at FF on its global routes after repair, against -98.4 ps and
+-13.8 ps for top-15, with no overflow, and its detailed route was started. Its worst path is a
+clock skew between slot 3's new data register on the register tree and slot 3's margin tree,
+which the global routes read about 150 ps earlier than the tree stage costed it. RTL freeze is
+not declared until a routed top confirms these paths. Nothing is signed off. Open items stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 926 ps (1.08 GHz) | partition: +5.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed) | core-8, top-12 |
-| Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps | core-8, top-15 |
+| Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 16 pins of two nets at SS (541 ps against 320 ps); 25 checks pass | core-8 |
 | Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped for memory with only markers of rules that are not judged in its first window, and the routing check unfinished (74 markers in its first 12 tiles) | top-12 |
 | Hold | SS, TT, FF | partition: +2.1 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-8, top-12 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1: 112 port rows, the ready outputs of the tile and candidate ports up to 306 ps over (missed) | top-12 |
-| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own for 12,274 flops at synthesis (top-15), 10 of up to 1,200 and the 48 partition chains traced on top-12's final database | core-8, top-12, top-15 |
+| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops (top-16), 10 of up to 1,200 and the 48 partition chains traced on top-12's final database | core-8, top-12, top-16 |
 | SLVT share | at most 25% | partition 9.1% after the ECO, top 7.8% (own clock report) | core-8, top-12 |
 | Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass, after the ECO moved one leaf to LVT); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-8, top-12 |
 | Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 54.3% at floorplan | core-8 |
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 43.6% at floorplan, 10.4 um between slots | top-7 to top-11 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes) | core-6, top-12 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
-| Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL 114973b) |
-| Cells | about 120,000 in all | 102,418 per partition and 66,510 at the top synthesized (missed) | core-8, top-15 |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | RTL of 114973b, bench of bae4a07 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.72% of branches | RTL of 114973b, bench of bae4a07 |
+| Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL eb8f02e) |
+| Cells | about 120,000 in all | 102,418 per partition and 67,519 at the top synthesized (missed) | core-8, top-16 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | RTL of eb8f02e, bench of bae4a07 |
+| Coverage | 90% of lines and branches | 99.55% of lines, 98.72% of branches | RTL of eb8f02e, bench of bae4a07 |
 
 ## Layout of the repository
 
@@ -130,8 +133,9 @@ grid changes.
   is not known yet.
 - In function mode the north slots' scan outputs and inputs crossed the die to the south scan pins
   within the 480 ps port budget that covers every port, and after top-15's clock tree they missed
-  it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a), which
-  no top run has used yet.
+  it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a). In
+  top-16 slot 1's scan outputs still missed the budget by up to 48.5 ps after the clock tree,
+  behind a partition output of 157 ps slew.
 - The candidate repeaters keep the original relay stage (`idf_skid`), because the new one kept
   96 more flops whose inputs are constant.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
@@ -140,7 +144,12 @@ grid changes.
   parasitics` inside the flow. It could not mend the scan enable slew of core-6, nor the 70-load
   net of core-7; nothing in the flow limits fanout.
 - The top's clock branches to the partitions and the margins are costed at 30 ps a buffer and
-  0.4 ps a um, from the placement estimate of a diagnostic; nothing yet checks them after routing.
+  0.4 ps a um, from the placement estimate of a diagnostic. On top-16's global routes the east
+  margins' trees came out about 150 ps earlier than that cost and the west margins' about 35 ps,
+  and the partitions' clock pins 60 ps early to 65 ps late. Sign-off's extraction of a routed
+  top has not yet been read for them.
+- The new data registers of the inbound relay for the east slots hang on the register tree, not
+  on the margin trees of the margins that they stand in (top-16, -54.6 ps on global routing).
 - The floorplan check's keep-out wire item has not been seen to fail on a bad input; the script
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
