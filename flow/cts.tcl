@@ -56,13 +56,23 @@ foreach inst [$block getInsts] {
 # The tile repeaters stand in the margins behind the partitions, and the tree builder fed them
 # across the partitions: on sign-off's extraction of top-12 they were clocked up to 330 ps after
 # the band's registers. Each margin gets a tree of its own below.
+# The inbound relay's data registers for the east slots stand in the margins of slots 0 and 2
+# and join those margins' trees. On the register tree, slot 3's register was clocked 215 ps after
+# slot 3's margin on top-16's global routes.
+set margin_of [dict create relays_in1 tile_slot0 relays_in3 tile_slot2]
 set held_margins [dict create]
+set margin_regions {}
 set clock_port_net [[$block findBTerm clk] getNet]
 foreach region [$block getRegions] {
   set name [$region getName]
-  if {![string match tile_slot* $name]} {
+  if {[string match tile_slot* $name]} {
+    set margin $name
+  } elseif {[dict exists $margin_of $name]} {
+    set margin [dict get $margin_of $name]
+  } else {
     continue
   }
+  lappend margin_regions $name
   set sinks {}
   foreach inst [[$block findGroup $name] getInsts] {
     set iterm [$inst findITerm CLK]
@@ -72,7 +82,7 @@ foreach region [$block getRegions] {
     lappend sinks $iterm
     $iterm disconnect
   }
-  dict set held_margins $name $sinks
+  dict lappend held_margins $margin {*}$sinks
 }
 puts "Margin registers held off the tree: [join [lmap {name sinks} $held_margins {list $name [llength $sinks]}]]"
 
@@ -274,7 +284,7 @@ proc centre {points} {
 }
 
 set margin_boxes {}
-dict for {region -} $held_margins {
+foreach region $margin_regions {
   set box [lindex [[$block findRegion $region] getBoundaries] 0]
   lappend margin_boxes $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
