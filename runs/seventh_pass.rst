@@ -79,6 +79,31 @@ The global route has no overflow, and the detailed route ends with 0 violations 
 at 8 threads (31.6 GB peak). The ECO moved one clock buffer and one slew driver to a faster
 flavour and three cells to RVT for hold.
 
+The own checks on core-9's final database all pass (``make`` of the partition's report targets,
+clock reports on sign-off's extraction):
+
+.. code-block:: text
+
+   register     14110     253.4     297.4     314.2      60.7  active_config[455]$_SDFFE_PN0P_/CLK
+   cells       111868   85975   15448   10445       0  SLVT 9.3% (at most 25.0%)
+   PASS scan_chains: 12 chains of at least 12, longest 1176 of at most 1200
+   check_floorplan: all passed
+   scan_shift_sim: 12 chains, 1303 shift cycles, seed 1
+   scan_shift_sim: PASS
+   reset_xcheck: idf_core netlist, 7 control outputs, reset rst_n active low for 8 cycles, 64 cycles checked, memories fakeram_256x64
+   reset_xcheck: PASS
+
+The first line is the register clock latency at TT (mean 297.4 ps, spread 60.7 ps).
+
+Core-9's sign-off did not finish. Its first run failed bench and coverage on two runs that the
+partition's bench list (``designs/idf_core.json``) still named after the bench had folded them
+into others (``lengths`` and ``reset_random``), so it was stopped, and the list now holds the
+top bench's ten runs (66eff65). The next two runs shared the machine with top-16's detailed
+route (31 GB), and a memory guard ended each of them when less than 2.5 GB and then 1 GB were
+left. Before that the last run had passed lock, placement, structure, design, grid, bench (13 of 13), crossings, coverage and
+equiv, with size open at 95,344 cells as in core-8. Slack, clocks, electrical, DRC, LVS and the
+rest were not run on core-9. It has to run with no detailed route beside it.
+
 Top-16
 ------
 
