@@ -11,10 +11,18 @@ export QT_QPA_PLATFORM := offscreen
 
 NUM_THREADS ?= 8
 CLOCK_PERIOD := 926
-STAGE_TIMEOUT := 10800
 PYTHON := python3
 YOSYS := yosys
 OPENROAD := openroad -threads $(NUM_THREADS) -no_init -exit
+
+# Detailed routing may take its own thread count, since it is the longest stage and the top's
+# takes over three hours at 6 threads (top-16: 1 h 12 min for its first of several passes). Its
+# result repeats at a fixed count, which its stamp holds.
+ROUTE_THREADS ?= $(NUM_THREADS)
+THREADS_5_3_route = $(ROUTE_THREADS)
+OPENROAD_5_3_route = openroad -threads $(ROUTE_THREADS) -no_init -exit
+STAGE_TIMEOUT := 10800
+STAGE_TIMEOUT_5_3_route := 21600
 
 CORE := build/idf_core
 TOP := build/idf_top
@@ -65,7 +73,7 @@ endef
 define run
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "$(1): $(3)"
-	@timeout $(STAGE_TIMEOUT) $(2) > $(1)/logs/$(3).log 2>&1 || \
+	@timeout $(or $(STAGE_TIMEOUT_$(3)),$(STAGE_TIMEOUT)) $(2) > $(1)/logs/$(3).log 2>&1 || \
 	  { tail -40 $(1)/logs/$(3).log; echo "FAIL $(3), log in $(1)/logs/$(3).log"; exit 1; }
 endef
 
@@ -73,9 +81,9 @@ endef
 # further inputs $(5) and environment $(6)
 define stage
 $(1)/$(2).hash: FORCE | $(1)/$(3).odb $(5)
-	$$(call stamp,$(1)/$(3).odb $(4) flow/platform.tcl $(5),$(NUM_THREADS) $(6))
+	$$(call stamp,$(1)/$(3).odb $(4) flow/platform.tcl $(5),$$(or $$(THREADS_$(2)),$(NUM_THREADS)) $(6))
 $(1)/$(2).odb: $(1)/$(2).hash
-	$$(call run,$(1),env OUT_DIR=$(1) $(6) $$(OPENROAD) $(4),$(2))
+	$$(call run,$(1),env OUT_DIR=$(1) $(6) $$(or $$(OPENROAD_$(2)),$$(OPENROAD)) $(4),$(2))
 endef
 
 # The final stage starts from the ECO stage, which repairs the routed database on sign-off's
