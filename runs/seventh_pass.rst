@@ -95,14 +95,28 @@ clock reports on sign-off's extraction):
 
 The first line is the register clock latency at TT (mean 297.4 ps, spread 60.7 ps).
 
-Core-9's sign-off did not finish. Its first run failed bench and coverage on two runs that the
-partition's bench list (``designs/idf_core.json``) still named after the bench had folded them
-into others (``lengths`` and ``reset_random``), so it was stopped, and the list now holds the
-top bench's ten runs (66eff65). The next two runs shared the machine with top-16's detailed
-route (31 GB), and a memory guard ended each of them when less than 2.5 GB and then 1 GB were
-left. Before that the last run had passed lock, placement, structure, design, grid, bench (13 of 13), crossings, coverage and
-equiv, with size open at 95,344 cells as in core-8. Slack, clocks, electrical, DRC, LVS and the
-rest were not run on core-9. It has to run with no detailed route beside it.
+Core-9's first sign-off run failed bench and coverage on two runs that the partition's bench
+list (``designs/idf_core.json``) still named after the bench had folded them into others
+(``lengths`` and ``reset_random``), so it was stopped, and the list now holds the top bench's ten
+runs (66eff65). The next two runs shared the machine with top-16's detailed route (31 GB), and a
+memory guard ended each of them when less than 2.5 GB and then 1 GB were left. With the detailed
+route stopped, ``signoff run signoff/idf_core.toml --record`` ran through in 37 minutes:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 381 s
+         fail slew/func/FF: 11 pins over; worst u_mapper.u_divide_high.divisor[8]$_DFFE_PP_/SE 0.3262 ns (at most 0.32)
+         fail slew/shift/FF: 11 pins over; worst u_mapper.u_divide_high.divisor[8]$_DFFE_PP_/SE 0.3262 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 391 s
+   PASS  drc          3 of 3 items passed, 1922 s
+   PASS  clocks       10 of 10 items passed, 1979 s
+   SIGNOFF OPEN idf_core (not signed off): 25 passed; open: size, electrical
+
+Setup slack is +6.2 ps and hold slack +1.3 ps over the corners, at 57.7 mW (``runs/signoff.csv``).
+The reset bypass net that core-8 drove at 541 ps is no longer over the limit, so lifting
+``test_mode``'s case for the slew repair worked. What is left is one scan enable net of the
+mapper's high divider, 6 ps over at FF in both modes, which the repairs left and the Vt-only ECO
+cannot split.
 
 Top-16
 ------
@@ -187,4 +201,20 @@ The second path is a bank's read data into the gather's return registers through
 296 ps of slew, a cell on a net across a macro that the repair holds. The third is the writer's
 one write data register, which feeds all eight banks (synthesis names it after bank 0's port).
 
-Top-16's detailed route was started at 6 threads from the repaired global routes.
+Top-16's detailed route was started at 6 threads from the repaired global routes. Its first pass
+took 1 h 12 min and left 44,528 violations (31.3 GB peak), most of them end-of-line keep-outs
+on M2 and shorts on M2 and M6:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1978      0    472      0    339      0     40      0    177      0     13
+   Metal Spacing      163    721      0   2774      0    567      0    235      0    552      0     49
+   Short                0   3305     97    917     26    642    106    543    324   3252    100    183
+   eolKeepOut           0  10389      0   1524      0   1588      0    270      0    755      0     39
+
+Its second pass went at about 10% in 10 minutes, so the route could not end within the
+stage's 3 h limit nor before this pass had to close, and it was stopped to give core-9's
+sign-off the machine. Its global routes are kept. Detailed routing now takes its own thread
+count (``ROUTE_THREADS``) and a 6 h limit (a1c6979), so that the top's route can run with the
+machine to itself at more threads.

@@ -27,10 +27,10 @@ kcycle (171.8 scaled to four lanes, against 170).
 
 The partition is scan-stitched, clock-tree-built, routed with no router violations, mended by the
 Vt-only ECO on sign-off's extraction (core-9: -3.0 ps before, +6.2 ps after), and written to a GDS
-with its LEF and its Liberty views (one corner a session, on sign-off's extraction). Core-8's
-`signoff` run is SIGNOFF OPEN with 25 checks passing, with size (95,344 cells against 78,000)
-and electrical (two nets at up to 541 ps of slew) open. Core-9's own sign-off run was started in
-this pass; see `runs/seventh_pass.rst` for how far it got.
+with its LEF and its Liberty views (one corner a session, on sign-off's extraction). Core-9's
+`signoff` run is SIGNOFF OPEN with 25 checks passing (setup +6.2 ps, hold +1.3 ps, DRC, LVS,
+clocks and the rest). Size is open (95,344 cells against 78,000), and so is electrical, on one
+scan enable net of 11 pins at 326 ps of slew at FF against 320. Core-9's own checks pass.
 
 The top was routed once, in top-12 (2 h 11 min at 6 threads, 31 GB), with the four partitions of
 core-6. On sign-off's extraction it misses setup by 225.9 ps at SS and hold by 143.1 ps at FF, and
@@ -48,17 +48,17 @@ not declared until a routed top confirms these paths. Nothing is signed off. Ope
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +5.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed) | core-8, top-12 |
+| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed), -54.6 ps on top-16's global routes | core-9, top-12, top-16 |
 | Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
-| Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 16 pins of two nets at SS (541 ps against 320 ps); 25 checks pass | core-8 |
+| Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 11 pins of one scan enable net at FF (326 ps against 320 ps); 25 checks pass | core-9 |
 | Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped for memory with only markers of rules that are not judged in its first window, and the routing check unfinished (74 markers in its first 12 tiles) | top-12 |
-| Hold | SS, TT, FF | partition: +2.1 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-8, top-12 |
+| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-9, top-12 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1: 112 port rows, the ready outputs of the tile and candidate ports up to 306 ps over (missed) | top-12 |
 | Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops (top-16), 10 of up to 1,200 and the 48 partition chains traced on top-12's final database | core-8, top-12, top-16 |
-| SLVT share | at most 25% | partition 9.1% after the ECO, top 7.8% (own clock report) | core-8, top-12 |
-| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass, after the ECO moved one leaf to LVT); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-8, top-12 |
-| Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 54.3% at floorplan | core-8 |
-| Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 43.6% at floorplan, 10.4 um between slots | top-7 to top-11 |
+| SLVT share | at most 25% | partition 9.3% after the ECO, top 7.8% (own clock report) | core-9, top-12 |
+| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-9, top-12 |
+| Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 54.3% at floorplan | core-9 |
+| Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 44.9% at floorplan, 10.4 um between slots | top-16 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes) | core-6, top-12 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
 | Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL eb8f02e) |
@@ -163,5 +163,10 @@ grid changes.
   register, because a random start state reads them before reset.
 - Icarus cannot parse some of the RTL, so the four-state reset check runs on netlists only.
 - The bench's ten runs simulate 1.29 million cycles, about 25 s of simulation summed, and
-  sign-off's bench check took 57 s while two mutant runs shared the machine, against a limit of
-  40 s for all runs together. The run of two whole frames alone needs 750,000 cycles.
+  sign-off's bench check read 42 s for all runs in a clean-clone CI run beside a detailed route
+  (57 s beside two mutant runs before), against a limit of 40 s for all runs together, which it
+  notes as slowing gatesim and mutants. The run of two whole frames alone needs 750,000 cycles.
+- A top detailed route at 6 threads did not end within 3 h (top-16: 1 h 12 min for its first
+  pass, 44,528 violations left), so no top has been routed since top-12. The route now has its
+  own thread count and a 6 h limit, and it needs the machine to itself, since nothing else of
+  size fits beside its 31 GB.
