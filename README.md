@@ -40,7 +40,8 @@ a register stage in the selector's dispatch, an eleventh scan chain of its own, 
 and writer paths, copies of the last reset register, an intake register in the outbound router
 and a data register of the inbound relay for each slot. Top-16 reads -54.6 ps of setup (TNS
 -1.2 ns) and -11.2 ps of hold at FF on its global routes after repair, against -98.4 ps and
--13.8 ps for top-15, with no overflow, and its detailed route was started. Its worst path is a
+-13.8 ps for top-15, with no overflow. Its detailed route was stopped after its first pass
+(44,528 violations after 1 h 12 min at 6 threads), and its global routes are kept. Its worst path is a
 clock skew between slot 3's new data register on the register tree and slot 3's margin tree,
 which the global routes read about 150 ps earlier than the tree stage costed it. RTL freeze is
 not declared until a routed top confirms these paths. Nothing is signed off. Open items stand in
