@@ -180,7 +180,7 @@ something follows the table.
    * - core-9
      - idf_core
      - c679190 as core-8, flow of b968ab6 (slew repair with test_mode's case lifted, 25% slew margin at global routing)
-     - routed, ECO, GDS, views; signoff running
+     - routed, ECO, GDS, views; signoff OPEN (size, electrical)
      - 110,038 placed
      - +6.2 after the ECO on sign-off's extraction (-3.0 before); -31.1 on global routing after repair
      - 0 after the ECO; -530 on global routing
@@ -279,7 +279,7 @@ something follows the table.
    * - top-16
      - idf_top
      - eb8f02e (a data register of the inbound relay for each slot), floorplan of 7959402, flow of b968ab6, core-9's views from its clock tree
-     - global route and repair; detailed route running
+     - global route and repair; detailed route stopped after its first pass (44,528 violations, 1 h 12 min at 6 threads)
      - 104,448 placed (67,519 synthesized, 12,661 scan flops)
      - -39.9 placed; -48.5 (clock tree); -71.3 on global routing before repair, -54.6 after
      - -606 placed; -1,166 on global routing after repair
@@ -287,11 +287,22 @@ something follows the table.
      - 0 (resistance-aware)
      - not run
      - as top-7, 45.6%
+   * - top-17
+     - idf_top
+     - eb8f02e, top-16's placement, clock tree of 17ea2c4 (the inbound data registers on the margin trees), core-9's views from its clock tree
+     - global route and repair
+     - as top-16
+     - -58.2 (clock tree); -53.2 on global routing before and after repair
+     - -466 (clock tree); -521 on global routing after repair
+     - +8.3 FF (clock tree); -8.8 FF on global routing
+     - 0 (resistance-aware)
+     - not run
+     - as top-16
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
 signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
 OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
-top-16) and
+top-16, top-17) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -218,3 +218,32 @@ stage's 3 h limit nor before this pass had to close, and it was stopped to give 
 sign-off the machine. Its global routes are kept. Detailed routing now takes its own thread
 count (``ROUTE_THREADS``) and a 6 h limit (a1c6979), so that the top's route can run with the
 machine to itself at more threads.
+
+Top-17: the data registers on the margin trees (commit 17ea2c4)
+---------------------------------------------------------------
+
+Top-17 is top-16's placement (its stage files copied, so make reran only the two scan stages,
+which wrote the same databases) with the clock tree of 17ea2c4, which puts the east slots'
+inbound data registers on the margin trees of slots 0 and 2 (666 registers on each of those
+trees). It was taken through its global route and repair while core-9's sign-off ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-16
+     - top-17
+   * - clock tree, after repair
+     - -48.5 (TNS -766), hold +8.5 FF
+     - -58.2 (TNS -466), hold +8.3 FF
+   * - global route, before repair
+     - -71.3 (TNS -6,975), hold -3.8 FF
+     - -53.2 (TNS -4,605), hold -25.4 FF
+   * - global route, after repair
+     - -54.6 (TNS -1,166), hold -11.2 FF
+     - -53.2 (TNS -521), hold -8.8 FF
+
+Slot 3's data register is no longer among the worst paths. What is left on top are the banks'
+read data into the gather's return registers (-53.2 ps, from bank 1) and the write data register
+into bank 0 for hold, both on nets across the macros that the repair holds. Top-17 has no
+overflow and is the one to route next, with the machine to itself.

@@ -43,7 +43,10 @@ and a data register of the inbound relay for each slot. Top-16 reads -54.6 ps of
 -13.8 ps for top-15, with no overflow. Its detailed route was stopped after its first pass
 (44,528 violations after 1 h 12 min at 6 threads), and its global routes are kept. Its worst path is a
 clock skew between slot 3's new data register on the register tree and slot 3's margin tree,
-which the global routes read about 150 ps earlier than the tree stage costed it. RTL freeze is
+which the global routes read about 150 ps earlier than the tree stage costed it. Top-17, the
+same placement with those registers on the margin trees (17ea2c4), reads -53.2 ps (TNS -0.5 ns)
+and -8.8 ps of hold at FF after the repair, its worst paths the banks' read data into the
+gather, and it is the next top to route. RTL freeze is
 not declared until a routed top confirms these paths. Nothing is signed off. Open items stand in
 `signoff/pending`.
 
