@@ -152,8 +152,9 @@ grid changes.
   margins' trees came out about 150 ps earlier than that cost and the west margins' about 35 ps,
   and the partitions' clock pins 60 ps early to 65 ps late. Sign-off's extraction of a routed
   top has not yet been read for them.
-- The new data registers of the inbound relay for the east slots hang on the register tree, not
-  on the margin trees of the margins that they stand in (top-16, -54.6 ps on global routing).
+- The banks' read data reach the gather's return registers through cells on nets across the
+  macros, which the repair after global routing holds (top-17: -53.2 ps from bank 1), and the
+  writer's one write data register feeds all eight banks (hold at bank 0, -8.8 ps at FF).
 - The floorplan check's keep-out wire item has not been seen to fail on a bad input; the script
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
