@@ -93,9 +93,9 @@ FINAL_SOURCE ?= 5_4_eco
 # Sign-off's extraction of the routed database, for the ECO stage
 eco_spefs = $(1)/eco/parasitics/SS.spef $(1)/eco/parasitics/FF.spef
 $(call eco_spefs,$(CORE)) &: $(CORE)/5_3_route.odb
-	$(call run,$(CORE),signoff run signoff/idf_core.toml --only parasitics -D final=5_3_route --out $(CORE)/eco,eco_parasitics)
+	$(call run,$(CORE),signoff run signoff/idf_core.toml --only parasitics -D final=5_3_route -D core_build=$(CORE) --out $(CORE)/eco,eco_parasitics)
 $(call eco_spefs,$(TOP)) &: $(TOP)/5_3_route.odb
-	$(call run,$(TOP),signoff run signoff/idf_top.toml --only parasitics -D final=5_3_route --out $(TOP)/eco,eco_parasitics)
+	$(call run,$(TOP),signoff run signoff/idf_top.toml --only parasitics -D final=5_3_route -D top_build=$(TOP) --out $(TOP)/eco,eco_parasitics)
 
 # Level settings
 CORE_ENV := DESIGN=idf_core SDC_FILE=constraints/idf_core_flow.sdc BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS=
@@ -181,7 +181,7 @@ ifeq ($(CORE_VIEW_SOURCE),6_final)
 VIEW_SPEFS := $(VIEW_RC)/SS.spef $(VIEW_RC)/FF.spef $(VIEW_RC)/TT.spef
 view_spef = VIEW_SPEF=$(VIEW_RC)/$(1).spef
 $(VIEW_SPEFS) &: $(CORE)/6_final.odb
-	$(call run,$(CORE),signoff run signoff/idf_core.toml --only parasitics --out $(CORE)/view_rc,view_parasitics)
+	$(call run,$(CORE),signoff run signoff/idf_core.toml --only parasitics -D core_build=$(CORE) --out $(CORE)/view_rc,view_parasitics)
 else
 VIEW_SPEFS :=
 view_spef =
@@ -261,7 +261,8 @@ signoff: all
 	@status=0; $(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; exit $$status
 signoff-levels:
-	@status=0; signoff run signoff/idf_core.toml || status=1; signoff run signoff/idf_top.toml || status=1; exit $$status
+	@status=0; signoff run signoff/idf_core.toml -D core_build=$(CORE) || status=1; \
+	  signoff run signoff/idf_top.toml -D top_build=$(TOP) || status=1; exit $$status
 signoff-checks: $(FLAT_REPORTS) $(LEVEL_REPORTS)
 # A table that shows a miss is kept for the record.
 .PRECIOUS: build/flat/%/ports.txt

@@ -5,11 +5,13 @@ design = "designs/idf_core.json"
 # The final database, or the routed one for the extraction that the ECO stage reads
 [vars]
 final = "6_final"
+# The partition's build folder (make's CORE)
+core_build = "build/idf_core"
 
 [files]
-synth = "build/idf_core/1_synth.v"
-odb = "build/idf_core/$final.odb"
-gds = "build/idf_core/6_final.gds"
+synth = "$core_build/1_synth.v"
+odb = "$core_build/$final.odb"
+gds = "$core_build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

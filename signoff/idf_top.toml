@@ -7,11 +7,13 @@ design = "design.json"
 core_views = "built"
 # The final database, or the routed one for the extraction that the ECO stage reads
 final = "6_final"
+# The top's build folder (make's TOP)
+top_build = "build/idf_top"
 
 [files]
-synth = "build/idf_top/1_synth.v"
-odb = "build/idf_top/$final.odb"
-gds = "build/idf_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/$final.odb"
+gds = "$top_build/6_final.gds"
 
 # Signals stop at M7, and the chip grid on M8 and M9 carries only the supplies.
 [routing]
