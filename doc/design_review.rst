@@ -132,11 +132,13 @@ run that covers it. A check that has not run on the design yet is marked as such
 Surviving mutants
 -----------------
 
-The mutant check draws 30 mutants over all modules and 20 more in control logic. With the register
-stage in the selector's dispatch (commit 973e5f9) the draw moved, and CI read 24 of 30 (bar 26).
-The denser ``steep`` pose below now catches the gather queue mutant, which brings the score to
-25 of 30, one short of the bar. The survivors were traced by hand and by monitors bound to a copy of the RTL outside the
-bench.
+The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level.
+The top's draw on the RTL of eb8f02e left 26 of 30 and 18 of 20 caught, and the partition's draw
+in core-9's sign-off 28 of 30 and 15 of 20. The survivors of both draws were traced by hand and by
+monitors bound to a copy of the RTL outside the bench, and the table gives each finding. Where
+legal traffic can expose a survivor, a case now does, and the mutated copy was seen to fail that
+run. The new catches were seen on hand-mutated copies and on sign-off's partition mutant netlist,
+and the scores of a new draw are in the next sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +179,52 @@ bench.
        mutant.
      - open, a delay only
    * - ``!start_after`` stuck at 1 in the dispatch's ``done_next`` (control draw)
-     - The window moves on while a frame-start token still waits for room, so a slot can miss its
-       token and keep the old configuration. It needs the keyframe's first beat of a frame while
-       one slot queue is full, which legal traffic can give (dense candidates in the last window of
-       band 49). No case has that yet.
-     - open
+     - The window moves on while a frame-start token still waits for room, so every slot misses its
+       token and keeps the old configuration. It needs the keyframe's first beat of a frame while
+       one slot queue is full. In ``frames`` the last row of slot 2's tile in window 4 of band 49 is
+       textured throughout, and the burst of candidates keeps slot 2's queue full at both frame
+       changes, where the token waits 14 cycles for room. With the mutant the partitions stay on
+       the configuration of frame 0 and the run stops on its watchdog.
+     - ``frames``
+   * - bit 8 of lane 1's second best stuck at 0 in its compare with the best (partition draw)
+     - When a lower best replaces a best at most 256 under the second best, the second best keeps
+       its old value instead of the old best. That changes a result only when the ratio test falls
+       between the two values and the match has an observation, and only in lane 1. The
+       ``reconfig`` case now has the scene and pose of ``adjacent`` with noise of amplitude 2 and a
+       gradient minimum of 12,000, and pixel (536, 9) walks past such a pair (8,803 and 8,963,
+       final best 5,970). A monitor on a copy of the RTL showed it searched in lane 1 after the
+       last reset of ``reset_in``. The mutant accepts the match and changes beat 150 of slot 0's
+       tile 2. The same change in ``adjacent`` itself lost that run's catch of a subpixel divider
+       mutant of the top draw.
+     - ``reset_in``, on one event
+   * - ``pop`` stuck at 1 in the count of the fusion unit's sum FIFO (partition draw)
+     - The count then drops in every cycle without a push, so the FIFO reads as empty one cycle in
+       four. The sum reciprocal is issued in slot 10 of stage 3 and returns ten cycles later, in
+       slot 5 of the next period, so it is always there when stage 4 ends. The mutant can only hold
+       a period at slot 15 for one more cycle, and the data still come from the true pointers. In
+       the sign-off's mutant netlist the workload read 128.61 candidates per kcycle (171.48 at four
+       lanes) against 128.88 (171.84).
+     - open, a delay only
+   * - ``phase == 4'd15`` stuck at 1 in the load of the mapper's ``delta_y`` (partition draw)
+     - ``delta_y`` is then loaded at every advance, but station 3 reads it only in phase 0, and the
+       cycle before phase 0 is always an advancing phase 15, so the value read is the same.
+     - none possible, equivalent
+   * - ``entry_booked[e][l] != 2'd0`` inverted in the gather client's ``lane_unbooked`` (partition
+       draw, two mutants)
+     - A lane without bookings is then treated as one that holds bookings, so no lane takes the
+       last free word buffer entry. A lane that holds bookings loads them in sample order and frees
+       them, so nothing stalls for good, and only the timing of gather requests changes. In the
+       sign-off's mutant netlist the workload read 129.04 and 129.03 candidates per kcycle against
+       128.88.
+     - open, a delay only
+   * - ``start`` inverted in the load of lane 0's ``tile`` (partition draw)
+     - The register then follows the tile bit of the search unit's segment register, and the rank
+       stage takes it at the segment's first score. Until then the lane is busy, and a window-end
+       token leaves the segment register only when every lane is idle, so the register holds a
+       segment or the token of the same window, with the same tile bit.
+     - none possible under legal traffic
+   * - ``FRAME_SWAP`` case match stuck at 0 in the mapper's ``frame_state`` (partition draw)
+     - The mapper then returns to idle after the swap and never sends the frame-start segment. The
+       swap and ``cfg_ack`` come from the swap state, which is kept. The segment itself only passes
+       empty lanes, and fusion drops it, so a few cycles of timing change.
+     - none possible under legal traffic

@@ -165,9 +165,18 @@ def dark_pixel(scene, x, y):
     return any((tiles >> (column // TILE_COLUMNS)) & 1 for column in (x - 1, x, x + 1) if 0 <= column < FRAME_WIDTH)
 
 
+def dense_pixel(scene, x, y):
+    """The last dense_rows rows are textured everywhere in the tile columns of the dense_tiles mask."""
+    if y < FRAME_HEIGHT - scene.get("dense_rows", 0):
+        return False
+    return bool((scene.get("dense_tiles", 0) >> (x // TILE_COLUMNS)) & 1)
+
+
 def region_active(scene, x, y):
     if dark_pixel(scene, x, y):
         return False
+    if dense_pixel(scene, x, y):
+        return True
     shift = scene["region_shift"]
     code = hash32((scene["seed"] + 0x9E3779B9) ^ (((y >> shift) << 16) | (x >> shift))) & 0xFFFF
     edge = scene["edge_width"]
@@ -222,6 +231,8 @@ def key_image(scene):
     edge = scene["edge_width"]
     at_edge = (xs < edge) | (xs >= FRAME_WIDTH - edge) | (ys < edge) | (ys >= FRAME_HEIGHT - edge)
     active = np.where(at_edge, code < scene["edge_density"], code < scene["density"])
+    dense_columns = ((scene.get("dense_tiles", 0) >> (xs // TILE_COLUMNS)) & 1).astype(bool)
+    active |= (ys >= FRAME_HEIGHT - scene.get("dense_rows", 0)) & dense_columns
     dark_columns = np.array([dark_pixel(scene, x, 0) for x in range(FRAME_WIDTH)]) if scene.get("dark_rows", 0) else False
     active &= ~((ys < scene.get("dark_rows", 0)) & dark_columns)
     return np.where(active, texture, scene["flat"]).astype(np.int64)

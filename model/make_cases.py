@@ -72,10 +72,10 @@ def shift_warp(shift_x, shift_y, noise=6, seed=0x51AB):
 
 
 def scene(seed, lattice_shift=1, region_shift=2, density=65536, edge_width=0, edge_density=0, flat=128, dark_rows=0,
-          dark_tiles=0):
+          dark_tiles=0, dense_rows=0, dense_tiles=0):
     return {"seed": seed, "lattice_shift": lattice_shift, "region_shift": region_shift, "density": density,
             "edge_width": edge_width, "edge_density": edge_density, "flat": flat, "dark_rows": dark_rows,
-            "dark_tiles": dark_tiles}
+            "dark_tiles": dark_tiles, "dense_rows": dense_rows, "dense_tiles": dense_tiles}
 
 
 def prior(mode=0, seed=0, mean_base=0, fraction=16, variance_base=1, variance_mask=0):
@@ -194,6 +194,8 @@ def evaluate(case):
         check_stale_words(case, *case["stale_words"])
     if "band_words" in case:
         check_band_words(case, *case["band_words"])
+    if "close_minima" in case:
+        check_close_minima(case, *case["close_minima"])
 
     # A status packet counts the errors of every packet up to its frame's last tile. No case puts a
     # bad packet or a framing error near a frame boundary, because its count would then depend on
@@ -295,6 +297,48 @@ def band_words_shared(frame, cfg, band, slot):
     return shared
 
 
+def check_close_minima(case, x, y):
+    """Checks that pixel (x, y) of the first frame is rejected by its ratio test, and that it would be
+    accepted, with an observation, if the second best had kept its value at one of the steps where a
+    lower best replaced a best at most 256 under the second best."""
+    frame = case["frames"][0]
+    packets = [packet_beats(entry, case["frames"], case["configs"]) for entry in case["script"]]
+    _, commits, _, _ = m.route_packets(packets)
+    cfg = m.config_fields(commits[0])
+    band, window = y // m.BAND_ROWS, x // m.WINDOW_COLUMNS
+    slot = (x % m.WINDOW_COLUMNS) // m.TILE_COLUMNS
+    candidate = next(c for c in m.select_window(frame["key"], cfg, band, window)[slot] if (c["x"], c["y"]) == (x, y))
+    content = tile_content(0, band, window, slot)
+    record = m.map_candidate(cfg, candidate, *prior_pixel(frame["prior"], content, m.tile_index(x, y)))
+    first, last = record["search"]
+    samples = {j: m.bilinear(frame["new"], m.sample_position(record["start"], record["step"], j))
+               for j in range(first - 2, last + 3)}
+    errors = [m.ssd(candidate["references"], [samples[i - 2 + k] for k in range(5)]) for i in range(first, last + 1)]
+
+    # Walk as best_and_second() does, but keep the second at the replacement numbered keep
+    def walk(keep):
+        best = second = m.SSD_LIMIT
+        best_index = 0
+        replacement = 0
+        for i, value in enumerate(errors):
+            if value < best:
+                if i >= best_index + 2:
+                    if replacement != keep or not best < second <= best + 256:
+                        second = min(second, best)
+                    replacement += 1
+                best, best_index = value, i
+            elif i >= best_index + 2:
+                second = min(second, value)
+        return best, second
+
+    assert walk(-1) == m.best_and_second(errors, 0, len(errors) - 1)[:2]
+    assert not m.match_accepted(cfg, *walk(-1)), f"pixel ({x}, {y}) is accepted"
+    assert any(m.match_accepted(cfg, *walk(keep)) for keep in range(len(errors))), \
+        f"no close minima decide the ratio test of pixel ({x}, {y})"
+    lx, ly = m.DIRECTIONS[candidate["direction"]]
+    assert candidate["gx"] * lx + candidate["gy"] * ly != 0 and candidate["references"][3] != candidate["references"][1]
+
+
 def check_framing(case):
     """Counts the framing errors of the injected streams with the writer's and selector's rules."""
     for frame in range(len(case["frames"])):
@@ -328,9 +372,9 @@ def frame_block(frame):
     words = [key["seed"], key["lattice_shift"], key["region_shift"], key["density"], key["edge_width"],
              key["edge_density"], key["flat"], key["dark_rows"],
              warp["scale_x"], warp["offset_x"], warp["scale_y"], warp["offset_y"], warp["noise_amplitude"],
-             warp["noise_seed"], key["dark_tiles"], 0,
+             warp["noise_seed"], key["dark_tiles"], key["dense_rows"],
              params["mode"], params["seed"], params["mean_base"], params["fraction"], params["variance_base"],
-             params["variance_mask"], 0, 0]
+             params["variance_mask"], key["dense_tiles"], 0]
     return [word & m.MASK32 for word in words]
 
 
@@ -407,8 +451,11 @@ def case_workload():
 
 
 def case_frames():
-    # Frame 0 zooms about the image centre, frame 1 translates up and to the right
-    key = scene(0xF4A3E5, region_shift=2, density=220, edge_width=24, edge_density=3500, flat=100)
+    # Frame 0 zooms about the image centre, frame 1 translates up and to the right. The last row of
+    # slot 2's tile in window 4 is textured throughout, so that a burst of candidates at the end of
+    # band 49 keeps slot 2's queue full when the next frame-start token is dispatched.
+    key = scene(0xF4A3E5, region_shift=2, density=220, edge_width=24, edge_density=3500, flat=100, dense_rows=1,
+                dense_tiles=1 << 18)
     zoom = 1.0 - 0.125
     frames = [
         {"key_scene": key,
@@ -551,10 +598,23 @@ def short_scene(name, seed, bands, **extra):
 def case_reconfig():
     # The first configuration stops before depth_min_z, which keeps its reset value, and a second
     # one follows the tiles of window 2. The run resets the engine while the second one is written.
-    case = short_scene("reconfig", 0x5E7C, 1, inserts={(0, 0, 2, 3): [config_entry(1)]})
-    case["configs"].append(config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [10, 3, 0], (0.25, 4.0), far_epipole(10, 3),
-                                            gradient_min=1500, ssd_max=1, ratio_min=15.0, depth_min_z=0x7FFFFFFF))
-    case["script"][0]["beats"] = 5
+    #
+    # The keyframe and pose are those of adjacent, with low noise and fewer candidates. The walk of
+    # pixel (536, 9) then passes a best at most 256 under the second best before a lower best
+    # replaces it, and its ratio test falls between the two, so a second best that kept the wrong
+    # one would accept a rejected match. check_close_minima() proves that. The prior seed puts the
+    # pixel in lane 1, which only the timing decides.
+    case = case_adjacent()
+    frames = case["frames"]
+    frames[0]["warp"] = shift_warp(24, 0, noise=2, seed=0x511)
+    frames[0]["prior"]["seed"] = 0xAC24
+    configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [12, 0, 0], (0.25, 4.0), far_epipole(12, 0),
+                                gradient_min=12000)]
+    configs.append(config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [12, 0, 0], (0.25, 4.0), far_epipole(12, 0),
+                                    gradient_min=12000, ssd_max=1, ratio_min=15.0, depth_min_z=0x7FFFFFFF))
+    script = build_script(frames, case["bands"], inserts={(0, 0, 2, 3): [config_entry(1)]})
+    script[0]["beats"] = 5
+    case.update({"name": "reconfig", "configs": configs, "script": script, "close_minima": (536, 9)})
     return case
 
 

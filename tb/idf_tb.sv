@@ -306,6 +306,8 @@ module idf_tb;
       scene.noise_amplitude = case_memory[base + 12];
       scene.noise_seed = case_memory[base + 13];
       scene.dark_tiles = case_memory[base + 14];
+      scene.dense_rows = case_memory[base + 15];
+      scene.dense_tiles = case_memory[base + 22];
       scene.prior_mode = case_memory[base + 16];
       scene.prior_seed = case_memory[base + 17];
       scene.mean_base = case_memory[base + 18];

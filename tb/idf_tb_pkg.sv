@@ -34,6 +34,8 @@ package idf_tb_pkg;
     logic [31:0] flat;
     logic [31:0] dark_rows;
     logic [31:0] dark_tiles;
+    logic [31:0] dense_rows;
+    logic [31:0] dense_tiles;
     logic signed [31:0] scale_x;
     logic signed [31:0] offset_x;
     logic signed [31:0] scale_y;
@@ -79,6 +81,11 @@ package idf_tb_pkg;
     return 0;
   endfunction
 
+  // The last dense_rows rows are textured everywhere in the masked tile columns
+  function automatic bit dense_pixel(input scene_t scene, input int x, input int y);
+    return y >= 800 - int'(scene.dense_rows) && scene.dense_tiles[x / 64];
+  endfunction
+
   function automatic int key_pixel(input scene_t scene, input int x, input int y);
     logic [31:0] code;
     int edge_width;
@@ -100,7 +107,7 @@ package idf_tb_pkg;
       active = code < scene.edge_density;
     else
       active = code < scene.density;
-    if (!active) return int'(scene.flat);
+    if (!active && !dense_pixel(scene, x, y)) return int'(scene.flat);
 
     // Lattice noise
     shift = int'(scene.lattice_shift);

@@ -17,14 +17,14 @@ hand-worked examples of the arithmetic.
 | plusargs | case | what it exercises |
 |---|---|---|
 | `+test=workload` | workload | sustained dense search over four bands, prints the throughput figures |
-| `+test=frames` | frames | two whole frames with different poses, status packets, short and long tiles and configurations, unknown packet types, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, then the first band of a third frame whose top is dark for slot 3, all with `test_mode` held high |
+| `+test=frames` | frames | two whole frames with different poses, status packets, short and long tiles and configurations, unknown packet types, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, a frame-start token that waits for a full slot queue at each frame change, then the first band of a third frame whose top is dark for slot 3, all with `test_mode` held high |
 | `+test=adjacent` | adjacent | runs of neighbouring candidates with equal segments, so results of one tile word reach fusion together |
 | `+test=steep` | steep | dense segments at about 88 degrees with no prior, all on one new-frame column, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
 | `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
 | `+test=band_change` | band_change | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0 |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
-| `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat |
+| `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat, on the keyframe and pose of `adjacent` with low noise and a higher gradient threshold, where a lane-1 match has its ratio test between two close minima |
 | `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
 
 Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of the random resets of
@@ -51,6 +51,18 @@ window 4 of band 0 and hit the same ring rows and word. A word buffer that kept 
 would serve them there. `make_cases.py` checks that this holds and that the tile would then differ
 from the model's.
 
+## Frame start behind a full slot queue
+
+The selector sends the frame-start token to all four slot queues in one claim, so it waits until
+every queue has room. In `frames` the last keyframe row of slot 2's tile in window 4 of band 49 is
+textured throughout (the scene's `dense_rows` and `dense_tiles`), which gives that tile 83 more
+candidates, most of them in its last three rows. Slot 2's queue is then still full when the
+window-end token and the first beat of the next keyframe reach the dispatch, and the token waits 14
+cycles for room at both frame changes. A monitor on a copy of the RTL outside the bench showed
+this. A dispatch that moved on without the token would leave every partition on the configuration
+of frame 0, and the run stops on its watchdog after 1,000 tiles. The wait rests on the partition
+taking candidates more slowly than the burst arrives, so a much faster mapper would remove it.
+
 ## Deep gather queues
 
 A slot's gather queue in the top grows only while its head loses arbitration and requests keep
@@ -64,6 +76,23 @@ three times in the band (near cycles 30,200 and 77,100), and a wrong bank in its
 changes beats 204 and 208 of its tile 4. A monitor on a copy of the RTL outside the bench showed
 this. The run checks those words only through the tiles, so it rests on a few events, and a change
 of timing in the gather or the client can move them away without any run failing.
+
+## Close minima in lane 1
+
+A lane keeps the best and second-best SSD as it walks its segment. When a lower best arrives at
+least two steps after the old one, the old best becomes the second best. If the old best was at
+most 256 under the second best, a compare that dropped bit 8 of the second best can keep the old
+second best instead, and that matters only when the ratio test falls between the two values. This
+needs an ambiguous match with small SSDs, which noisy images rarely give. `reconfig` therefore uses
+the keyframe and pose of `adjacent` with noise of amplitude 2, and a gradient minimum of 12,000
+that keeps the run short. Pixel (536, 9) has a best of 8,803 and a second best of 8,963 when a best
+of 6,818 replaces them two steps later, and it ends with a best of 5,970. Its ratio test (24 x
+5,970 = 143,280) lies between 16 x 8,803 and 16 x 8,963, so the match is rejected, and the other
+second best would accept it and change beat 150 of slot 0's tile 2. `make_cases.py` checks this
+walk. In `reset_in` the pixel is searched once, after the last reset, and the prior seed puts it in
+lane 1, which a monitor on a copy of the RTL showed. The lane follows from the timing of the
+earlier candidates alone, so a change in the mapper, the lanes or the reset cycles can move the
+pixel to another lane without any run failing.
 
 ## Stale words after a band end or a reset
 
