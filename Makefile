@@ -106,6 +106,12 @@ TOP_FLOW_SDC := constraints/idf_top_flow.sdc constraints/idf_top_common.sdc cons
 CORE_SCAN := SCAN_CHAINS=12 SCAN_FIRST_CHAIN=0 SCAN_MAX_FLOPS=1200
 TOP_SCAN := SCAN_CHAINS=11 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200
 TOP_VIEWS := $(TOP_CORE_LEF) $(TOP_CORE_LIB) $(TOP_CORE_FAST_LIB)
+# The ECO and final stages time the top on the partition's own views, as sign-off does, also when
+# the earlier stages read a frozen copy.
+TOP_ECO_CORE_DIR ?= $(CORE)
+TOP_ECO_VIEWS := $(TOP_ECO_CORE_DIR)/idf_core.lef $(TOP_ECO_CORE_DIR)/idf_core_ss.lib $(TOP_ECO_CORE_DIR)/idf_core_ff.lib
+TOP_ECO_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(TOP_ECO_CORE_DIR)/idf_core.lef \
+  BLOCK_LIBS=$(TOP_ECO_CORE_DIR)/idf_core_ss.lib BLOCK_FAST_LIBS=$(TOP_ECO_CORE_DIR)/idf_core_ff.lib
 
 .PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \
   core-final core-views top-synth top-floorplan top-place top-check top-ir top-cts top-route top-final \
@@ -163,8 +169,8 @@ $(eval $(call stage,$(TOP),5_cts,5_1_cts,flow/cts_repair.tcl,$(TOP_FLOW_SDC) $(T
 $(eval $(call stage,$(TOP),5_2_1_grt,5_cts,flow/global_route.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),5_2_grt,5_2_1_grt,flow/global_route_repair.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl,$(TOP_ENV)))
 $(eval $(call stage,$(TOP),5_3_route,5_2_grt,flow/detail_route.tcl,flow/layers_idf_top.tcl,$(TOP_ENV)))
-$(eval $(call stage,$(TOP),5_4_eco,5_3_route,flow/eco.tcl,flow/eco_apply.tcl $(TOP_FLOW_SDC) $(TOP_VIEWS) flow/layers_idf_top.tcl $(call eco_spefs,$(TOP)),$(TOP_ENV) ECO_SPEF_DIR=$(TOP)/eco/parasitics))
-$(eval $(call stage,$(TOP),6_final,$(FINAL_SOURCE),flow/final.tcl,$(TOP_FLOW_SDC) $(TOP_VIEWS),$(TOP_ENV) FINAL_SOURCE=$(FINAL_SOURCE)))
+$(eval $(call stage,$(TOP),5_4_eco,5_3_route,flow/eco.tcl,flow/eco_apply.tcl $(TOP_FLOW_SDC) $(TOP_ECO_VIEWS) flow/layers_idf_top.tcl $(call eco_spefs,$(TOP)),$(TOP_ECO_ENV) ECO_SPEF_DIR=$(TOP)/eco/parasitics))
+$(eval $(call stage,$(TOP),6_final,$(FINAL_SOURCE),flow/final.tcl,$(TOP_FLOW_SDC) $(TOP_ECO_VIEWS),$(TOP_ECO_ENV) FINAL_SOURCE=$(FINAL_SOURCE)))
 
 $(CORE)/6_final.gds: $(CORE)/6_final.odb flow/gds.sh
 	$(call run,$(CORE),env DESIGN=idf_core OUT_DIR=$(CORE) BLOCK_LEFS= BLOCK_GDS= flow/gds.sh,6_gds)
