@@ -125,8 +125,10 @@ puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}]
 # view's min and max clock tree paths). The branch starts at the output of the register tree's
 # buffer whose arrival, plus the branch's delay, comes nearest that time. The far slots lie up to
 # 750 um from the clock port, so a branch takes a buffer every 90 um at most, which the tree's
-# layers (M4 to M7) carry within the clock slew limit. On the placement estimate a branch took
-# 30 ps a buffer and 0.4 ps a um, and an early tap may take more buffers than the distance needs.
+# layers (M4 to M7) carry within the clock slew limit. On sign-off's extraction of top-17 a branch
+# stage took 27 ps plus 0.0042 ps for each um squared of its segment (26.9 ps for 21 um, 57 ps for
+# 88 um), where the earlier model of 30 ps a buffer and 0.4 ps a um had slot 3's margin 168 ps late
+# and slot 1's partition pin 41 ps late. An early tap may take more buffers than the distance needs.
 if {[llength $held_slots] > 0} {
   # The tree is legalized first, since that moved its buffers by up to 87 um and its arrivals by
   # about 70 ps in the runs before.
@@ -173,10 +175,33 @@ if {[llength $held_slots] > 0} {
     }
   }
 
+  # Branches start at the port buffer where they can. The register tree's upper buffers read 80 to
+  # 93 ps later on sign-off's extraction of top-17 than here, because the repair after the tree
+  # buffers the long root net to them.
+  set port_taps [lsearch -all -inline -index 0 $taps $port_buffer]
+
   set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
-  set stage_ps 30.0
-  set wire_ps 0.4
+  set stage_ps 27.0
+  set segment_ps_um2 0.0042
   set stage_um 90.0
+
+  # Stages for a branch of the given length from a tap, nearest the wanted arrival
+  proc branch_stages {arrival distance wanted} {
+    global stage_ps segment_ps_um2 stage_um buffer_cost_ps
+    set first [expr {max(1, int(ceil($distance / $stage_um)))}]
+    set best_stages $first
+    set best_miss 1e30
+    for {set stages $first} {$stages <= $first + 40} {incr stages} {
+      set estimate [expr {$arrival + $stages * ($stage_ps + $segment_ps_um2 * ($distance / $stages) ** 2)}]
+      set miss [expr {abs($estimate - $wanted) + $buffer_cost_ps * $stages}]
+      if {$miss < $best_miss} {
+        set best_stages $stages
+        set best_miss $miss
+      }
+    }
+    set estimate [expr {$arrival + $best_stages * ($stage_ps + $segment_ps_um2 * ($distance / $best_stages) ** 2)}]
+    return [list $best_stages $estimate $best_miss]
+  }
 
   # Each buffer that the branch does not share with the registers' paths adds 3 ps of derate
   # pessimism (5% of 30 ps, late and early), so a choice is costed at that much a buffer.
@@ -204,19 +229,21 @@ if {[llength $held_slots] > 0} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best {}
     set best_error 0
-    foreach tap $taps {
-      lassign $tap tap_inst x y arrival
-      if {![clear_run $x $y $pin_x]} {
-        continue
+    foreach candidates [list $port_taps $taps] {
+      foreach tap $candidates {
+        lassign $tap tap_inst x y arrival
+        if {![clear_run $x $y $pin_x]} {
+          continue
+        }
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        lassign [branch_stages $arrival $distance $target] stages estimate miss
+        if {$best eq {} || $miss < $best_error} {
+          set best [list $tap_inst $x $y $stages $estimate]
+          set best_error $miss
+        }
       }
-      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      set stages [expr {max(1, int(ceil($distance / $stage_um)),
-        int(round(($target - $arrival - $wire_ps * $distance) / $stage_ps)))}]
-      set estimate [expr {$arrival + $stages * $stage_ps + $wire_ps * $distance}]
-      set miss [expr {abs($estimate - $target) + $buffer_cost_ps * $stages}]
-      if {$best eq {} || $miss < $best_error} {
-        set best [list $tap_inst $x $y $stages $estimate]
-        set best_error $miss
+      if {$best ne {}} {
+        break
       }
     }
     if {$best eq {}} {
@@ -331,19 +358,21 @@ dict for {region sinks} $held_margins {
   set side_x [expr {[[$slot_inst getBBox] xMin] - 2 * $dbu - [$trunk_master getWidth]}]
   set best {}
   set best_error 0
-  foreach tap $taps {
-    lassign $tap tap_inst x y arrival
-    if {![clear_run $x $y $side_x]} {
-      continue
+  foreach candidates [list $port_taps $taps] {
+    foreach tap $candidates {
+      lassign $tap tap_inst x y arrival
+      if {![clear_run $x $y $side_x]} {
+        continue
+      }
+      set distance [expr {double(abs($x - $side_x) + abs($y - $root_y) + abs($root_x - $side_x)) / $dbu}]
+      lassign [branch_stages [expr {$arrival + $levels_ps}] $distance $mean_arrival] stages estimate miss
+      if {$best eq {} || $miss < $best_error} {
+        set best [list $tap_inst $x $y $stages $estimate $arrival]
+        set best_error $miss
+      }
     }
-    set distance [expr {double(abs($x - $side_x) + abs($y - $root_y) + abs($root_x - $side_x)) / $dbu}]
-    set stages [expr {max(1, int(ceil($distance / $stage_um)),
-      int(round(($mean_arrival - $arrival - $wire_ps * $distance - $levels_ps) / $stage_ps)))}]
-    set estimate [expr {$arrival + $stages * $stage_ps + $wire_ps * $distance + $levels_ps}]
-    set miss [expr {abs($estimate - $mean_arrival) + $buffer_cost_ps * $stages}]
-    if {$best eq {} || $miss < $best_error} {
-      set best [list $tap_inst $x $y $stages $estimate $arrival]
-      set best_error $miss
+    if {$best ne {}} {
+      break
     }
   }
   if {$best eq {}} {
