@@ -133,8 +133,9 @@ Surviving mutants
 -----------------
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level.
-The top's draw on the RTL of eb8f02e left 26 of 30 and 18 of 20 caught, and the partition's draw
-in core-9's sign-off 28 of 30 and 15 of 20. The survivors of both draws were traced by hand and by
+The top's draw on the RTL of eb8f02e leaves 26 of 30 and 19 of 20 caught with the current bench
+(18 of 20 before the ``frames`` change), and the partition's draw in core-9's sign-off left 28 of
+30 and 15 of 20. The survivors of both draws were traced by hand and by
 monitors bound to a copy of the RTL outside the bench, and the table gives each finding. Where
 legal traffic can expose a survivor, a case now does, and the mutated copy was seen to fail that
 run. The new catches were seen on hand-mutated copies and on sign-off's partition mutant netlist,
@@ -177,6 +178,14 @@ and the scores of a new draw are in the next sign-off run.
        partition gather ports, which the bench does not drive, and the specification bounds the
        latency only without conflicts. With the RTL of c679190 the workload read 128.95 with the
        mutant.
+     - open, a delay only
+   * - ``load_half`` of lane 0 stuck at 0 in the gather client's bypass grant (``u_core2``, control
+       draw)
+     - The bypass takes the lowest lane that waits for the returning word, so whenever lane 0 waits
+       it is the one picked and the bus reads lane 0's own half. With the mutant lane 0 is then
+       refused its bypass grant for an upper half and takes the word later through the planned
+       path, and it can never be granted the wrong half. This was read from the RTL, and its
+       effect on throughput was not measured.
      - open, a delay only
    * - ``!start_after`` stuck at 1 in the dispatch's ``done_next`` (control draw)
      - The window moves on while a frame-start token still waits for room, so every slot misses its

@@ -289,20 +289,31 @@ something follows the table.
      - as top-7, 45.6%
    * - top-17
      - idf_top
-     - eb8f02e, top-16's placement, clock tree of 17ea2c4 (the inbound data registers on the margin trees), core-9's views from its clock tree
-     - global route and repair
-     - as top-16
-     - -58.2 (clock tree); -53.2 on global routing before and after repair
-     - -466 (clock tree); -521 on global routing after repair
-     - +8.3 FF (clock tree); -8.8 FF on global routing
+     - eb8f02e, top-16's placement, clock tree of 17ea2c4 (the inbound data registers on the margin trees), core-9's views from its clock tree up to the route and its own views for the ECO (7a18e9f) and sign-off
+     - routed (0 violations, 2 h 05 min at 12 threads), ECO, final, GDS; sign-off by groups
+     - 107,807 placed and routed (67,503 synthesized)
+     - -58.2 (clock tree); -53.2 on global routing; -48.5 routed after the ECO (signoff); -236.5 flat
+     - -466 (clock tree); -521 on global routing; -1,059 after the ECO (signoff)
+     - -24.2 FF after the ECO (signoff), 164 endpoints
      - 0 (resistance-aware)
      - not run
-     - as top-16
+     - as top-16, 45.7%
+   * - top-18
+     - idf_top
+     - as top-17, clock tree of ee5ed55 (calibrated branch model, branches from the port buffer)
+     - global route and repair
+     - as top-17
+     - -32.7 (clock tree)
+     - -669 (clock tree)
+     - +8.3 FF (clock tree)
+     -
+     - not run
+     - as top-17
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
 signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
 OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
-top-16, top-17) and
+top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

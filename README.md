@@ -9,21 +9,19 @@ segment, searches it in three lanes (`LANES`), and fuses the match into the pixe
 moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specification and
 `doc/interface.rst` the port-level description.
 
-![Routed top idf_top, run top-12](runs/idf_top_routed.png)
+![Routed top idf_top, run top-17](runs/idf_top_routed.png)
 
 ## Status
 
-Figures come from the runs named in the table (records in `runs/`). The build folder of the
-sixth pass was lost before this pass, so both levels were built again from synthesis by make.
-Core-9 has the partition RTL of c679190 and the flow of b968ab6, and its placement and tree
-came out as before to the tenth of a picosecond. Top-16 has the top RTL of eb8f02e (a data
-register of the inbound relay for each slot), the floorplan of 7959402, the flow of b968ab6 and
-core-9's views written from its clock tree database. Older runs: core-8 (RTL c679190, its ECO
-rerun with the script of 6115c7f), top-12 (top RTL c9f0695, core-6's views, flow 5da38ae, ECO
-b3e4897), and top-15 (top RTL 114973b, flow 8e171c5, core-8's views), with the commits that
-`runs/third_pass.rst` to `runs/seventh_pass.rst` name. The RTL of both levels is complete at full
-size, and the testbench passes its ten runs against the reference model at 128.88 candidates per
-kcycle (171.8 scaled to four lanes, against 170).
+Figures come from the runs named in the table (records in `runs/`). Core-9 has the partition RTL
+of c679190 and the flow of b968ab6. Top-17 has the top RTL of eb8f02e (a data register of the
+inbound relay for each slot), the floorplan of 7959402, top-16's placement with the flow of
+b968ab6, the clock tree of 17ea2c4, core-9's views written from its clock tree database for the
+stages up to the route, and core-9's own views for its ECO (7a18e9f) and sign-off. Older runs:
+core-8, top-12 (top RTL c9f0695, core-6's views, flow 5da38ae), top-15 and top-16, with the
+commits that `runs/third_pass.rst` to `runs/eighth_pass.rst` name. The RTL of both levels is
+complete at full size, and the testbench passes its ten runs against the reference model at
+128.88 candidates per kcycle (171.8 scaled to four lanes, against 170).
 
 The partition is scan-stitched, clock-tree-built, routed with no router violations, mended by the
 Vt-only ECO on sign-off's extraction (core-9: -3.0 ps before, +6.2 ps after), and written to a GDS
@@ -32,43 +30,42 @@ with its LEF and its Liberty views (one corner a session, on sign-off's extracti
 clocks and the rest). Size is open (95,344 cells against 78,000), and so is electrical, on one
 scan enable net of 11 pins at 326 ps of slew at FF against 320. Core-9's own checks pass.
 
-The top was routed once, in top-12 (2 h 11 min at 6 threads, 31 GB), with the four partitions of
-core-6. On sign-off's extraction it misses setup by 225.9 ps at SS and hold by 143.1 ps at FF, and
-933 pins are over the slew limit. Its sign-off run never finished DRC (memory) or the routing
-check. Since then the clock tree gives the tile margins trees of their own, and the top's RTL has
-a register stage in the selector's dispatch, an eleventh scan chain of its own, faster selector
-and writer paths, copies of the last reset register, an intake register in the outbound router
-and a data register of the inbound relay for each slot. Top-16 reads -54.6 ps of setup (TNS
--1.2 ns) and -11.2 ps of hold at FF on its global routes after repair, against -98.4 ps and
--13.8 ps for top-15, with no overflow. Its detailed route was stopped after its first pass
-(44,528 violations after 1 h 12 min at 6 threads), and its global routes are kept. Its worst path is a
-clock skew between slot 3's new data register on the register tree and slot 3's margin tree,
-which the global routes read about 150 ps earlier than the tree stage costed it. Top-17, the
-same placement with those registers on the margin trees (17ea2c4), reads -53.2 ps (TNS -0.5 ns)
-and -8.8 ps of hold at FF after the repair, its worst paths the banks' read data into the
-gather, and it is the next top to route. RTL freeze is
-not declared until a routed top confirms these paths. Nothing is signed off. Open items stand in
-`signoff/pending`.
+Top-17 is routed with no router violations (2 h 05 min at 12 threads, 33.8 GB), mended by the
+Vt-only ECO on sign-off's extraction and written to a GDS. Sign-off was run on it by groups, not
+as one run, because the whole run takes about five hours. On sign-off's extraction it misses
+setup by 48.5 ps at SS (64 endpoints, TNS -1.06 ns) and hold by 24.2 ps at FF (164 endpoints),
+565 pins are over the slew limit at SS, 21 port registers are up to 57 ps from the mean clock
+arrival at SS, and one clock pin has 81 ps of slew at TT. Setup passes at TT and FF. Against
+top-12 that is 177 ps better in setup and 119 ps in hold. Placement, grid, macros, power, IR,
+equivalence, structure, crossings, RTL match, parasitics, corners, SDC, constraints and exceptions
+pass, size is open. LVS was ended by the kernel for memory beside other runs, and DRC, the full
+function checks and levels were not run on top-17. Its worst
+paths are clock skews of the margin trees, which the tree stage costed with a wrong branch model.
+The model is now calibrated on top-17's extraction (ee5ed55), and top-18 (top-17's placement
+with that tree) reads -32.7 ps after its tree stage against top-17's -58.2 ps. Flat timing of
+both levels reads -236.5 ps of setup at SS, 188 ps worse than sign-off on the partition views,
+on the configuration ports of the north partitions. RTL freeze is not declared while flat timing
+misses at the partition ports. Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -225.9 ps at SS after the ECO (signoff, missed), -54.6 ps on top-16's global routes | core-9, top-12, top-16 |
+| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -48.5 ps at SS after the ECO (signoff timing group, missed), -236.5 ps in flat timing of both levels (missed); top-18 -32.7 ps after its tree stage | core-9, top-17, top-18 |
 | Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 11 pins of one scan enable net at FF (326 ps against 320 ps); 25 checks pass | core-9 |
-| Sign-off of the top | SIGNOFF PASS | FAIL: electrical (933 pins), clocks (reset port register, 12 clock pins at TT), open slack; 20 checks pass; DRC stopped for memory with only markers of rules that are not judged in its first window, and the routing check unfinished (74 markers in its first 12 tiles) | top-12 |
-| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -143.1 ps at FF (signoff, missed) | core-9, top-12 |
-| Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1: 112 port rows, the ready outputs of the tile and candidate ports up to 306 ps over (missed) | top-12 |
-| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops (top-16), 10 of up to 1,200 and the 48 partition chains traced on top-12's final database | core-8, top-12, top-16 |
-| SLVT share | at most 25% | partition 9.3% after the ECO, top 7.8% (own clock report) | core-9, top-12 |
-| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass); top 71.7 ps at 12 of 11,991 pins (signoff, missed) | core-9, top-12 |
+| Sign-off of the top | SIGNOFF PASS | not run as a whole on top-17; by groups: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS) and size open, 14 checks pass (placement, grid, macros, power, ir, equiv, structure, crossings, rtl, parasitics, corners, sdc, constrained, exceptions); DRC not run; top-12's whole run failed | top-17, top-12 |
+| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff timing group, missed), -32.6 ps in flat timing | core-9, top-17 |
+| Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9): the north partitions' configuration inputs up to 206.9 ps over, the tile and candidate ready outputs up to 199.8 ps over (missed) | top-17 |
+| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's first ECO netlist | core-9, top-17 |
+| SLVT share | at most 25% | partition 9.3% after the ECO, top 1.6% (own clock report on sign-off's extraction) | core-9, top-17 |
+| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass); top 81.0 ps at 1 of 12,661 pins (signoff timing group, missed) | core-9, top-17 |
 | Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 54.3% at floorplan | core-9 |
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 44.9% at floorplan, 10.4 um between slots | top-16 |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes) | core-6, top-12 |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes, an estimate on the typical-only SRAM models) | core-6, top-17 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
 | Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL eb8f02e) |
 | Cells | about 120,000 in all | 102,418 per partition and 67,519 at the top synthesized (missed) | core-8, top-16 |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | RTL of eb8f02e, bench of bae4a07 |
-| Coverage | 90% of lines and branches | 99.55% of lines, 98.72% of branches | RTL of eb8f02e, bench of bae4a07 |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 (top's draw) | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 |
+| Coverage | 90% of lines and branches | 99.63% of lines, 98.80% of branches | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 |
 
 ## Layout of the repository
 
@@ -118,16 +115,25 @@ grid changes.
   tried. The chained gather select adds 3,072 kept buffers at the top.
 - Throughput is 171.8 of the 170 target, a margin of 1.1%. The lanes still wait for candidates
   about 14% of the time, most in slot 3, which the selector serves last in each row.
-- The top's first routed run (top-12) misses timing on sign-off's extraction by 225.9 ps of setup
-  and 143.1 ps of hold. Its tree fed the tile repeaters behind the partitions across them, and
-  its repair after global routing holds the 6,937 nets that span a macro, since the router's
-  incremental route cannot take such a net (GRT-0183), so those keep only the repair of the
-  placement estimate. The flow's own extraction read +1.5 ps on the same database and cannot
-  judge the top. A detailed route of the top takes over two hours and 31 GB, and its sign-off
-  run needs the machine to itself (its parent process reached 34.5 GB with the DRC results).
-- The top's DRC has not run through. Its first window held 2,549 markers, all in rules that
-  stock blocks break too (via arrays under the grid's straps, M4 spacing), which sign-off notes
-  and does not judge, and the run was stopped for memory beside another run.
+- Top-17 misses timing on sign-off's extraction by 48.5 ps of setup at SS and 24.2 ps of hold at
+  FF. Its margin trees and partition clock pins were costed by a branch model that sign-off's
+  extraction showed to be wrong by up to 168 ps, and the register tree's upper buffers read 80 to
+  93 ps late because the repair after the tree buffers the root net. The north partitions' clock
+  pins cannot be fed early enough from the port with BUFx12 chains (at least 335 ps against a
+  target of 235.5 ps), so their registers see the clock 100 to 150 ps after the top's. The flow's
+  own extraction cannot judge the top, so the ECO reads sign-off's. A detailed route of the top
+  takes two hours at 12 threads and 34 GB, and the top's whole sign-off run needs the machine to
+  itself (its parent process reached 34.5 GB with the DRC results on top-12).
+- Flat timing of top-17 with core-9 reads -236.5 ps of setup at SS against sign-off's -48.5 ps on
+  the partition views. On its worst path, into `u_core1`'s configuration register, the flat
+  timer puts 690 ps of wire between the top's last buffer and the partition's first hold buffer,
+  on a 91 fF net across a macro that the repair held. The partition's views give input setup and
+  hold as scalars with no input slew index, so the hierarchical check cannot see what a slow edge
+  at a partition pin costs inside.
+- The top's DRC has not run through. On top-12 its first window held 2,549 markers, all in rules
+  that stock blocks break too (via arrays under the grid's straps, M4 spacing), which sign-off
+  notes and does not judge, and the run was stopped for memory beside another run. It was not
+  run on top-17.
 - The top's repair after global routing holds the nets that span a macro, every cell on them and,
   since top-14, every other net on those cells, because the router's incremental route stops on
   such nets (GRT-0183) and a stopped move left its state broken (GRT-0228). Those nets keep only
@@ -147,31 +153,31 @@ grid changes.
   It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
   parasitics` inside the flow. It could not mend the scan enable slew of core-6, nor the 70-load
   net of core-7; nothing in the flow limits fanout.
-- The top's clock branches to the partitions and the margins are costed at 30 ps a buffer and
-  0.4 ps a um, from the placement estimate of a diagnostic. On top-16's global routes the east
-  margins' trees came out about 150 ps earlier than that cost and the west margins' about 35 ps,
-  and the partitions' clock pins 60 ps early to 65 ps late. Sign-off's extraction of a routed
-  top has not yet been read for them.
+- The tree stage's branch model (27 ps a stage plus 0.0042 ps per um squared of its segment) is
+  fitted to five branches of one routed top, and top-18's tree from it has not been routed yet.
 - The banks' read data reach the gather's return registers through cells on nets across the
-  macros, which the repair after global routing holds (top-17: -53.2 ps from bank 1), and the
-  writer's one write data register feeds all eight banks (hold at bank 0, -8.8 ps at FF).
+  macros, which the repair after global routing holds (top-17: -53.2 ps from bank 1 on its global
+  routes), and the writer's one write data register feeds all eight banks (hold at bank 0, -8.8 ps
+  at FF on the global routes). Every pin over the slew limit on top-17 is on such a held net.
 - The floorplan check's keep-out wire item has not been seen to fail on a bad input; the script
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
   against sign-off's 55.4 mW, so its figures at the top are far too high and are not used.
-- Four mutants of the 30 drawn over all modules survive (the bar allows four). Three cannot
-  change an output under legal traffic, and one only lowers throughput inside the target's
-  margin (doc/design_review.rst). Two catches rest on few events (a reset window, and slot 3's
-  gather queue at four entries three times a band), which a change of timing can lose without
-  any run failing, as the dispatch stage did once.
+- Four mutants of the 30 drawn over all modules survive in the top's last draw (the bar allows
+  four). Three cannot change an output under legal traffic, and one only lowers throughput inside
+  the target's margin (doc/design_review.rst). Of the partition draw's survivors, the bench now
+  catches the second-best bit mutant on one event in `reset_in`, and the dispatch's
+  `start_after` mutant fails `frames`, both seen on mutated copies. Several catches rest on
+  few events (a reset window, slot 3's gather queue at four entries three times a band, one
+  pixel's walk in lane 1), which a change of timing can lose without any run failing.
 - The RTL assertions are switched off by the testbench until the first reset has reached every
   register, because a random start state reads them before reset.
 - Icarus cannot parse some of the RTL, so the four-state reset check runs on netlists only.
 - The bench's ten runs simulate 1.29 million cycles, about 25 s of simulation summed, and
   sign-off's bench check read 42 s for all runs in a clean-clone CI run beside a detailed route
-  (57 s beside two mutant runs before), against a limit of 40 s for all runs together, which it
-  notes as slowing gatesim and mutants. The run of two whole frames alone needs 750,000 cycles.
-- A top detailed route at 6 threads did not end within 3 h (top-16: 1 h 12 min for its first
-  pass, 44,528 violations left), so no top has been routed since top-12. The route now has its
-  own thread count and a 6 h limit, and it needs the machine to itself, since nothing else of
-  size fits beside its 31 GB.
+  and 58 and 59 s beside the top's sign-off groups and global routes, against a limit of 40 s for all runs together, which
+  it notes as slowing gatesim and mutants. The run of two whole frames alone needs 750,000 cycles.
+- The partition's scan enable net of 71 loads reads 147 ps of slew on the global route estimate
+  and 326 ps at FF on sign-off's extraction. A fanout limit of 32 in the partition's flow SDC split
+  such nets but cost the placement 54 ps of setup (-61.2 ps against -7.6 ps), so it is not taken
+  and the miss stays open.
