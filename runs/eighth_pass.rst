@@ -144,9 +144,10 @@ outputs through one AO21 gate, 24 ps short. Partition 2's clock pin is early (21
 against 235.5) and slot 2's margin late, which is the same model error. The Vt-only ECO cannot
 add delay to such a path.
 
-Slew. Every pin over the limit is on a net that spans a macro, which the repair after global
-routing holds because the incremental router cannot route round a macro (third pass). The worst
-are two ``wire`` buffers' inputs at 640 and 623 ps.
+Slew. Of the 565 pins over the limit at SS, 322 lie on nets whose pins stand on both sides of a
+macro (a diagnostic script over the final database), which the repair after global routing holds
+because the incremental router cannot route round a macro (third pass). The other 243 have not
+been sorted yet. The worst are two ``wire`` buffers' inputs at 640 and 623 ps.
 
 Flat timing
 -----------

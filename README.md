@@ -158,7 +158,8 @@ grid changes.
 - The banks' read data reach the gather's return registers through cells on nets across the
   macros, which the repair after global routing holds (top-17: -53.2 ps from bank 1 on its global
   routes), and the writer's one write data register feeds all eight banks (hold at bank 0, -8.8 ps
-  at FF on the global routes). Every pin over the slew limit on top-17 is on such a held net.
+  at FF on the global routes). On top-17, 322 of the 565 pins over the slew limit at SS are on
+  nets whose pins stand on both sides of a macro.
 - The floorplan check's keep-out wire item has not been seen to fail on a bad input; the script
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
