@@ -301,12 +301,12 @@ something follows the table.
    * - top-18
      - idf_top
      - as top-17, clock tree of ee5ed55 (calibrated branch model, branches from the port buffer)
-     - global route and repair
+     - global route; its session stopped before writing the database (script edited while it ran)
      - as top-17
-     - -32.7 (clock tree)
-     - -669 (clock tree)
-     - +8.3 FF (clock tree)
-     -
+     - -32.7 (clock tree); -59.0 on global routing before repair
+     - -669 (clock tree); -4,216 on global routing before repair
+     - +8.3 FF (clock tree); -1.8 FF on global routing before repair
+     - 0 (resistance-aware)
      - not run
      - as top-17
 

@@ -262,4 +262,8 @@ their 500 um or so takes at least 335 to 357 ps in the new model, whatever its s
 their registers will still see the clock 100 to 150 ps after the top's. A stronger or wider
 branch (larger buffers, upper layers only) or a later register mean is the next step there.
 After the tree stage's repair top-18 reads -32.7 ps of setup (TNS -669 ps) and +8.3 ps of hold at
-FF, against -58.2 ps (TNS -466 ps) and +8.3 ps for top-17.
+FF, against -58.2 ps (TNS -466 ps) and +8.3 ps for top-17. On its global routes before repair it
+read -59.0 ps (TNS -4,216 ps) and -1.8 ps of hold at FF, against -53.2 ps (TNS -4,605 ps) and
+-25.4 ps for top-17, with no overflow. The session then stopped on a Tcl error, because the
+stage's script was edited for the next run while it ran and OpenROAD reads a script as it goes,
+so top-18 has no saved global routes. Its summary before repair had been written.
