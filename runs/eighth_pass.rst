@@ -216,9 +216,9 @@ On top-17's final database (second ECO), by ``make`` of the top's report targets
    PASS scan_chains: 11 chains of at least 11, longest 1151 of at most 1200
    PASS scan_stitched: 12661 of 12661 scan flops on a chain
 
-The scan shift simulation through all 59 chains and the four-state reset check passed on the
-first ECO's netlist (``scan_shift_sim: PASS``, ``reset_xcheck: PASS``, 5 control outputs). The
-clock report on sign-off's extraction of the second (``scripts/clock_report.tcl`` with its SPEF)
+The scan shift simulation through all 59 chains (1,303 shift cycles) and the four-state reset
+check (5 control outputs) passed on the netlists of both ECOs (``scan_shift_sim: PASS``,
+``reset_xcheck: PASS``). The clock report on sign-off's extraction of the second (``scripts/clock_report.tcl`` with its SPEF)
 passes at each corner:
 
 .. code-block:: text

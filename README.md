@@ -55,7 +55,7 @@ misses at the partition ports. Nothing is signed off. Open items stand in `signo
 | Sign-off of the top | SIGNOFF PASS | not run as a whole on top-17; by groups: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS) and size open, 14 checks pass (placement, grid, macros, power, ir, equiv, structure, crossings, rtl, parasitics, corners, sdc, constrained, exceptions); DRC not run; top-12's whole run failed | top-17, top-12 |
 | Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff timing group, missed), -32.6 ps in flat timing | core-9, top-17 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9): the north partitions' configuration inputs up to 206.9 ps over, the tile and candidate ready outputs up to 199.8 ps over (missed) | top-17 |
-| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's first ECO netlist | core-9, top-17 |
+| Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's final netlist | core-9, top-17 |
 | SLVT share | at most 25% | partition 9.3% after the ECO, top 1.6% (own clock report on sign-off's extraction) | core-9, top-17 |
 | Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass); top 81.0 ps at 1 of 12,661 pins (signoff timing group, missed) | core-9, top-17 |
 | Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 54.3% at floorplan | core-9 |
