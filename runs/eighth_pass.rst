@@ -91,6 +91,8 @@ On the first ECO's final database and GDS:
 .. code-block:: text
 
    PASS  placement, grid, macros, power, ir; antenna N/A (the kit has no antenna rules)
+   PASS  routing (every item; the run failed only on its stale pending row, now removed), 6805 s
+   figures: die_area_um2=3.3913e+05 core_area_um2=3.3657e+05 wire_length_um=1.8899e+06 power_mw=376.33
    PASS  equiv, structure, crossings, rtl; frozen N/A
    OPEN  size         59913 cells (at most 45000), buffers and ties aside
 
