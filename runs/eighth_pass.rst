@@ -96,9 +96,17 @@ On the first ECO's final database and GDS:
    PASS  equiv, structure, crossings, rtl; frozen N/A
    OPEN  size         59913 cells (at most 45000), buffers and ties aside
 
-The LVS group was ended by the kernel for memory (its process at 23.4 GB beside the other groups
-and two global routes), so LVS has no result on top-17 and needs the machine nearly to itself, as
-the DRC does. DRC, the function checks on this RTL, levels and the rest were not run on top-17.
+The first LVS group was ended by the kernel for memory (its process at 23.4 GB beside the other
+groups and two global routes). Run again on the second ECO's GDS with more room, it passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1477 s
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+         note: traced to their pins, and not checked inside: idf_core
+
+Its process reached 24.5 GB. DRC, the function checks on this RTL, levels and the rest were not
+run on top-17.
 
 Against top-12, setup at SS went from -225.9 to -48.5 ps, hold at FF from -143.1 to -24.2 ps,
 the slew misses from 933 to 565 pins at SS, and the reset synchroniser's port register and the
