@@ -105,8 +105,20 @@ groups and two global routes). Run again on the second ECO's GDS with more room,
          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
          note: traced to their pins, and not checked inside: idf_core
 
-Its process reached 24.5 GB. DRC, the function checks on this RTL, levels and the rest were not
-run on top-17.
+Its process reached 24.5 GB. The function group on the second ECO's netlists passed too
+(``--only function``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  bench        13 of 13 items passed, 71 s
+   PASS  coverage     3 of 3 items passed, 85 s
+   PASS  gatesim      20 of 20 items passed, 266 s
+   PASS  mutants      2 of 2 items passed, 613 s
+
+In the project group lock passed and levels is open (core-9's run is OPEN), while goals and
+record stopped with errors because a partial run measures no bench figures, so they need the
+whole run. DRC was not run on top-17.
 
 Against top-12, setup at SS went from -225.9 to -48.5 ps, hold at FF from -143.1 to -24.2 ps,
 the slew misses from 933 to 565 pins at SS, and the reset synchroniser's port register and the
