@@ -309,11 +309,22 @@ something follows the table.
      - 0 (resistance-aware)
      - not run
      - as top-17
+   * - top-19
+     - idf_top
+     - as top-18, with a trial global route stage that repairs slew on the first routes and routes again (not committed)
+     - global route; stopped in that repair on GRT-0183
+     - as top-17
+     - -59.0 on the first global routes (as top-18)
+     - -4,216 on the first global routes
+     - -1.8 FF on the first global routes
+     - 0 (resistance-aware)
+     - not run
+     - as top-17
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
 signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
 OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
-top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18) and
+top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18, top-19) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -289,3 +289,23 @@ read -59.0 ps (TNS -4,216 ps) and -1.8 ps of hold at FF, against -53.2 ps (TNS -
 -25.4 ps for top-17, with no overflow. The session then stopped on a Tcl error, because the
 stage's script was edited for the next run while it ran and OpenROAD reads a script as it goes,
 so top-18 has no saved global routes. Its summary before repair had been written.
+
+Top-19: slew repair on the first global routes
+----------------------------------------------
+
+Top-19 is top-18's tree with a trial global route stage that, after the first route, repairs
+slew on the routes' parasitics and then routes the whole top again, so that the nets across the
+macros get buffers without the incremental route. The first route repeated top-18's exactly
+(-59.0 ps, hold -1.8 ps at FF), which shows the stage repeats at a fixed thread count. The repair
+then stopped before its first move:
+
+.. code-block:: text
+
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+           0 |     +0.0% |       0 |       0 |             0 |     83473
+   [ERROR GRT-0183] Net net53869: heap underflow during 3D maze routing.
+
+With routes in place the resizer hands each changed net to the incremental router, which is
+where GRT-0183 comes from, so the trial did not avoid it. The change was not committed. A repair
+in a session without routes, told which nets the first route found too slow, is the next way to
+try it.

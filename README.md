@@ -42,7 +42,10 @@ and LVS pass, and so do the function checks on top-17's netlists (bench, coverag
 gate-level simulation of the synthesized and final netlists). Size is open, and DRC was not run. Its worst
 paths are clock skews of the margin trees, which the tree stage costed with a wrong branch model.
 The model is now calibrated on top-17's extraction (ee5ed55), and top-18 (top-17's placement
-with that tree) reads -32.7 ps after its tree stage against top-17's -58.2 ps. Flat timing of
+with that tree) reads -32.7 ps after its tree stage against top-17's -58.2 ps, and -59.0 ps with
+-1.8 ps of hold at FF on its global routes before repair against -53.2 and -25.4 ps. Its routes
+were not saved, and a trial that repaired slew on the first routes (top-19) stopped on the
+router's GRT-0183. Flat timing of
 both levels reads -236.5 ps of setup at SS, 188 ps worse than sign-off on the partition views,
 on the configuration ports of the north partitions. RTL freeze is not declared while flat timing
 misses at the partition ports. Nothing is signed off. Open items stand in `signoff/pending`.
@@ -138,6 +141,10 @@ grid changes.
   since top-14, every other net on those cells, because the router's incremental route stops on
   such nets (GRT-0183) and a stopped move left its state broken (GRT-0228). Those nets keep only
   the repairs of placement and the tree stage.
+- A repair of slew on the top's first global routes followed by a whole new route (top-19) stopped
+  on GRT-0183 before its first move, because the resizer hands each changed net to the
+  incremental router while routes exist. The nets across the macros still keep only the repairs
+  of placement and the tree stage.
 - Sign-off's routing check on top-12 found 74 markers in its first 12 tiles where the router had
   reported none. On top-17 the whole check passes (1 h 53 min), so those markers went with
   top-12's routes, and their cause was not read.
