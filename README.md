@@ -36,19 +36,18 @@ as one run, because the whole run takes about five hours. On sign-off's extracti
 setup by 48.5 ps at SS (64 endpoints, TNS -1.06 ns) and hold by 24.2 ps at FF (164 endpoints),
 565 pins are over the slew limit at SS, 21 port registers are up to 57 ps from the mean clock
 arrival at SS, and one clock pin has 81 ps of slew at TT. Setup passes at TT and FF. Against
-top-12 that is 177 ps better in setup and 119 ps in hold. Placement, grid, macros, routing, power,
-IR, equivalence, structure, crossings, RTL match, parasitics, corners, SDC, constraints and exceptions
-and LVS pass, and so do the function checks on top-17's netlists (bench, coverage, mutants and
-gate-level simulation of the synthesized and final netlists). Size is open, and DRC was not run. Its worst
-paths are clock skews of the margin trees, which the tree stage costed with a wrong branch model.
-The model is now calibrated on top-17's extraction (ee5ed55), and top-18 (top-17's placement
-with that tree) reads -32.7 ps after its tree stage against top-17's -58.2 ps, and -59.0 ps with
--1.8 ps of hold at FF on its global routes before repair against -53.2 and -25.4 ps. Its routes
-were not saved, and a trial that repaired slew on the first routes (top-19) stopped on the
-router's GRT-0183. Flat timing of
-both levels reads -236.5 ps of setup at SS, 188 ps worse than sign-off on the partition views,
-on the configuration ports of the north partitions. RTL freeze is not declared while flat timing
-misses at the partition ports. Nothing is signed off. Open items stand in `signoff/pending`.
+top-12 that is 177 ps better in setup and 119 ps in hold. Placement, grid, macros, routing,
+power, IR, LVS, equivalence, structure, crossings, RTL match, parasitics, corners, SDC,
+constraints and exceptions pass, and so do the function checks on top-17's netlists (bench,
+coverage, mutants and gate-level simulation of the synthesized and final netlists). Size is open,
+and DRC was not run. Its worst paths are clock skews of the margin trees, which the tree stage
+costed with a wrong branch model. The model is now calibrated on top-17's extraction (ee5ed55),
+and top-18 (top-17's placement with that tree) reads -32.7 ps after its tree stage against
+top-17's -58.2 ps, and -59.0 ps with -1.8 ps of hold at FF on its global routes before repair
+against -53.2 and -25.4 ps. A trial that repaired slew on the first routes (top-19) stopped on the
+router's GRT-0183. Flat timing of both levels reads -236.5 ps of setup at SS, 188 ps worse than
+sign-off on the partition views, on the partitions' configuration ports. RTL freeze is not
+declared while flat timing misses at the partition ports. Nothing is signed off. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
