@@ -118,7 +118,20 @@ Its process reached 24.5 GB. The function group on the second ECO's netlists pas
 
 In the project group lock passed and levels is open (core-9's run is OPEN), while goals and
 record stopped with errors because a partial run measures no bench figures, so they need the
-whole run. DRC was not run on top-17.
+whole run.
+
+DRC was started on the second ECO's GDS in the last hour of this pass and ended with it. In its
+first 30 of 692 windows (about 20 minutes) the deck's result files held these markers, counted
+from the window databases; which of them the check judges is only known from its verdict:
+
+.. code-block:: text
+
+   20235 V7.M8.AUX.2    13096 V5.M6.AUX.2    10024 V4.M5.AUX.2     6803 V6.M7.AUX.2
+    4983 V2.M3.AUX.2     2438 M4.S.5          1757 LIG.S.4-5        375 V1.S.4
+     278 M5.S.5            98 GCUT.AUX.1        46 M4.S.3            44 M4.S.4
+
+The via rules under the grid's straps are those that top-12's first window showed, which the
+check noted there and did not judge.
 
 Against top-12, setup at SS went from -225.9 to -48.5 ps, hold at FF from -143.1 to -24.2 ps,
 the slew misses from 933 to 565 pins at SS, and the reset synchroniser's port register and the

@@ -40,7 +40,7 @@ top-12 that is 177 ps better in setup and 119 ps in hold. Placement, grid, macro
 power, IR, LVS, equivalence, structure, crossings, RTL match, parasitics, corners, SDC,
 constraints and exceptions pass, and so do the function checks on top-17's netlists (bench,
 coverage, mutants and gate-level simulation of the synthesized and final netlists). Size is open,
-and DRC was not run. Its worst paths are clock skews of the margin trees, which the tree stage
+and DRC did not run through. Its worst paths are clock skews of the margin trees, which the tree stage
 costed with a wrong branch model. The model is now calibrated on top-17's extraction (ee5ed55),
 and top-18 (top-17's placement with that tree) reads -32.7 ps after its tree stage against
 top-17's -58.2 ps, and -59.0 ps with -1.8 ps of hold at FF on its global routes before repair
@@ -54,7 +54,7 @@ declared while flat timing misses at the partition ports. Nothing is signed off.
 | Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -48.5 ps at SS after the ECO (signoff timing group, missed), -236.5 ps in flat timing of both levels (missed); top-18 -32.7 ps after its tree stage | core-9, top-17, top-18 |
 | Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 11 pins of one scan enable net at FF (326 ps against 320 ps); 25 checks pass | core-9 |
-| Sign-off of the top | SIGNOFF PASS | not run as a whole on top-17; by groups: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS) and size open, 21 checks pass (design, bench, coverage, mutants, gatesim, placement, grid, macros, routing, power, ir, lvs, equiv, structure, crossings, rtl, parasitics, corners, sdc, constrained, exceptions); DRC not run, levels open (core-9 OPEN), goals and record need a whole run; top-12's whole run failed | top-17, top-12 |
+| Sign-off of the top | SIGNOFF PASS | not run as a whole on top-17; by groups: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS) and size open, 21 checks pass (design, bench, coverage, mutants, gatesim, placement, grid, macros, routing, power, ir, lvs, equiv, structure, crossings, rtl, parasitics, corners, sdc, constrained, exceptions); DRC not run through, levels open (core-9 OPEN), goals and record need a whole run; top-12's whole run failed | top-17, top-12 |
 | Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff timing group, missed), -32.6 ps in flat timing | core-9, top-17 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9): the north partitions' configuration inputs up to 206.9 ps over, the tile and candidate ready outputs up to 199.8 ps over (missed) | top-17 |
 | Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's final netlist | core-9, top-17 |
@@ -134,8 +134,8 @@ grid changes.
   at a partition pin costs inside.
 - The top's DRC has not run through. On top-12 its first window held 2,549 markers, all in rules
   that stock blocks break too (via arrays under the grid's straps, M4 spacing), which sign-off
-  notes and does not judge, and the run was stopped for memory beside another run. It was not
-  run on top-17.
+  notes and does not judge, and the run was stopped for memory beside another run. On top-17 it
+  ran 30 of its 692 windows before the session ended, with mostly the same via rules.
 - The top's repair after global routing holds the nets that span a macro, every cell on them and,
   since top-14, every other net on those cells, because the router's incremental route stops on
   such nets (GRT-0183) and a stopped move left its state broken (GRT-0228). Those nets keep only
