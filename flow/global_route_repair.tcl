@@ -17,20 +17,26 @@ if {![grt::have_routes]} {
 }
 estimate_parasitics -global_routing
 
-# Nets across the macros, held during the repair
+# Nets across the macros
 # A partition's abstract blocks M1 to M6 and a bank leaves only M6 across it, so a net from one
 # side of a macro to the other crosses it on one layer or runs round it. The incremental route of
 # such a net after a repair stopped the stage with GRT-0183 (heap underflow in the router's 3D
 # maze routing) in top-10, top-11 and four diagnostic routes, each time on a net that
 # repair_design had just made between a buffer above slot 2 and one in the tile repeaters below
 # it, and in top-12, with the partitions' nets held, on a bank's write data net whose driver it
-# had resized, across bank 4. The nets whose pins span a macro, and the cells on them, are
-# held: no buffer, size or move, so that the incremental route never reroutes them. They keep
-# the repair of the placement estimate and of the clock tree stage; the ECO on the routed
-# database may still swap their cells' Vt.
+# had resized, across bank 4; in top-19 it stopped so at the first move of a repair in the
+# session of the first route, whose router runs resistance-aware. Holding the nets whose pins span
+# a macro, and the cells on them, kept the incremental route off them, but it held 7,042 such nets,
+# 15,655 cells and 17,653 more nets on those cells in top-17, whose routed nets across the
+# partitions then ran 250 to 330 um with 40 to 90 um on M2 (sign-off: 322 of its 565 pins over the
+# slew limit lay on such nets). A repair of top-17's global routes in a session of its own with
+# nothing held passed without GRT-0183: 1,696 buffers on 1,077 nets for 1,222 slew misses, setup
+# -25.5 ps and hold +4.5 ps at FF after the repair against -53.2 and -8.8 ps with the nets held.
+# So nothing is held; hold_spanning 1 brings the older way back.
 set held_nets {}
 set held_insts {}
-if {$design eq "idf_top"} {
+set hold_spanning 0
+if {$design eq "idf_top" && $hold_spanning} {
   set block [ord::get_db_block]
   set macro_boxes {}
   foreach inst [$block getInsts] {
@@ -171,7 +177,9 @@ set_case_analysis 0 [get_ports test_mode]
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
 # At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on
-# which the resizer stopped with ODB-0370 and ODB-0373 (diagnostic repair of top-12's routes).
+# which the resizer stopped with ODB-0370 and ODB-0373 (diagnostic repair of top-12's routes). With
+# nothing held, the default sequence read the same setup on top-17's routes (-25.5 ps, TNS -101.3
+# ps against -98.5), so the shorter one stays.
 # Load splitting stays off too: in top-14 it stopped on a held load (RSZ-3006), and the next try
 # ended in the router on GRT-0228 (an edge usage of 65535 against 3300, a count run below zero)
 # and a crash, so the stopped move had left the incremental routes behind.
