@@ -130,56 +130,6 @@ puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}]
 # 88 um), where the earlier model of 30 ps a buffer and 0.4 ps a um had slot 3's margin 168 ps late
 # and slot 1's partition pin 41 ps late. An early tap may take more buffers than the distance needs.
 if {[llength $held_slots] > 0} {
-  # The tree is legalized first, since that moved its buffers by up to 87 um and its arrivals by
-  # about 70 ps in the runs before.
-  detailed_placement -max_displacement $max_displacement
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
-  set arrivals {}
-  # A held margin register has no clock yet, and reads an arrival of zero.
-  foreach pin [get_pins -hierarchical */CLK] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
-      lappend arrivals $arrival
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    error "no register clock arrival found"
-  }
-  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-  set view [lindex $::env(BLOCK_LIBS) 0]
-  set text [exec cat $view]
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_min] || \
-      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_max]} {
-    error "no clock tree path in $view"
-  }
-  set target [expr {$mean_arrival - ($insertion_min + $insertion_max) / 2.0}]
-  puts [format "Partition clock pins: register mean %.1f ps, insertion %.1f to %.1f ps, target %.1f ps" \
-    $mean_arrival $insertion_min $insertion_max $target]
-
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lassign [$inst getLocation] x y
-      lappend taps [list $inst $x $y $arrival]
-    }
-  }
-
-  # Branches start at the port buffer where they can. The register tree's upper buffers read 80 to
-  # 93 ps later on sign-off's extraction of top-17 than here, because the repair after the tree
-  # buffers the long root net to them.
-  set port_taps [lsearch -all -inline -index 0 $taps $port_buffer]
-
   set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
   set stage_ps 27.0
   set segment_ps_um2 0.0042
@@ -219,6 +169,142 @@ if {[llength $held_slots] > 0} {
       }
     }
     return 1
+  }
+
+  set view [lindex $::env(BLOCK_LIBS) 0]
+  set text [exec cat $view]
+  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_min] || \
+      ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> insertion_max]} {
+    error "no clock tree path in $view"
+  }
+
+  # The registers' mean arrival, the partition pins' target and the taps with their arrivals
+  # The tree is legalized first, since that moved its buffers by up to 87 um and its arrivals by
+  # about 70 ps in the runs before.
+  proc measure_tree {} {
+    global max_displacement mean_arrival target taps port_taps port_buffer block insertion_min insertion_max
+    global root_delays
+    detailed_placement -max_displacement $max_displacement
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    set arrivals {}
+    # A held margin register has no clock yet, and reads an arrival of zero.
+    foreach pin [get_pins -hierarchical */CLK] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > 0 && $arrival < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register clock arrival found"
+    }
+    set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$mean_arrival - ($insertion_min + $insertion_max) / 2.0}]
+    puts [format "Partition clock pins: register mean %.1f ps, insertion %.1f to %.1f ps, target %.1f ps" \
+      $mean_arrival $insertion_min $insertion_max $target]
+
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lassign [$inst getLocation] x y
+        lappend taps [list $inst $x $y $arrival]
+      }
+    }
+
+    # Branches start at the port buffer or at the end of the register tree's root delay (below)
+    # where they can. The register tree's upper buffers read 80 to 93 ps later on sign-off's
+    # extraction of top-17 than here, because the repair after the tree buffers the long root net
+    # to them. A branch that shares the root delay with the registers shares its corners too: from
+    # the port buffer, slot 2's margin tree of 24 BUFx12 stages met the mean at SS but reached a
+    # register of slot 3's far relay at 427.5 ps at FF, against 549.7 ps for its register tree
+    # neighbour, whose path runs more through wire (a hold miss of 58 ps that the repair after the
+    # tree met with four HB2 cells, leaving -79.6 ps of setup at SS).
+    set port_taps {}
+    foreach tap $taps {
+      set name [[lindex $tap 0] getName]
+      if {[lindex $tap 0] eq $port_buffer || $name eq "clkbuf_root_delay_[expr {$root_delays - 1}]"} {
+        lappend port_taps $tap
+      }
+    }
+  }
+
+  # The earliest that a branch from the port buffer brings each partition's pin
+  proc earliest_branch {} {
+    global held_slots dbu branch_buffer port_taps
+    set latest 0
+    foreach iterm $held_slots {
+      set inst [$iterm getInst]
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {[[$inst getBBox] xMin] - 2 * $dbu - [$branch_buffer getWidth]}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set earliest 1e30
+      foreach tap $port_taps {
+        lassign $tap tap_inst x y arrival
+        if {![clear_run $x $y $pin_x]} {
+          continue
+        }
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set earliest [expr {min($earliest, [lindex [branch_stages $arrival $distance 0] 1])}]
+      }
+      set latest [expr {max($latest, $earliest)}]
+    }
+    return $latest
+  }
+
+  # Delay at the register tree's root
+  # The north partitions' pins lie about 500 um from the clock port at the south edge, and a
+  # branch of BUFx12 stages from the port buffer reaches them at 365 and 388 ps at the earliest,
+  # against a target of 235.5 ps (top-18: register mean 632.1 ps, partition insertion 350.0 to
+  # 443.3 ps), so their registers were clocked 130 to 150 ps after the top's. The port budgets
+  # count from the registers' mean arrival (at_mean_arrival), so the register tree can start later
+  # instead: delay buffers between the port buffer and the register tree's root bring the mean
+  # to the latest partition's pin plus the partition's insertion. The margin trees and the other
+  # partitions' branches then aim at the later mean.
+  set root_delays 0
+  measure_tree
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
+  for {set round 0} {$round < 3} {incr round} {
+    set latest [earliest_branch]
+    set late [expr {$latest - $target}]
+    puts [format "Latest partition pin at %.1f ps at the earliest, %.1f ps after the target" $latest $late]
+    if {$late <= 10} {
+      break
+    }
+    set count [expr {int(ceil($late / $stage_ps))}]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$port_buffer getLocation] x y
+    set feed $root_net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $delay_master "clkbuf_root_delay_$root_delays"]
+      set net [odb::dbNet_create $block "clknet_root_delay_$root_delays"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$x + ($root_delays + 1) * [$delay_master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+      incr root_delays
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts "Register tree root: $count delay buffers more, $root_delays in all"
+    measure_tree
   }
 
   foreach iterm $held_slots {
