@@ -203,6 +203,27 @@ foreach inst $held_insts {
 }
 
 estimate_parasitics -global_routing
+
+# A second round at the top, on the routes that the end of the first one laid
+# The end of the incremental route reroutes the changed nets against the whole congestion map,
+# which the resizer's own updates do not. On top-21 the first round ended at -6.2 ps of setup at
+# SS, and its routes then read -69.6 ps: the partition configuration net into u_core3/cfg_addr[4]
+# reached its pin at 341 ps of slew, and 20 pins were over the limit on top-17's routes so.
+if {$design eq "idf_top"} {
+  write_stage_reports $out_dir global_route_first_round
+  global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
+  repair_step {repair_design -slew_margin 25}
+  set_case_analysis 0 [get_ports test_mode]
+  repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$setup_options}
+  unset_dont_use $hold_cells
+  repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 30}
+  set_dont_use $hold_cells
+  detailed_placement -max_displacement $max_displacement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_2.rpt
+  estimate_parasitics -global_routing
+}
 write_stage_reports $out_dir global_route
 
 write_db $out_dir/5_2_grt.odb
