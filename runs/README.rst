@@ -290,13 +290,13 @@ something follows the table.
    * - top-17
      - idf_top
      - eb8f02e, top-16's placement, clock tree of 17ea2c4 (the inbound data registers on the margin trees), core-9's views from its clock tree up to the route and its own views for the ECO (7a18e9f) and sign-off
-     - routed (0 violations, 2 h 05 min at 12 threads), ECO, final, GDS; sign-off by groups
+     - routed (0 violations, 2 h 05 min at 12 threads), ECO, final, GDS; sign-off by groups, then sign-off's whole run (SIGNOFF FAIL only on a stale DRC row; DRC's items pass)
      - 107,807 placed and routed (67,503 synthesized)
      - -58.2 (clock tree); -53.2 on global routing; -48.5 routed after the ECO (signoff); -236.5 flat
      - -466 (clock tree); -521 on global routing; -1,059 after the ECO (signoff)
      - -24.2 FF after the ECO (signoff), 164 endpoints
      - 0 (resistance-aware)
-     - not run
+     - judged items pass on 692 of 3,456 windows (signoff)
      - as top-16, 45.7%
    * - top-18
      - idf_top
@@ -320,11 +320,35 @@ something follows the table.
      - 0 (resistance-aware)
      - not run
      - as top-17
+   * - top-20
+     - idf_top
+     - as top-18, with the repair of b28b754 on the global routes (nothing held)
+     - global route and repair; not routed further (top-21 has both changes)
+     - 108,723 after the repair
+     - -32.7 (clock tree, as top-18); -52.6 on global routing after repair
+     - -348 on global routing after repair
+     - -1.0 FF on global routing after repair
+     - 0 (resistance-aware)
+     - not run
+     - as top-17, 45.8%
+   * - top-21
+     - idf_top
+     - as top-17, clock tree of adaa085 (delay at the register tree's root, branches from its end) and the repair of b28b754
+     - global route and repair in two rounds (676cdbf); detailed route at 12 threads
+     - 106,220 after the tree, 108,691 after the repair
+     - -20.2 (clock tree); -68.4 on the first global routes; -22.4 on global routing after repair
+     - -355 (clock tree); -5,306 on the first global routes; -67 on global routing after repair
+     - +8.3 FF (clock tree); +4.5 FF on global routing after repair
+     - 0 (resistance-aware)
+     - not run
+     - as top-17
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
 signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, core-8 signed off to
 OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
-top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18, top-19) and
+top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18, top-19),
+``ninth_pass.rst`` (the top's whole sign-off run, the repair with nothing held, the register
+tree's root delay, top-20, top-21) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -17,9 +17,11 @@ Figures come from the runs named in the table (records in `runs/`). Core-9 has t
 of c679190 and the flow of b968ab6. Top-17 has the top RTL of eb8f02e (a data register of the
 inbound relay for each slot), the floorplan of 7959402, top-16's placement with the flow of
 b968ab6, the clock tree of 17ea2c4, core-9's views written from its clock tree database for the
-stages up to the route, and core-9's own views for its ECO (7a18e9f) and sign-off. Older runs:
-core-8, top-12 (top RTL c9f0695, core-6's views, flow 5da38ae), top-15 and top-16, with the
-commits that `runs/third_pass.rst` to `runs/eighth_pass.rst` name. The RTL of both levels is
+stages up to the route, and core-9's own views for its ECO (7a18e9f) and sign-off. Top-21 has
+top-17's RTL, floorplan and placement, the clock tree of adaa085 and the repair after global
+routing of 676cdbf (`runs/ninth_pass.rst`). Older runs: core-8, top-12 (top RTL c9f0695, core-6's
+views, flow 5da38ae), top-15 to top-20, with the commits that `runs/third_pass.rst` to
+`runs/ninth_pass.rst` name. The RTL of both levels is
 complete at full size, and the testbench passes its ten runs against the reference model at
 128.88 candidates per kcycle (171.8 scaled to four lanes, against 170).
 
@@ -31,31 +33,43 @@ clocks and the rest). Size is open (95,344 cells against 78,000), and so is elec
 scan enable net of 11 pins at 326 ps of slew at FF against 320. Core-9's own checks pass.
 
 Top-17 is routed with no router violations (2 h 05 min at 12 threads, 33.8 GB), mended by the
-Vt-only ECO on sign-off's extraction and written to a GDS. Sign-off was run on it by groups, not
-as one run, because the whole run takes about five hours. On sign-off's extraction it misses
-setup by 48.5 ps at SS (64 endpoints, TNS -1.06 ns) and hold by 24.2 ps at FF (164 endpoints),
-565 pins are over the slew limit at SS, 21 port registers are up to 57 ps from the mean clock
-arrival at SS, and one clock pin has 81 ps of slew at TT. Setup passes at TT and FF. Against
-top-12 that is 177 ps better in setup and 119 ps in hold. Placement, grid, macros, routing,
-power, IR, LVS, equivalence, structure, crossings, RTL match, parasitics, corners, SDC,
-constraints and exceptions pass, and so do the function checks on top-17's netlists (bench,
-coverage, mutants and gate-level simulation of the synthesized and final netlists). Size is open,
-and DRC did not run through. Its worst paths are clock skews of the margin trees, which the tree stage
-costed with a wrong branch model. The model is now calibrated on top-17's extraction (ee5ed55),
-and top-18 (top-17's placement with that tree) reads -32.7 ps after its tree stage against
-top-17's -58.2 ps, and -59.0 ps with -1.8 ps of hold at FF on its global routes before repair
-against -53.2 and -25.4 ps. A trial that repaired slew on the first routes (top-19) stopped on the
-router's GRT-0183. Flat timing of both levels reads -236.5 ps of setup at SS, 188 ps worse than
-sign-off on the partition views, on the partitions' configuration ports. RTL freeze is not
-declared while flat timing misses at the partition ports. Nothing is signed off. Open items stand in `signoff/pending`.
+Vt-only ECO on sign-off's extraction and written to a GDS. The top's whole `signoff` run on it
+(22818f5) is SIGNOFF FAIL only because a pending row for DRC was stale: the DRC's judged items
+passed on the 692 windows of 3,456 that it drew, and the row is now removed. 23 checks pass
+(placement, grid, macros, routing, power, IR, LVS, equivalence, structure, crossings, RTL match,
+parasitics, corners, SDC, constraints, exceptions, goals and the function checks on top-17's
+netlists), and size, slack, clocks, electrical and levels are open. On sign-off's extraction it
+misses setup by 48.5 ps at SS (64 endpoints, TNS -1.06 ns) and hold by 24.2 ps at FF (164
+endpoints), 565 pins are over the slew limit at SS, 21 port registers are up to 57 ps from the
+mean clock arrival at SS, and one clock pin has 81 ps of slew at TT. Setup passes at TT and FF.
+
+Two flow changes follow from it and from top-18's tree. The repair after global routing holds no net across the macros
+any more (b28b754): on top-17's routes it then read -25.5 ps of setup and +4.5 ps of hold at FF
+against -53.2 and -8.8 ps, with 1,696 buffers for 1,222 slew misses and no GRT-0183. And the top's
+clock tree delays its register tree's root so that the registers' mean arrival follows the
+latest partition pin (adaa085), since the north partitions' pins cannot be fed earlier than about
+385 ps from the south clock port. Top-21 (top-17's placement with both) reads -20.2 ps of setup and
++8.3 ps of hold at FF after its tree stage, against -32.7 ps for top-18 and -58.2 ps for top-17,
+and, with a second repair round on the routes that the first round's end lays (676cdbf), -22.4
+ps of setup (TNS -67 ps) and +4.5 ps of hold on its global routes, against -53.2 ps (TNS -521 ps)
+and -8.8 ps for top-17; its detailed route is recorded in `runs/README.rst`. Flat timing of both levels reads -236.5 ps of setup
+at SS on top-17, on a net across a macro that the old repair held. Nothing is signed off. Open
+items stand in `signoff/pending`.
+
+RTL freeze: the RTL of both levels is frozen as of eb8f02e, the last commit that changed `rtl/`,
+from the commit that adds this paragraph on. None of the top's or the partition's sign-off runs
+calls for an RTL change: the open timing items are clock tree and routing ones, and the open size
+items are cell count estimates (the partition's after three reductions tried, the top's with the
+required flops and the gather select counted in `doc/spec.rst`). A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -48.5 ps at SS after the ECO (signoff timing group, missed), -236.5 ps in flat timing of both levels (missed); top-18 -32.7 ps after its tree stage | core-9, top-17, top-18 |
+| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -48.5 ps at SS after the ECO (signoff whole run, missed), -236.5 ps in flat timing of both levels (missed); top-21 -20.2 ps after its tree stage | core-9, top-17, top-21 |
 | Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 11 pins of one scan enable net at FF (326 ps against 320 ps); 25 checks pass | core-9 |
-| Sign-off of the top | SIGNOFF PASS | not run as a whole on top-17; by groups: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS) and size open, 21 checks pass (design, bench, coverage, mutants, gatesim, placement, grid, macros, routing, power, ir, lvs, equiv, structure, crossings, rtl, parasitics, corners, sdc, constrained, exceptions); DRC not run through, levels open (core-9 OPEN), goals and record need a whole run; top-12's whole run failed | top-17, top-12 |
-| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff timing group, missed), -32.6 ps in flat timing | core-9, top-17 |
+| Sign-off of the top | SIGNOFF PASS | whole run on top-17: SIGNOFF FAIL only on a stale pending row for DRC (removed; DRC's items passed on 692 of 3,456 windows); open: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS), size, levels (core-9 OPEN); 23 checks pass | top-17 (whole run at 22818f5) |
+| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff whole run, missed), -32.6 ps in flat timing | core-9, top-17 |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9): the north partitions' configuration inputs up to 206.9 ps over, the tile and candidate ready outputs up to 199.8 ps over (missed) | top-17 |
 | Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's final netlist | core-9, top-17 |
 | SLVT share | at most 25% | partition 9.3% after the ECO, top 1.6% (own clock report on sign-off's extraction) | core-9, top-17 |
@@ -121,29 +135,29 @@ grid changes.
   FF. Its margin trees and partition clock pins were costed by a branch model that sign-off's
   extraction showed to be wrong by up to 168 ps, and the register tree's upper buffers read 80 to
   93 ps late because the repair after the tree buffers the root net. The north partitions' clock
-  pins cannot be fed early enough from the port with BUFx12 chains (at least 335 ps against a
-  target of 235.5 ps), so their registers see the clock 100 to 150 ps after the top's. The flow's
-  own extraction cannot judge the top, so the ECO reads sign-off's. A detailed route of the top
-  takes two hours at 12 threads and 34 GB, and the top's whole sign-off run needs the machine to
-  itself (its parent process reached 34.5 GB with the DRC results on top-12).
+  pins cannot be fed earlier than about 365 to 388 ps from the port with BUFx12 chains, so top-17's
+  and top-18's north partitions see the clock 100 to 150 ps after the top's registers; from
+  adaa085 the register tree's root is delayed to match (top-21), which makes the top's insertion
+  about 140 ps longer at SS. Branches made of cells and a register tree whose path runs more
+  through wire meet at SS and part at FF (a first version of that change put 122 ps between two
+  registers of one relay at FF). The flow's own extraction cannot judge the top, so the ECO reads
+  sign-off's. A detailed route of the top takes two hours at 12 threads and 34 GB, and the top's
+  whole sign-off run took 2 h 22 min with its own process at up to 33.6 GB.
 - Flat timing of top-17 with core-9 reads -236.5 ps of setup at SS against sign-off's -48.5 ps on
   the partition views. On its worst path, into `u_core1`'s configuration register, the flat
   timer puts 690 ps of wire between the top's last buffer and the partition's first hold buffer,
   on a 91 fF net across a macro that the repair held. The partition's views give input setup and
   hold as scalars with no input slew index, so the hierarchical check cannot see what a slow edge
   at a partition pin costs inside.
-- The top's DRC has not run through. On top-12 its first window held 2,549 markers, all in rules
-  that stock blocks break too (via arrays under the grid's straps, M4 spacing), which sign-off
-  notes and does not judge, and the run was stopped for memory beside another run. On top-17 it
-  ran 30 of its 692 windows before the session ended, with mostly the same via rules.
-- The top's repair after global routing holds the nets that span a macro, every cell on them and,
-  since top-14, every other net on those cells, because the router's incremental route stops on
-  such nets (GRT-0183) and a stopped move left its state broken (GRT-0228). Those nets keep only
-  the repairs of placement and the tree stage.
-- A repair of slew on the top's first global routes followed by a whole new route (top-19) stopped
-  on GRT-0183 before its first move, because the resizer hands each changed net to the
-  incremental router while routes exist. The nets across the macros still keep only the repairs
-  of placement and the tree stage.
+- The top's DRC runs on 692 of the die's 3,456 windows, which sign-off draws; on top-17 its judged
+  items passed and 874,483 markers lay in 18 rules that sign-off notes and does not judge (via
+  arrays under the grid's straps, M4 spacing and others, which stock blocks break too).
+- Until b28b754 the top's repair after global routing held the nets that span a macro, every
+  cell on them and every other net on those cells, because the router's incremental route had
+  stopped on such nets (GRT-0183). Top-17 was built so; its nets across the partitions run 250 to
+  330 um with long M2 and M3 spans. With nothing held the repair passed on top-17's routes, but
+  that rests on one repair session (and top-20's and top-21's); the cause of the earlier GRT-0183
+  stops was not found, and the first route's resistance-aware session is where top-19 met it.
 - Sign-off's routing check on top-12 found 74 markers in its first 12 tiles where the router had
   reported none. On top-17 the whole check passes (1 h 53 min), so those markers went with
   top-12's routes, and their cause was not read.
@@ -160,12 +174,12 @@ grid changes.
   parasitics` inside the flow. It could not mend the scan enable slew of core-6, nor the 70-load
   net of core-7; nothing in the flow limits fanout.
 - The tree stage's branch model (27 ps a stage plus 0.0042 ps per um squared of its segment) is
-  fitted to five branches of one routed top, and top-18's tree from it has not been routed yet.
+  fitted to five branches of one routed top, and no tree from it has been routed and extracted yet.
 - The banks' read data reach the gather's return registers through cells on nets across the
-  macros, which the repair after global routing holds (top-17: -53.2 ps from bank 1 on its global
-  routes), and the writer's one write data register feeds all eight banks (hold at bank 0, -8.8 ps
-  at FF on the global routes). On top-17, 322 of the 565 pins over the slew limit at SS are on
-  nets whose pins stand on both sides of a macro.
+  macros, which top-17's repair held (-53.2 ps from bank 1 on its global routes), and the writer's
+  one write data register feeds all eight banks, 550 um apart (top-17 with nothing held: -25.5 ps
+  from bank 0's write data register to bank 7 on the global routes). On top-17, 322 of the 565 pins
+  over the slew limit at SS are on nets whose pins stand on both sides of a macro.
 - The floorplan check's keep-out wire item has not been seen to fail on a bad input; the script
   has failed on real inputs before (a chain through a repair buffer tree, commit 9b74ff4).
 - The flow's own drop estimate uses unannotated activity, which put the partition at 273 mW
