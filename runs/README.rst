@@ -334,13 +334,13 @@ something follows the table.
    * - top-21
      - idf_top
      - as top-17, clock tree of adaa085 (delay at the register tree's root, branches from its end) and the repair of b28b754
-     - global route and repair in two rounds (676cdbf); detailed route at 12 threads
+     - global route and repair in two rounds (676cdbf); detailed route at 12 threads stopped after 10 iterations at 741 violations (not converging), no database
      - 106,220 after the tree, 108,691 after the repair
      - -20.2 (clock tree); -68.4 on the first global routes; -22.4 on global routing after repair
      - -355 (clock tree); -5,306 on the first global routes; -67 on global routing after repair
      - +8.3 FF (clock tree); +4.5 FF on global routing after repair
      - 0 (resistance-aware)
-     - not run
+     - 741 router violations when stopped
      - as top-17
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``

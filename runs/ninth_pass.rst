@@ -186,4 +186,17 @@ The second round put 87 buffers on 100 nets and ended setup at +11.4 ps before i
 the incremental route. No GRT-0183 came, and the router reported no overflow. The worst paths
 after it run from bank 0's write data registers to bank 7 (-22.4 and -13.4 ps) and from
 ``slot_cfg_data[16]`` into a partition (-10.6 ps). Its detailed route was started at 12 threads
-with the machine to itself.
+with the machine to itself (peak 33.7 GB):
+
+.. code-block:: text
+
+   iteration   0       1       2      3      4      5    6    7    8    9
+   violations  52,739  12,402  9,981  1,725  1,081  938  850  818  745  741
+
+Top-17 had reached 316 after its third iteration and 0 after its seventh. After its tenth
+iteration top-21 still had 741 (M3 shorts 109, M2 59, M4 50, M5 36, spacing 75 over M1 to M6),
+falling by 4 in the last one, so the route was stopped there for the pass's end; it wrote no
+database and no marker report, and where the markers lie has not been read. The first route and
+the repaired global routes are saved. Candidates, none checked: the buffers that the repair now
+puts on the nets across the partitions standing in the 10.4 um channels between the slots, and the
+branches that now start together at the end of the root delay beside the clock port.

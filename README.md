@@ -52,7 +52,9 @@ latest partition pin (adaa085), since the north partitions' pins cannot be fed e
 +8.3 ps of hold at FF after its tree stage, against -32.7 ps for top-18 and -58.2 ps for top-17,
 and, with a second repair round on the routes that the first round's end lays (676cdbf), -22.4
 ps of setup (TNS -67 ps) and +4.5 ps of hold on its global routes, against -53.2 ps (TNS -521 ps)
-and -8.8 ps for top-17; its detailed route is recorded in `runs/README.rst`. Flat timing of both levels reads -236.5 ps of setup
+and -8.8 ps for top-17. Its detailed route at 12 threads stalled at 741 violations after ten
+iterations (top-17 had 316 after three and none after seven) and was stopped without a database;
+where the markers lie has not been read. Flat timing of both levels reads -236.5 ps of setup
 at SS on top-17, on a net across a macro that the old repair held. Nothing is signed off. Open
 items stand in `signoff/pending`.
 
