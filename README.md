@@ -145,6 +145,10 @@ grid changes.
   registers of one relay at FF). The flow's own extraction cannot judge the top, so the ECO reads
   sign-off's. A detailed route of the top takes two hours at 12 threads and 34 GB, and the top's
   whole sign-off run took 2 h 22 min with its own process at up to 33.6 GB.
+- The flow of 676cdbf (root delay, repair with nothing held, second repair round) has no routed
+  top yet: top-21's detailed route stalled at 741 violations (mostly M2 to M5 shorts) after ten
+  iterations and was stopped, and the markers' places were not read. The routed top and its
+  figures remain top-17's, built with the older flow.
 - Flat timing of top-17 with core-9 reads -236.5 ps of setup at SS against sign-off's -48.5 ps on
   the partition views. On its worst path, into `u_core1`'s configuration register, the flat
   timer puts 690 ps of wire between the top's last buffer and the partition's first hold buffer,
