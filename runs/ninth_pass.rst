@@ -10,8 +10,8 @@ The top's whole sign-off run on top-17
 --------------------------------------
 
 ``signoff run signoff/idf_top.toml -D top_build=<top-17's folder> --record`` on the final
-database and GDS of top-17's second ECO (the one that the eighth pass describes), with the
-machine nearly to itself: 2 h 22 min, its own process up to 33.6 GB while the layout checks
+database and GDS of top-17's second ECO (the one that the eighth pass describes), beside the
+global route runs of top-20 and top-21 and two repair trials: 2 h 22 min, its own process up to 33.6 GB while the layout checks
 read the design. It writes the top's figures to ``runs/signoff.csv``. Its lines, the pending
 reasons cut off:
 
