@@ -186,7 +186,7 @@ The second round put 87 buffers on 100 nets and ended setup at +11.4 ps before i
 the incremental route. No GRT-0183 came, and the router reported no overflow. The worst paths
 after it run from bank 0's write data registers to bank 7 (-22.4 and -13.4 ps) and from
 ``slot_cfg_data[16]`` into a partition (-10.6 ps). Its detailed route was started at 12 threads
-with the machine to itself (peak 33.7 GB):
+with no other run beside it but a short database query (peak 33.7 GB):
 
 .. code-block:: text
 
