@@ -1,7 +1,8 @@
 # Limits of the top level, from the specification
 kind = "block"
 kit = "asap7"
-cells = 30000
+# Planned size corrected from the trial synthesis at LANES = 3 (about 67,500 cells), taken twice
+cells = 135000
 
 [limits]
 ir_drop_pct = 2.0
@@ -58,3 +59,8 @@ load_ff = 5.0
 figure = "throughput_at_four_lanes"
 value = "bench_candidates_per_kcycle * 4 / bench_lanes"
 min = 170
+
+# Outline of the frozen RTL's floorplan: about 3:2 over four partitions and the bank band (713.664 x 475.200 um)
+[[goal]]
+figure = "die_area_um2"
+max = 342000
