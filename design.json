@@ -39,6 +39,7 @@
   "rtl/idf_gather_arbiter.sv",
   "rtl/idf_gather_tap.sv",
   "rtl/idf_keep_buffer.sv",
+  "rtl/idf_port_stage.sv",
   "rtl/idf_gather.sv",
   "rtl/idf_band_memory.sv",
   "rtl/idf_status_counters.sv",

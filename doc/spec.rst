@@ -369,8 +369,9 @@ register stage in the selector's dispatch (80 flops) took the top's own logic to
 The writer's request registers by bank, the registers that split the selector's threshold and
 direction work over two cycles, the reset copies, the inbound relay's valid registers and the
 router's intake register bring it to 12,274 flops (synthesis of run top-15). A data register of
-the inbound relay for each slot (387 more) brings it to 12,661 (synthesis of run top-16), about
-1,151 flops a chain. In ``test_mode`` the reset retiming is bypassed.
+the inbound relay for each slot (387 more) brings it to 12,661 (synthesis of run top-16). The
+slots' own configuration registers and the port stages' pointers (158 more) bring it to 12,819,
+about 1,165 flops a chain. In ``test_mode`` the reset retiming is bypassed.
 
 Floorplan
 ---------
@@ -402,15 +403,59 @@ and the VSS grid is offset by 25 um in x and in y. Each bump has a 16 um pad. Un
 grid has 2 um M8 and M9 straps every 6 um, VSS and VDD in turn, M7 strap pairs every 10.8 um on the
 slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
 
-Each tile stream has a repeater beside its slot's pins. The inbound stream and the outbound streams
-of slots 1 to 3 also pass a relay on the way to the router. The inbound relay is shared by all
-slots, since the router sends one packet at a time, and it keeps one valid register and one
-data register for each slot, so that a far slot's repeater sees its valid and its data straight
-from a register. A slot's data register loads whenever its valid is clear or its repeater takes
-the beat. The repeaters and relays are held in placement regions by the slots' tile pins and
-between the first two bank pairs; the data registers for the east slots 1 and 3 stand in the
-margins of slots 0 and 2, west of their tile regions, about halfway to the east slots' tile
-pins.
+Each slot has its own configuration registers and three port stages beside its pins, one on the
+candidate stream and one on each tile stream. A port stage (``idf_port_stage``) holds two entries.
+An entry loads the incoming data in every cycle in which it is free, and the output reads the entry
+that a read pointer names, so neither the partition's ready nor its valid reaches a data enable.
+Each of them ends in the stage's control registers beside the pins (the two entry valids, the
+pointers, the output valid and the input ready). The input ready is set as if a beat arrived in
+every cycle in which it is high, which keeps the incoming valid out of it. A beat takes one cycle
+through the stage, and one passes every cycle while both sides are ready. While the output stalls
+with one entry held, the input ready drops for a cycle even if no beat arrives.
+
+The configuration registers (``g_slot[s].config_valid``, ``config_address``, ``config_data`` and
+``config_ack``, 42 flops a slot) are kept in synthesis. Every slot loads the same values, and
+without the keep attribute synthesis merges the four copies into one register that drives all
+four slots across the band.
+
+The inbound stream and the outbound streams of slots 1 to 3 also pass a relay on the way to the
+router. The inbound relay is shared by all slots, since the router sends one packet at a time, and
+it keeps one valid register and one data register for each slot, so that a far slot's port stage
+sees its valid and its data straight from a register. A slot's data register loads whenever its
+valid is clear or its port stage takes the beat.
+
+Placement regions hold these registers by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Place
+   * - ``tile_slot0`` to ``tile_slot3``
+     - both tile port stages and the clipped-count register
+     - margin by the slot's tile pins, 30 um past them on either side
+   * - ``west_slot0``, ``west_slot2``
+     - candidate port stage and configuration registers
+     - 29.5 um strip west of the slot, 5 um past its candidate and configuration pins
+   * - ``west_slot1``, ``west_slot3``
+     - candidate port stage and configuration registers
+     - slot channel, from the slot's edge on the band to 5 um past those pins
+   * - ``relays_middle``
+     - shared inbound relay
+     - strip between the first two bank pairs
+   * - ``relays_in1``, ``relays_in3``
+     - inbound data registers of slots 1 and 3
+     - margins of slots 0 and 2, west of their tile regions
+   * - ``relays_north``, ``relays_south2``, ``relays_south3``
+     - outbound relays of slots 1 to 3
+     - by the router, and west of slot 2
+
+The regions of the east slots are long because the channel rows are only 6.3 um long and global
+placement takes the die's fixed cells (584 um2 of taps and end caps) off the area of every region.
+Slot 1's region is 9.4 x 98 um (919 um2), which leaves 335 um2 as placement counts it. Its 216 scan
+flops take 79 um2, so with their select gates we expect it to be about half full. The inbound data
+registers for slots 1 and 3 stand about halfway from the shared relay to those slots' tile pins.
 
 The router ends every outbound wire in a register before it decides anything. Its round robin
 grant reads each slot's valid one cycle late, from a register that holds the valids that were

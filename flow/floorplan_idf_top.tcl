@@ -64,11 +64,10 @@ puts [format "Slot channel %.3f um" $slot_channel]
 
 # Repeater regions
 # A repeater's nets pull it equally towards both ends, so the placer leaves it anywhere along its
-# wire. Regions hold each slot's tile repeaters in the margin beside its tile pins, the west
-# slots' candidate repeaters beside their west pins, and the tile relays on the way to the
-# router. Flops are matched by name. A flop that drives a repeater's
-# input takes that input's name, so in_data, in_valid and out_ready flops belong to the stage
-# on the other side.
+# wire. Regions hold each slot's tile repeaters in the margin beside its tile pins, its candidate
+# repeater and configuration registers beside its west pins, and the tile relays on the way to
+# the router. Flops are matched by name. A flop that drives a repeater's input takes that input's
+# name, so in_data, in_valid and out_ready flops belong to the stage on the other side.
 proc pin_box {inst pattern} {
   global dbu
   set box {}
@@ -175,6 +174,7 @@ proc hold_in_region {name box patterns} {
 set tile_depth [expr {$edge_margin - $core_margin - 1.0}]
 set tile_reach 30.0
 set west_reach 30.0
+set west_clearance 5.0
 foreach {name x y orientation} $slots slot {0 1 2 3} {
   set inst [$block findInst $name]
   lassign [pin_box $inst tile_*] pin_x0 pin_y0 pin_x1 pin_y1
@@ -189,16 +189,31 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
     "g_slot\\\[$slot\\\].u_tile_in_repeater.*" \
     "g_slot\\\[$slot\\\].u_tile_out_repeater.*" \
     "g_slot\\\[$slot\\\].clipped_repeater*" \
-    "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_data*" \
     "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_valid*"]
 
-  # The east slots' west pins face the slot channel, whose rows are too short for a region, so
-  # their candidate repeaters are left to the placer.
+  # Candidate and configuration pins
+  lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
+  lassign [pin_box $inst cfg_*] cfg_x0 cfg_y0 cfg_x1 cfg_y1
+  set pin_y0 [expr {min($pin_y0, $cfg_y0)}]
+  set pin_y1 [expr {max($pin_y1, $cfg_y1)}]
   if {$x < $east_column} {
-    lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
-    set west_box [list [expr {$x - $west_reach}] [expr {$pin_y0 - 5.0}] [expr {$x - 0.5}] [expr {$pin_y1 + 5.0}]]
-    hold_in_region west_slot$slot $west_box [list "g_slot\\\[$slot\\\].u_cand_repeater.*"]
+    set west_box [list [expr {$x - $west_reach}] [expr {$pin_y0 - $west_clearance}] [expr {$x - 0.5}] \
+      [expr {$pin_y1 + $west_clearance}]]
+  } else {
+    # The east slots' west pins face the slot channel, whose rows are about 6 um long. Global
+    # placement takes the die's 584 um2 of taps and end caps off every region's area, so this
+    # region runs along the channel from the slot's band edge, where the candidate and
+    # configuration buses arrive, to just past the pins.
+    if {$orientation eq "R0"} {
+      set west_box [list [expr {$x - $slot_channel + 0.5}] $y [expr {$x - 0.5}] [expr {$pin_y1 + $west_clearance}]]
+    } else {
+      set west_box [list [expr {$x - $slot_channel + 0.5}] [expr {$pin_y0 - $west_clearance}] [expr {$x - 0.5}] \
+        [expr {$y + $slot_height}]]
+    }
   }
+  hold_in_region west_slot$slot $west_box [list \
+    "g_slot\\\[$slot\\\].u_cand_repeater.*" \
+    "g_slot\\\[$slot\\\].config_*"]
 }
 
 # Relays

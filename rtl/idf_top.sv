@@ -1,9 +1,9 @@
 // Inverse-depth filter engine: candidate selection, the new-frame band and its gather, the DMA
 // router, and four search partitions. Every port is registered at the pin. The streams between
 // the top's units and the partitions run from a register on one side to a register on the other.
-// The gather and candidate streams have repeater stages of their own. Each tile stream has a
-// repeater beside its slot's pins and, unless the slot is the router's neighbour, a relay on the
-// way to the router, so that no wire across the die ends in logic.
+// Each slot has its own configuration registers and a two-entry port stage on its candidate
+// stream and on each tile stream beside its pins. Unless the slot is the router's neighbour, a
+// relay also stands on the way to the router, so that no wire across the die ends in logic.
 module idf_top
   import idf_pkg::*;
 (
@@ -295,7 +295,7 @@ module idf_top
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     // Two more candidate entries beside each slot, so that one slow slot stalls the selector later
-    idf_skid #(.WIDTH(96)) u_cand_repeater (
+    idf_port_stage #(.WIDTH(96)) u_cand_repeater (
       .clk       (clk),
       .rst_n     (rst_n_slot[slot]),
       .in_valid  (queue_valid[slot]),
@@ -307,7 +307,7 @@ module idf_top
     );
 
     // Tile repeaters beside the slot
-    idf_relay #(.WIDTH(129)) u_tile_in_repeater (
+    idf_port_stage #(.WIDTH(129)) u_tile_in_repeater (
       .clk       (clk),
       .rst_n     (rst_n_slot[slot]),
       .in_valid  (relay_in_valid[slot]),
@@ -318,7 +318,7 @@ module idf_top
       .out_data  ({slot_tile_in_last[slot], slot_tile_in_data[slot]})
     );
 
-    idf_relay #(.WIDTH(129)) u_tile_out_repeater (
+    idf_port_stage #(.WIDTH(129)) u_tile_out_repeater (
       .clk       (clk),
       .rst_n     (rst_n_slot[slot]),
       .in_valid  (slot_tile_out_valid[slot]),
@@ -367,21 +367,36 @@ module idf_top
       );
     end
 
-    // The configuration bus is registered beside each slot to limit its fanout
+    // Configuration registers beside the slot
+    // The registers are kept because every slot loads the same values, and synthesis would merge
+    // them into one set that drives all four slots. In the flat timing of top-17 the shared set
+    // took 783.5 ps of the 898 ps at slot 3's cfg_addr, against a budget of 460 ps.
+    logic        config_valid;
+    logic [7:0]  config_address;
+    logic [31:0] config_data;
+    logic        config_ack;
+
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n_slot[slot]) begin
-        slot_cfg_valid[slot] <= 1'b0;
-        part_cfg_ack[slot] <= 1'b0;
+        config_valid <= 1'b0;
+        config_ack <= 1'b0;
       end else begin
-        slot_cfg_valid[slot] <= part_cfg_valid;
-        part_cfg_ack[slot] <= slot_cfg_ack[slot];
+        config_valid <= part_cfg_valid;
+        config_ack <= slot_cfg_ack[slot];
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
-      slot_cfg_addr[slot] <= part_cfg_addr;
-      slot_cfg_data[slot] <= part_cfg_data;
+      config_address <= part_cfg_addr;
+      config_data <= part_cfg_data;
     end
+
+    assign slot_cfg_valid[slot] = config_valid;
+    assign slot_cfg_addr[slot] = config_address;
+    assign slot_cfg_data[slot] = config_data;
+    assign part_cfg_ack[slot] = config_ack;
   end
 
   idf_core u_core0 (

@@ -172,8 +172,9 @@ grid changes.
   it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a). In
   top-16 slot 1's scan outputs still missed the budget by up to 48.5 ps after the clock tree,
   behind a partition output of 157 ps slew.
-- The candidate repeaters keep the original relay stage (`idf_skid`), because the new one kept
-  96 more flops whose inputs are constant.
+- The port stages beside the slots put a read-pointer select in front of every data bit that
+  they send. For the outbound tiles of slots 1 to 3 that select stands before the long wire to
+  the relay, and no placement has timed it yet.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
   new delay cells stopped the incremental detailed route on pins that lost their access points.
   It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
