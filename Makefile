@@ -101,7 +101,7 @@ $(call eco_spefs,$(TOP)) &: $(TOP)/5_3_route.odb
 CORE_ENV := DESIGN=idf_core SDC_FILE=constraints/idf_core_flow.sdc BLOCK_LEFS= BLOCK_LIBS= BLOCK_FAST_LIBS=
 TOP_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$(TOP_CORE_LEF) \
   BLOCK_LIBS=$(TOP_CORE_LIB) BLOCK_FAST_LIBS=$(TOP_CORE_FAST_LIB)
-CORE_FLOW_SDC := constraints/idf_core_flow.sdc constraints/idf_core_common.sdc constraints/idf_core_budget_v1.sdc
+CORE_FLOW_SDC := constraints/idf_core_flow.sdc constraints/idf_core_common.sdc constraints/idf_core_budget_v2.sdc
 TOP_FLOW_SDC := constraints/idf_top_flow.sdc constraints/idf_top_common.sdc constraints/idf_top_ports.sdc
 CORE_SCAN := SCAN_CHAINS=12 SCAN_FIRST_CHAIN=0 SCAN_MAX_FLOPS=1200
 TOP_SCAN := SCAN_CHAINS=11 SCAN_FIRST_CHAIN=48 SCAN_MAX_FLOPS=1200

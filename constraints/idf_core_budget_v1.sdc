@@ -3,6 +3,15 @@
 # side is about 95 ps and the partition's about 70 ps in and 100 ps out. Each side gets its own
 # estimate plus half of what is left of the 898 ps.
 
+# Boundary drive and load
+# Both stand for a top-level repeater flop about 25 um from the pin.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
 # Gather, south edge
 set gather_inputs [get_ports {gat_credit gat_rsp_valid gat_rsp_data[*]}]
 set gather_outputs [get_ports {gat_req_valid gat_req_end gat_req_bank[*] gat_req_addr[*]}]

@@ -13,7 +13,5 @@ set flow_scan_enable_delay 0
 
 source [file dirname [info script]]/idf_core_common.sdc
 
-# Port budgets
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-source [file dirname [info script]]/idf_core_budget_v1.sdc
+# Boundary and port budgets
+source [file dirname [info script]]/idf_core_budget_v2.sdc

@@ -13,7 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file dirname [info script]]/idf_core_common.sdc
 
-# Port budgets
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-source [file dirname [info script]]/idf_core_budget_v1.sdc
+# Boundary and port budgets
+source [file dirname [info script]]/idf_core_budget_v2.sdc
+
+# Scan data in operation
+# scan_en is held low in this mode, so no scan flop takes its scan input, and the scan outputs are
+# read only while shifting. The shift mode times these ports at the shift period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

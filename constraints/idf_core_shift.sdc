@@ -13,11 +13,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file dirname [info script]]/idf_core_common.sdc
 
-# Port budgets
-# Every port gets 40% of the shift period. The scan pins of the top connect straight to the
-# partition, so the top's 2.5 ns budget and up to about 1 ns of top wire sit outside.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Boundary, and port budgets of the shift period
+# The budget's delays are replaced here. Every port gets 40% of the shift period. The scan pins of
+# the top connect straight to the partition, so the top's 2.5 ns budget and up to about 1 ns of top
+# wire sit outside.
+source [file dirname [info script]]/idf_core_budget_v2.sdc
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -15,3 +15,9 @@ source [file dirname [info script]]/idf_top_common.sdc
 
 # Port budgets
 source [file dirname [info script]]/idf_top_ports.sdc
+
+# Scan data in operation
+# scan_en is held low in this mode, so no scan flop takes its scan input, and the scan outputs are
+# read only while shifting. The shift mode times these ports at the shift period.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

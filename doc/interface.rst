@@ -113,6 +113,9 @@ Chains 12s to 12s+11 of the top's scan ports are the chains of partition ``u_cor
 to 58 are the top's own. The chains of the north slots leave the north edge above each slot's west
 side, and the others the south edge.
 
+The scan ports carry data only while ``scan_en`` is high, and they are timed at the shift period.
+In operation the registers ignore ``scan_in``, and ``scan_out`` must not be read.
+
 Partition ports
 ---------------
 

@@ -324,6 +324,87 @@ SRAM clock pins hang on the register tree.
 Port budgets count from the mean clock arrival at the level's registers, so the port registers
 sit on balanced leaves of the tree, within 5% of the period of that mean.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+One constraint set serves all four slots. A port's budget is its outside delay, the part of the
+898 ps (926 ps less 28 ps of setup uncertainty) that the top may spend, and the partition has the
+rest. Version 1 (``constraints/idf_core_budget_v1.sdc``) came from the floorplan, with a BUFx4
+about 25 um from every input and 5 fF on every output. Version 2
+(``constraints/idf_core_budget_v2.sdc``) comes from flat timing of both routed levels on version 1
+(runs top-17 and core-9, ``runs/ports_budget_v1.rst``), where the worst slot sets each group. The
+partition's registers there arrived about 130 ps after the top's mean, which the top's tree must
+correct, so the table counts only each side's own delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - v1 (ps)
+     - v2 (ps)
+     - Reason
+   * - gather inputs
+     - 460
+     - 460
+     - worst outside 369.7 ps (``u_core3``, ``gat_rsp_data``), partition side at most 300 ps
+   * - gather outputs
+     - 430
+     - 430
+     - worst outside 366.9 ps (``u_core1``, ``gat_req_bank``)
+   * - tile inputs
+     - 460
+     - 460
+     - worst outside 323.6 ps (``u_core2``, ``tile_in_data``), which leaves room for the select
+       of the top's port stage
+   * - tile outputs
+     - 430
+     - 430
+     - data 400.8 ps (``u_core1``); ``tile_in_ready`` at 629.8 ps and ``tile_out_valid`` at 485.9
+       ps drove wide enables at the top, which now capture them beside the slot
+   * - candidate inputs
+     - 460
+     - 460
+     - worst outside 429.7 ps (``u_core2``, ``cand_data``)
+   * - configuration inputs
+     - 460
+     - 460
+     - 783.5 ps at ``u_core3`` came from one register that synthesis shared between slots, and
+       each slot now has its own beside its west pins (``cfg_valid``, already one a slot, read
+       250.5 ps)
+   * - west outputs
+     - 430
+     - 430
+     - ``cand_ready`` at 585.4 ps (``u_core1``) is captured beside the slot as ``tile_in_ready``
+       is; ``cfg_ack`` read 231.4 ps
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 580
+     - 580
+     - worst outside 377.7 ps (``u_core2``)
+   * - ``scan_in``, ``scan_out``
+     - 660
+     - 660, shift only
+     - 685.1 and 714.5 ps in the functional mode, where ``scan_en`` is low, so no scan flop takes
+       its scan input and the tester reads the scan outputs only while shifting. Both modes keep
+       the delays, and the functional mode declares these ports false paths
+   * - input drive
+     - BUFx4
+     - BUFx4 and 20 fF, at most 85 ps
+     - the flat run found 91 fF and 690 ps of top wire on ``u_core1/cfg_data[2]``, so the top must
+       now stay within a stated transition at every input pin (85 ps at SS is what a BUFx4 gives
+       through 20 fF, about 100 um of top wire)
+   * - output load (fF)
+     - 5
+     - 15
+     - a capture register within about 50 um of the pin
+
+The partition's timing views are written with the 85 ps transition at every input. They carry
+it as each input pin's ``max_transition``, and the output load as each output pin's
+``max_capacitance``, so that the top's repair and its sign-off check the same boundary as the
+partition. The false path from ``scan_in`` in the functional mode rests on the equivalence check,
+which holds ``scan_en`` low and finds the netlist equal to the RTL, where no register reads
+``scan_in``. The one to ``scan_out`` rests on the interface, which lets the scan outputs be read
+only while shifting.
+
 ``rst_n`` is active low and synchronous to ``clk``. The top retimes it through two registers and
 each partition through one more. Every register that holds state has a synchronous reset, so one
 cycle of reset at the last retiming register clears the whole engine, and no handshake needs more

@@ -67,7 +67,7 @@ set core_netlist [env_or CORE_NETLIST $signoff_dir/$core/layout/final.v]
 set top_spef [env_or TOP_SPEF $signoff_dir/$top/parasitics/$corner_name.spef]
 set core_spef [env_or CORE_SPEF $signoff_dir/$core/parasitics/$corner_name.spef]
 set sdc_file [env_or SDC constraints/${top}_$mode.sdc]
-set budget_file [env_or BUDGET_SDC [expr {$mode eq "func" ? "constraints/${core}_budget_v1.sdc" : ""}]]
+set budget_file [env_or BUDGET_SDC [expr {$mode eq "func" ? "constraints/${core}_budget_v2.sdc" : ""}]]
 set clock_ports [env_or CLOCK_PORTS clk]
 set path_count [env_or PATH_COUNT 10]
 set out_dir [env_or OUT_DIR build/flat/$mode/$corner]
@@ -81,7 +81,7 @@ if {$budget_file ne ""} {
 }
 file mkdir $out_dir
 
-# Budget version 1, read as the partition's SDC would apply it
+# The budget, read as the partition's SDC would apply it
 # Each later delay on a port replaces an earlier one, as in the timer.
 set budgets {}
 if {$budget_file ne ""} {
@@ -106,6 +106,15 @@ if {$budget_file ne ""} {
     }
     proc set_output_delay {args} {
       record output $args
+    }
+    foreach command {set_driving_cell set_input_transition set_load all_inputs all_outputs at_mean_arrival} {
+      proc $command {args} {}
+    }
+    rename source tcl_source
+    proc source {file} {
+      if {![string match /opt/signoff/* $file]} {
+        uplevel 1 [list tcl_source $file]
+      }
     }
   }
   if {[catch {$reader eval [list source $budget_file]} message options]} {

@@ -34,7 +34,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after placement"
 
-# Port budgets, version 1 (constraints/idf_core_budget_v1.sdc)
+# Port budgets, version 2 (constraints/idf_core_budget_v2.sdc)
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
