@@ -24,6 +24,100 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable leaves
+# The repair leaves the scan enable's leaf nets with up to 72 loads in a cluster of 13 x 14 um,
+# whose detailed routes read 326 ps of slew at FF in run core-9 where the estimate had 147 ps (84 um
+# of M2 and M3 among dense flops). Each leaf is split by location into groups of at most 24 scan
+# enable pins, each behind its own buffer at the group's centre.
+set scan_enable_loads 24
+set scan_enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_location {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lmap iterm $iterms {
+    list $iterm {*}[pin_centre $iterm]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_by_location [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}] $limit] \
+    [split_by_location [lmap entry [lrange $sorted $half end] {lindex $entry 0}] $limit]]
+}
+
+set scan_enable_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_enable_split 0
+set scan_enable_added 0
+for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
+  set net [lindex $scan_enable_nets $index]
+  set enables {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend enables $iterm
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend scan_enable_nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $enables] <= $scan_enable_loads} {
+    continue
+  }
+  incr scan_enable_split
+  foreach group [split_by_location $enables $scan_enable_loads] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [pin_centre $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "scan_enable_leaf_$scan_enable_added"
+    set buffer [odb::dbInst_create $block $scan_enable_buffer $name]
+    set leaf [odb::dbNet_create $block $name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach mterm [$scan_enable_buffer getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $net
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $leaf
+      }
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr scan_enable_added
+  }
+}
+puts "Scan enable leaves: $scan_enable_split nets split by $scan_enable_added buffers"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0 -max_passes 100 -skip_last_gasp
 
 # Legalization
