@@ -484,15 +484,19 @@ and the VSS grid is offset by 25 um in x and in y. Each bump has a 16 um pad. Un
 grid has 2 um M8 and M9 straps every 6 um, VSS and VDD in turn, M7 strap pairs every 10.8 um on the
 slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
 
-Each slot has its own configuration registers and three port stages beside its pins, one on the
-candidate stream and one on each tile stream. A port stage (``idf_port_stage``) holds two entries.
+Each slot has its own configuration registers and two port stages beside its pins, one on the
+candidate stream and one on the inbound tile stream. A port stage (``idf_port_stage``) holds two
+entries.
 An entry loads the incoming data in every cycle in which it is free, and the output reads the entry
 that a read pointer names, so neither the partition's ready nor its valid reaches a data enable.
 Each of them ends in the stage's control registers beside the pins (the two entry valids, the
 pointers, the output valid and the input ready). The input ready is set as if a beat arrived in
 every cycle in which it is high, which keeps the incoming valid out of it. A beat takes one cycle
 through the stage, and one passes every cycle while both sides are ready. While the output stalls
-with one entry held, the input ready drops for a cycle even if no beat arrives.
+with one entry held, the input ready drops for a cycle even if no beat arrives. The outbound tile
+stream keeps a relay (``idf_relay``) beside the slot, whose output is a register, because its data
+run on to the router or to a relay, and a read-pointer select in front of that wire cost slot 0's
+tiles 192 ps at placement (run top-22).
 
 The configuration registers (``g_slot[s].config_valid``, ``config_address``, ``config_data`` and
 ``config_ack``, 42 flops a slot) are kept in synthesis. Every slot loads the same values, and
@@ -514,14 +518,11 @@ Placement regions hold these registers by name.
      - Holds
      - Place
    * - ``tile_slot0`` to ``tile_slot3``
-     - both tile port stages and the clipped-count register
+     - the inbound port stage, the outbound relay and the clipped-count register
      - margin by the slot's tile pins, 30 um past them on either side
    * - ``west_slot0``, ``west_slot2``
      - candidate port stage and configuration registers
      - 29.5 um strip west of the slot, 5 um past its candidate and configuration pins
-   * - ``west_slot1``, ``west_slot3``
-     - candidate port stage and configuration registers
-     - slot channel, from the slot's edge on the band to 5 um past those pins
    * - ``relays_middle``
      - shared inbound relay
      - strip between the first two bank pairs
@@ -532,10 +533,10 @@ Placement regions hold these registers by name.
      - outbound relays of slots 1 to 3
      - by the router, and west of slot 2
 
-The regions of the east slots are long because the channel rows are only 6.3 um long and global
-placement takes the die's fixed cells (584 um2 of taps and end caps) off the area of every region.
-Slot 1's region is 9.4 x 98 um (919 um2), which leaves 335 um2 as placement counts it. Its 216 scan
-flops take 79 um2, so with their select gates we expect it to be about half full. The inbound data
+The east slots' candidate stages and configuration registers have no region. Their west pins face
+the slot channel, and a region there (run top-22) held the candidate stage about 250 um from the
+selector's queue, whose enables the stage's ready drives, so that slot 1 missed setup by 16.4 ns
+in all over 256 endpoints at placement. The placer leaves them between the two. The inbound data
 registers for slots 1 and 3 stand about halfway from the shared relay to those slots' tile pins.
 
 The router ends every outbound wire in a register before it decides anything. Its round robin

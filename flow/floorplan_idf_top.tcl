@@ -189,31 +189,24 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
     "g_slot\\\[$slot\\\].u_tile_in_repeater.*" \
     "g_slot\\\[$slot\\\].u_tile_out_repeater.*" \
     "g_slot\\\[$slot\\\].clipped_repeater*" \
+    "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_data*" \
     "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_valid*"]
 
   # Candidate and configuration pins
-  lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
-  lassign [pin_box $inst cfg_*] cfg_x0 cfg_y0 cfg_x1 cfg_y1
-  set pin_y0 [expr {min($pin_y0, $cfg_y0)}]
-  set pin_y1 [expr {max($pin_y1, $cfg_y1)}]
+  # The east slots' west pins face the slot channel. A region there (top-22) held their candidate
+  # stage 250 um from the selector's queue, whose enables the stage's ready drives, and slot 1
+  # missed by 16.4 ns over 256 endpoints at placement, so those stages are left to the placer.
   if {$x < $east_column} {
+    lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
+    lassign [pin_box $inst cfg_*] cfg_x0 cfg_y0 cfg_x1 cfg_y1
+    set pin_y0 [expr {min($pin_y0, $cfg_y0)}]
+    set pin_y1 [expr {max($pin_y1, $cfg_y1)}]
     set west_box [list [expr {$x - $west_reach}] [expr {$pin_y0 - $west_clearance}] [expr {$x - 0.5}] \
       [expr {$pin_y1 + $west_clearance}]]
-  } else {
-    # The east slots' west pins face the slot channel, whose rows are about 6 um long. Global
-    # placement takes the die's 584 um2 of taps and end caps off every region's area, so this
-    # region runs along the channel from the slot's band edge, where the candidate and
-    # configuration buses arrive, to just past the pins.
-    if {$orientation eq "R0"} {
-      set west_box [list [expr {$x - $slot_channel + 0.5}] $y [expr {$x - 0.5}] [expr {$pin_y1 + $west_clearance}]]
-    } else {
-      set west_box [list [expr {$x - $slot_channel + 0.5}] [expr {$pin_y0 - $west_clearance}] [expr {$x - 0.5}] \
-        [expr {$y + $slot_height}]]
-    }
+    hold_in_region west_slot$slot $west_box [list \
+      "g_slot\\\[$slot\\\].u_cand_repeater.*" \
+      "g_slot\\\[$slot\\\].config_*"]
   }
-  hold_in_region west_slot$slot $west_box [list \
-    "g_slot\\\[$slot\\\].u_cand_repeater.*" \
-    "g_slot\\\[$slot\\\].config_*"]
 }
 
 # Relays

@@ -1,9 +1,10 @@
 // Inverse-depth filter engine: candidate selection, the new-frame band and its gather, the DMA
 // router, and four search partitions. Every port is registered at the pin. The streams between
 // the top's units and the partitions run from a register on one side to a register on the other.
-// Each slot has its own configuration registers and a two-entry port stage on its candidate
-// stream and on each tile stream beside its pins. Unless the slot is the router's neighbour, a
-// relay also stands on the way to the router, so that no wire across the die ends in logic.
+// Each slot has its own configuration registers, a two-entry port stage on its candidate and
+// inbound tile streams and a relay on its outbound tile stream beside its pins. Unless the slot is
+// the router's neighbour, a relay also stands on the way to the router, so that no wire across the
+// die ends in logic.
 module idf_top
   import idf_pkg::*;
 (
@@ -318,7 +319,9 @@ module idf_top
       .out_data  ({slot_tile_in_last[slot], slot_tile_in_data[slot]})
     );
 
-    idf_port_stage #(.WIDTH(129)) u_tile_out_repeater (
+    // The outbound stage keeps a register at its output, since its data run on to the router
+    // or a relay. A read-pointer select there cost slot 0's tiles 192 ps at placement (top-22).
+    idf_relay #(.WIDTH(129)) u_tile_out_repeater (
       .clk       (clk),
       .rst_n     (rst_n_slot[slot]),
       .in_valid  (slot_tile_out_valid[slot]),
