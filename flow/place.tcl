@@ -93,9 +93,9 @@ for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
       incr sum_x $x
       incr sum_y $y
     }
-    set name "scan_enable_leaf_$scan_enable_added"
-    set buffer [odb::dbInst_create $block $scan_enable_buffer $name]
-    set leaf [odb::dbNet_create $block $name]
+    # A net and a cell of one name would clash in the exported Verilog netlist.
+    set buffer [odb::dbInst_create $block $scan_enable_buffer "scan_enable_buffer_$scan_enable_added"]
+    set leaf [odb::dbNet_create $block "scan_enable_leaf_$scan_enable_added"]
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     foreach mterm [$scan_enable_buffer getMTerms] {
