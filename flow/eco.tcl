@@ -54,13 +54,16 @@ global_route -start_incremental
 # Sign-off holds the slew at every register clock pin at the typical corner to 60 ps. A clock
 # gate's small tree can spread one leaf's sinks far (core-8: a BUFx8 leaf of a word buffer entry
 # drove 24 registers up to 59 um away, 61.8 ps at TT and 78.4 ps at SS on sign-off's extraction).
-# The driver of each clock pin over 66 ps at the slow corner (about 52 ps at TT) goes to the next
-# faster flavour, before the data paths are judged against the new clock arrivals.
+# The driver of each clock pin over 56 ps at the slow corner goes to the next faster flavour,
+# before the data paths are judged against the new clock arrivals. A slew at TT never exceeds the
+# one at SS, so this covers the 60 ps limit with 4 ps to spare also on a leaf whose slew is set by
+# its wire, where the two corners nearly agree (core-11: a BUFx12 leaf over 29 um of a fusion stage
+# gate read 64.2 ps at TT, and the earlier threshold of 66 ps at SS had left it).
 set clock_swaps 0
 set clock_drivers [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= 66} {
+  if {![string is double -strict $slew] || $slew <= 56} {
     continue
   }
   foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -78,7 +81,7 @@ foreach inst_name [dict keys $clock_drivers] {
     incr clock_swaps
   }
 }
-puts "Clock slew: [dict size $clock_drivers] drivers of clock pins over 66 ps at the slow corner, $clock_swaps moved to a faster flavour"
+puts "Clock slew: [dict size $clock_drivers] drivers of clock pins over 56 ps at the slow corner, $clock_swaps moved to a faster flavour"
 
 # Setup
 # The Vt swap takes a plain buffer for a faster delay cell (HB2xp67 to BUFx2 on top-12), which
