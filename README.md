@@ -153,8 +153,9 @@ grid changes.
   the partition views. On its worst path, into `u_core1`'s configuration register, the flat
   timer puts 690 ps of wire between the top's last buffer and the partition's first hold buffer,
   on a 91 fF net across a macro that the repair held. The partition's views give input setup and
-  hold as scalars with no input slew index, so the hierarchical check cannot see what a slow edge
-  at a partition pin costs inside.
+  hold as scalars with no input slew index. From budget version 2 they are written at the
+  boundary's 85 ps transition and carry it as each input's limit, so the top is held to the edge
+  that the scalars assume; flat timing on version 2 has not run yet.
 - The top's DRC runs on 692 of the die's 3,456 windows, which sign-off draws; on top-17 its judged
   items passed and 874,483 markers lay in 18 rules that sign-off notes and does not judge (via
   arrays under the grid's straps, M4 spacing and others, which stock blocks break too).
@@ -172,14 +173,19 @@ grid changes.
   it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a). In
   top-16 slot 1's scan outputs still missed the budget by up to 48.5 ps after the clock tree,
   behind a partition output of 157 ps slew.
-- The port stages beside the slots put a read-pointer select in front of every data bit that
-  they send. For the outbound tiles of slots 1 to 3 that select stands before the long wire to
-  the relay, and no placement has timed it yet.
+- The inbound port stages put a read-pointer select in front of every data bit that they send
+  to a partition (`cand_data`, `tile_in_data`), which lengthens those inputs' outside delay.
+  The east slots' candidate stages have no region, since one in the slot channel held them too far
+  from the selector (top-22), so their `cand_ready` reaches registers wherever the placer puts
+  them. The outbound stream keeps its relay, and `tile_out_valid` of `u_core1` its 485.9 ps
+  outside on version 1. No top with the port stages has been routed yet.
 - The ECO stage swaps Vt only. Rebuffering on the routed database stopped in the resizer, and
   new delay cells stopped the incremental detailed route on pins that lost their access points.
-  It reads sign-off's extraction of the routed database, so `make` runs `signoff run --only
-  parasitics` inside the flow. It could not mend the scan enable slew of core-6, nor the 70-load
-  net of core-7; nothing in the flow limits fanout.
+  A hold stage with delay cells, incremental global and detailed routing and a retry on DRT-1231
+  was tried on a copy of core-9's routed database outside the flow: it inserted and legalized 25
+  cells, and its detailed route was ended by the machine's memory at 30.6 GB beside other runs, so
+  it is not in the flow. The ECO reads sign-off's extraction of the routed database, so `make` runs
+  `signoff run --only parasitics` inside the flow.
 - The tree stage's branch model (27 ps a stage plus 0.0042 ps per um squared of its segment) is
   fitted to five branches of one routed top, and no tree from it has been routed and extracted yet.
 - The banks' read data reach the gather's return registers through cells on nets across the
@@ -205,7 +211,8 @@ grid changes.
   sign-off's bench check read 42 s for all runs in a clean-clone CI run beside a detailed route
   and 58 and 59 s beside the top's sign-off groups and global routes, against a limit of 40 s for all runs together, which
   it notes as slowing gatesim and mutants. The run of two whole frames alone needs 750,000 cycles.
-- The partition's scan enable net of 71 loads reads 147 ps of slew on the global route estimate
-  and 326 ps at FF on sign-off's extraction. A fanout limit of 32 in the partition's flow SDC split
-  such nets but cost the placement 54 ps of setup (-61.2 ps against -7.6 ps), so it is not taken
-  and the miss stays open.
+- The placement stage splits every scan enable leaf of more than 24 pins by location (1f19e39),
+  which mended core-9's 72-pin leaf (326 ps at FF) at no setup cost, but 724 new buffers first
+  carried the names of their nets, which clash in the exported netlist. Core-11's routed database
+  was renamed in place to the fixed script's names (003838e) rather than routed again, so core-11
+  and core-11b are not exactly what a rebuild writes until the next partition run confirms it.
