@@ -342,6 +342,50 @@ something follows the table.
      - 0 (resistance-aware)
      - 741 router violations when stopped
      - as top-17
+   * - core-11
+     - idf_core
+     - c679190 as core-9, budget version 2 (fb20720), scan enable leaves split (1f19e39)
+     - routed (0 router violations, 12 threads); first extraction failed on 724 leaf nets whose buffers had their names; buffers renamed in the database (003838e's names)
+     - 110,817 placed, 115,006 routed
+     - +5.0 after the ECO on sign-off's extraction (-21.6 before); -35.0 on global routing after repair; -7.7 placed
+     - 0 after the ECO; -13,728 on global routing
+     - +5.2 FF after the ECO; +5.1 FF on global routing
+     - 0
+     - 0 router violations
+     - 210.8 x 138.2 um, 59.9% placed
+   * - core-11b
+     - idf_core
+     - core-11's routed database, ECO clock threshold of 380e7af
+     - ECO, GDS, views; signoff OPEN on clocks (7 clock pins at 64.2 ps at TT), 27 checks pass
+     - 115,006
+     - +5.0 (signoff)
+     - 0
+     - +2.9 (signoff, worst of SS, TT and FF)
+     - 0
+     - 0 (signoff DRC passes)
+     - as core-11
+   * - top-22
+     - idf_top
+     - e0391a5 (port stages on all three slot streams, east slots' candidate stages in the channel), core-11's tree views
+     - placement
+     - 112,130
+     - -194.5 placed
+     - -37,963 placed
+     -
+     -
+     -
+     - 46.0% placed
+   * - top-23
+     - idf_top
+     - 1d4d93d (outbound relay kept, no channel regions), core-11's own views from its tree stage on
+     - placement, clock tree; global route stopped twice by the memory guard
+     - 108,788 placed
+     - -56.4 placed; +5.1 after the tree's repair
+     - -435 placed
+     - -8.5 FF before the tree's repair
+     -
+     -
+     - 45.8% placed
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
@@ -350,5 +394,6 @@ signed off, the margin clock trees), ``sixth_pass.rst`` (the dispatch stage, cor
 OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data registers, core-9,
 top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18, top-19),
 ``ninth_pass.rst`` (the top's whole sign-off run, the repair with nothing held, the register
-tree's root delay, top-20, top-21) and
+tree's root delay, top-20, top-21), ``tenth_pass.rst`` (budget version 2, the slot port
+registers, core-11, core-11b, top-22, top-23) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -133,3 +133,91 @@ partition's detailed route the machine. So where top-21's markers lie is still n
 causes (repair buffers in the channels, the root delay buffers beside the clock port, pin access
 at the partition pins) are not checked. A top route and a partition route do not fit in memory
 together (about 34 and 32 GB of the 47).
+
+Core-11b and the clock leaf
+---------------------------
+
+The Vt-only ECO on sign-off's extraction of core-11's routed database took setup at SS from
+-21.6 ps (TNS -1.14 ns) to +5.0 ps with 244 swaps, with hold +5.2 ps at FF and no pin over the
+slew limit. Sign-off then passed everything but the clock slew at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 64.185 ps (at most 60), u_tile.u_fusion.s3[31]$_DFF_P_/CLK; 7 of 14110 pins over
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row idf_core:electrical: remove the row
+
+That run was stopped once the electrical row was removed. The seven pins hang on one BUFx12 leaf
+of a fusion stage gate, whose registers spread over 29 um. The ECO's clock rule, which moved
+drivers of pins over 66 ps at SS one flavour faster, had already moved it from RVT to LVT. With
+the rule's threshold at 56 ps (380e7af, core-11b) it moved ten drivers instead of one, but this
+leaf read the same 64.185 ps, and a diagnostic session on core-11b's final database read 63.2 ps
+at TT with the driver in SLVT. The leaf is set by its wire, so a Vt swap cannot mend it, and the
+threshold change mended nothing here. Core-11b's whole run (setup +5.0 ps, hold +2.9 ps, 27
+checks passed) was SIGNOFF FAIL on that item alone, which now stands in ``signoff/pending``.
+
+A new stage after the Vt swaps, ``flow/eco_route.tcl`` (``5_5_eco_route``), splits every clock
+leaf that still reads over 56 ps at SS: the registers are parted by location, and the far half
+gets a copy of the leaf buffer fed from the same net, so that the tree's depth stays. The new
+cells are legalized with every other cell locked, the changed nets lose their wires, and the
+incremental global route and a detailed route follow. On core-11b it split the one leaf (4 of 7
+registers to the copy). Its first detailed route stopped on a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_search.g_lane\[1\].u_lane.queue_release\[23\]$_DFFE_PP_/SE does not have access point
+
+The detailed route of this stage takes the whole partition's memory (35 GB at 12 threads).
+The stage's retry took that net's wires away, and the route then ran, but it did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets without wires
+     - Violations by iteration
+   * - first
+     - the 3 changed nets and every net within 2 um of the copy (169)
+     - 482, 355, then 186 from the fifth to the 64th
+   * - second
+     - the 3 changed nets, and the stopped pin's net on the retry
+     - 222, 160, 160, then 74 (M1 and M2 spacing 49, M6 spacing and shorts 19), stopped
+
+The original route of the same database had ended with none, so the incremental route made
+these. Where they lie was not read. The stage is therefore not in the flow, and core-11b's clock
+leaf stays open in ``signoff/pending``. A split in the tree stage (leaves under clock gates held
+to 20 um, which 86 of core-11b's leaves exceed while only this one breaks the limit) or a working
+routing ECO are the two ways left. The routing ECO's detailed route needs the whole partition's
+memory (35 GB at 12 threads), so it cannot run beside a top's global route.
+
+With the clock leaf in ``signoff/pending``, core-11b's whole run was repeated
+(``signoff run signoff/idf_core.toml -D core_build=<core-11b's folder> --record``, 20 min):
+
+.. code-block:: text
+
+   OPEN  clocks       8 of 10 items passed
+   SIGNOFF OPEN idf_core (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` (setup +5.02 ps, hold +2.87 ps, 57.7 mW, 102,414
+synthesized cells, 95,344 by sign-off's count). The top has not been built on core-11b's views
+beyond top-23's placement and global route, and flat timing on version 2 has not run.
+
+Top-23
+------
+
+Top-23 has the RTL of 1d4d93d, core-11's tree views for its global placement and core-11's own
+views from the placement repair on. It placed at -56.4 ps (TNS -435 ps), against -39.9 ps for
+top-16's placement, worst from slot 3's inbound port stage to the router's ready register. Its
+first global route read -149.7 ps of setup at SS and -36.3 ps of hold at FF before repair, against
+-68.4 and -3.9 ps for top-21:
+
+.. code-block:: text
+
+   -149.73  part_cfg_addr[2] -> g_slot[3].config_address[2]
+   -145.96  g_slot[3].g_far.u_tile_out_relay.in_data[101] -> out_data[101]
+
+The east slots' configuration registers have no region, so slot 3's copy stands where the placer
+left it between the shared register and the pins. The global route was stopped twice by the
+memory guard beside the partition's detailed routes, and its repair had not ended when this
+record was written.

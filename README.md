@@ -13,75 +13,76 @@ moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst` is the specific
 
 ## Status
 
-Figures come from the runs named in the table (records in `runs/`). Core-9 has the partition RTL
-of c679190 and the flow of b968ab6. Top-17 has the top RTL of eb8f02e (a data register of the
-inbound relay for each slot), the floorplan of 7959402, top-16's placement with the flow of
-b968ab6, the clock tree of 17ea2c4, core-9's views written from its clock tree database for the
-stages up to the route, and core-9's own views for its ECO (7a18e9f) and sign-off. Top-21 has
-top-17's RTL, floorplan and placement, the clock tree of adaa085 and the repair after global
-routing of 676cdbf (`runs/ninth_pass.rst`). Older runs: core-8, top-12 (top RTL c9f0695, core-6's
-views, flow 5da38ae), top-15 to top-20, with the commits that `runs/third_pass.rst` to
-`runs/ninth_pass.rst` name. The RTL of both levels is
-complete at full size, and the testbench passes its ten runs against the reference model at
-128.88 candidates per kcycle (171.8 scaled to four lanes, against 170).
+Figures come from the runs named in the table (records in `runs/`). Core-11b has the partition
+RTL of c679190, budget version 2 (fb20720), the scan enable split of 1f19e39 and 003838e, and the
+ECO of 380e7af, on core-11's routed database (`runs/tenth_pass.rst`). Top-17 has the top RTL of
+eb8f02e, the floorplan of 7959402, the clock tree of 17ea2c4 and core-9's views
+(`runs/eighth_pass.rst`). Top-23 has the top RTL of 1d4d93d (each slot's own configuration
+registers and port stages), the flow of 1d4d93d and core-11's views (from its tree database for
+global placement, its own from the placement repair on), and is not routed. Older
+runs: core-9, core-8, top-12, top-15 to top-22, with the commits that `runs/third_pass.rst` to
+`runs/tenth_pass.rst` name. The RTL of both levels is complete at full size, and the testbench
+passes its ten runs against the reference model at 128.88 candidates per kcycle (171.8 scaled to
+four lanes, against 170).
 
-The partition is scan-stitched, clock-tree-built, routed with no router violations, mended by the
-Vt-only ECO on sign-off's extraction (core-9: -3.0 ps before, +6.2 ps after), and written to a GDS
-with its LEF and its Liberty views (one corner a session, on sign-off's extraction). Core-9's
-`signoff` run is SIGNOFF OPEN with 25 checks passing (setup +6.2 ps, hold +1.3 ps, DRC, LVS,
-clocks and the rest). Size is open (95,344 cells against 78,000), and so is electrical, on one
-scan enable net of 11 pins at 326 ps of slew at FF against 320. Core-9's own checks pass.
+The partition ports are budgeted by version 2 (`constraints/idf_core_budget_v2.sdc`), derived in
+`doc/spec.rst` from the flat timing of top-17 with core-9 (`runs/ports_budget_v1.rst`, the
+"before" table). It keeps version 1's delays, states the boundary as a BUFx4 through 20 fF on
+every input (85 ps at SS) and 15 fF on every output, carries both into the partition's views as
+pin limits for the top, and makes the scan ports false paths in the functional mode. The top's
+overruns in that table were fixed in the top's RTL: each slot has its own configuration
+registers, and the candidate and inbound tile streams pass a two-entry port stage beside the
+slot, so that the partition's readies end in a few registers there.
 
-Top-17 is routed with no router violations (2 h 05 min at 12 threads, 33.8 GB), mended by the
-Vt-only ECO on sign-off's extraction and written to a GDS. The top's whole `signoff` run on it
-(22818f5) is SIGNOFF FAIL only because a pending row for DRC was stale: the DRC's judged items
-passed on the 692 windows of 3,456 that it drew, and the row is now removed. 23 checks pass
-(placement, grid, macros, routing, power, IR, LVS, equivalence, structure, crossings, RTL match,
-parasitics, corners, SDC, constraints, exceptions, goals and the function checks on top-17's
-netlists), and size, slack, clocks, electrical and levels are open. On sign-off's extraction it
-misses setup by 48.5 ps at SS (64 endpoints, TNS -1.06 ns) and hold by 24.2 ps at FF (164
-endpoints), 565 pins are over the slew limit at SS, 21 port registers are up to 57 ps from the
-mean clock arrival at SS, and one clock pin has 81 ps of slew at TT. Setup passes at TT and FF.
+Core-11b, the partition on budget version 2, passes 27 of sign-off's checks in its whole run
+(setup +5.0 ps at SS, hold +2.9 ps, electrical with no pin over the slew limit now that the scan
+enable leaves are split, size, DRC, LVS, equivalence, the bench, mutants and coverage). It is
+SIGNOFF OPEN on one item: seven register clock pins under one fusion stage gate read 64.2 ps of slew at TT
+against 60, on a leaf whose 29 um of wire sets the slew, so the Vt-only ECO cannot mend it (SLVT
+reads 63.2 ps). A routing ECO that splits such a leaf was tried outside the committed flow, and
+its incremental detailed route left 74 violations that its iterations did not mend, so it is not
+in the flow. Core-11b's routed database is core-11's, whose scan enable buffers were renamed in
+place after the first extraction found their names clashing with their nets'.
 
-Two flow changes follow from it and from top-18's tree. The repair after global routing holds no net across the macros
-any more (b28b754): on top-17's routes it then read -25.5 ps of setup and +4.5 ps of hold at FF
-against -53.2 and -8.8 ps, with 1,696 buffers for 1,222 slew misses and no GRT-0183. And the top's
-clock tree delays its register tree's root so that the registers' mean arrival follows the
-latest partition pin (adaa085), since the north partitions' pins cannot be fed earlier than about
-385 ps from the south clock port. Top-21 (top-17's placement with both) reads -20.2 ps of setup and
-+8.3 ps of hold at FF after its tree stage, against -32.7 ps for top-18 and -58.2 ps for top-17,
-and, with a second repair round on the routes that the first round's end lays (676cdbf), -22.4
-ps of setup (TNS -67 ps) and +4.5 ps of hold on its global routes, against -53.2 ps (TNS -521 ps)
-and -8.8 ps for top-17. Its detailed route at 12 threads stalled at 741 violations after ten
-iterations (top-17 had 316 after three and none after seven) and was stopped without a database;
-where the markers lie has not been read. Flat timing of both levels reads -236.5 ps of setup
-at SS on top-17, on a net across a macro that the old repair held. Nothing is signed off. Open
-items stand in `signoff/pending`.
+Top-17 is still the routed top: its whole `signoff` run (22818f5) is SIGNOFF FAIL only on a stale
+DRC row (removed since), with 23 checks passing and slack (setup -48.5 ps at SS, hold -24.2 ps at
+FF), clocks, electrical (565 pins at SS) and levels open. Top-21 (the root delay of adaa085 and
+the repair of 676cdbf on top-17's placement) read -22.4 ps and +4.5 ps at FF on its global routes,
+but its detailed route stalled at 741 violations after ten iterations, and where the markers lie
+has not been read: of three diagnostic routes with a limited iteration count this pass, the memory
+guard ended two beside the partition's runs and one was stopped for the partition's route.
+Top-22 (the first version of the port stages) placed at -194.5 ps, because a region in the slot
+channel held the east slots' candidate stages far from the selector. Top-23 removes that region
+and keeps a relay on the outbound tiles, and placed at -56.4 ps (TNS -435 ps). Its first global
+route read -149.7 ps of setup at SS and -36.3 ps of hold at FF before repair (top-21: -68.4 and
+-3.9 ps), worst from the shared configuration register to slot 3's own, which the placer left far
+from it, and in slot 3's outbound relay. Its repair after global routing had not ended when these
+figures were written. Nothing at the top is signed off, and flat timing on version 2 has not run.
+Open items stand in `signoff/pending`.
 
-RTL freeze: the RTL of both levels is frozen as of eb8f02e, the last commit that changed `rtl/`,
-from the commit that adds this paragraph on. None of the top's or the partition's sign-off runs
-calls for an RTL change: the open timing items are clock tree and routing ones, and the open size
-items are cell count estimates (the partition's after three reductions tried, the top's with the
-required flops and the gather select counted in `doc/spec.rst`). A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen as of eb8f02e. The flat timing of both levels on budget version 1
+called for two changes at the top (e0391a5, 1d4d93d): the slots' own configuration registers,
+which synthesis had merged into one set across the band, and the port stages that capture the
+partitions' ready outputs beside the slots. The partition's RTL is unchanged since c679190. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +6.2 ps at SS (signoff); top: -48.5 ps at SS after the ECO (signoff whole run, missed), -236.5 ps in flat timing of both levels (missed); top-21 -20.2 ps after its tree stage | core-9, top-17, top-21 |
-| Placement slack with scan | within about -46 ps | partition -7.6 ps; top -22.5 ps (top-15), -39.9 ps (top-16) | core-9, top-15, top-16 |
-| Sign-off of the partition | SIGNOFF PASS | OPEN: size (95,344 cells), and electrical on 11 pins of one scan enable net at FF (326 ps against 320 ps); 25 checks pass | core-9 |
+| Clock | 926 ps (1.08 GHz) | partition: +5.0 ps at SS on budget version 2 (signoff); top: -48.5 ps at SS after the ECO (signoff whole run, missed), -236.5 ps in flat timing of both levels (missed); top-21 -20.2 ps after its tree stage | core-11b, top-17, top-21 |
+| Placement slack with scan | within about -46 ps | partition -7.7 ps; top -22.5 ps (top-15), -39.9 ps (top-16), -56.4 ps (top-23, missed) | core-11, top-15, top-16, top-23 |
+| Sign-off of the partition | SIGNOFF PASS | SIGNOFF OPEN on budget version 2: clocks, 7 clock pins of one wire-bound leaf at 64.2 ps at TT against 60 (missed); 27 checks pass, size and electrical now among them | core-11b |
 | Sign-off of the top | SIGNOFF PASS | whole run on top-17: SIGNOFF FAIL only on a stale pending row for DRC (removed; DRC's items passed on 692 of 3,456 windows); open: slack, clocks (port skew 57 ps at SS, one clock pin at 81 ps at TT), electrical (565 pins at SS), size, levels (core-9 OPEN); 23 checks pass | top-17 (whole run at 22818f5) |
-| Hold | SS, TT, FF | partition: +1.3 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff whole run, missed), -32.6 ps in flat timing | core-9, top-17 |
-| Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9): the north partitions' configuration inputs up to 206.9 ps over, the tile and candidate ready outputs up to 199.8 ps over (missed) | top-17 |
+| Hold | SS, TT, FF | partition: +2.9 ps worst over SS, TT and FF (signoff); top: -24.2 ps at FF, 164 endpoints (signoff whole run, missed), -32.6 ps in flat timing | core-11b, top-17 |
+| Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9, `runs/ports_budget_v1.rst`): the configuration inputs up to 323.5 ps over and the ready outputs up to 199.8 ps over, fixed in the top's RTL; budget v2 derived, flat timing on it not run (open) | top-17, core-11b |
 | Scan chains | at most 1,200 flops | partition 12 of up to 1,176, shifted through in simulation; top 11 of its own of 1,151 flops each for 12,661 flops, with the 48 partition chains shifted through in simulation on top-17's final netlist | core-9, top-17 |
-| SLVT share | at most 25% | partition 9.3% after the ECO, top 1.6% (own clock report on sign-off's extraction) | core-9, top-17 |
-| Clock slew | 60 ps at TT | partition within the limit (signoff clocks pass); top 81.0 ps at 1 of 12,661 pins (signoff timing group, missed) | core-9, top-17 |
+| SLVT share | at most 25% | partition 8.7% after the ECO (the ECO stage's own count, core-11b), top 1.6% (own clock report on sign-off's extraction of top-17) | core-11b, top-17 |
+| Clock slew | 60 ps at TT | partition 64.2 ps at 7 of 14,110 pins (signoff, missed); top 81.0 ps at 1 of 12,661 pins (signoff timing group, missed) | core-11b, top-17 |
 | Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 54.3% at floorplan | core-9 |
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 44.9% at floorplan, 10.4 um between slots | top-16 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes, an estimate on the typical-only SRAM models) | core-6, top-17 |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench |
 | Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL eb8f02e) |
-| Cells | about 120,000 in all | 102,418 per partition and 67,519 at the top synthesized (missed) | core-8, top-16 |
+| Cells | about 120,000 in all | 102,414 per partition and 69,574 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows | core-11b, top-23 |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 (top's draw) | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 |
 | Coverage | 90% of lines and branches | 99.63% of lines, 98.80% of branches | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 |
 
@@ -115,7 +116,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `make core-final` and `make top-final` build one level to its GDS, `make core-views` writes the
 partition's abstract and its Liberty views (one corner a session, on sign-off's extraction), and `make signoff` rebuilds
 both levels and runs `signoff` on each, then the own checks: flat timing per mode and corner
-(`scripts/flat_timing.tcl`, with the per-port table against budget version 1), clock latency, skew
+(`scripts/flat_timing.tcl`, with the per-port table against budget version 2), clock latency, skew
 and Vt shares (`scripts/clock_report.tcl`), the floorplan check on the final databases, the chain
 report, a scan shift simulation through every chain and a four-state reset simulation. Results go
 to `build/`, which can be a link to a folder elsewhere. A stage is rebuilt when the content of its
