@@ -1,5 +1,5 @@
-Tenth pass: budget version 2, the slot port stages, core-11 and top-22
-=====================================================================
+Tenth pass: budget version 2, the slot port stages, core-11 and top-23
+======================================================================
 
 This pass rebudgets the partition ports from the flat timing of top-17 with core-9, moves the
 top's port registers beside the slots, splits the partition's scan enable leaves, and rebuilds
