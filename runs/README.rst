@@ -378,11 +378,11 @@ something follows the table.
    * - top-23
      - idf_top
      - 1d4d93d (outbound relay kept, no channel regions), core-11's own views from its tree stage on
-     - placement, clock tree; global route stopped twice by the memory guard
+     - placement, clock tree, first global route; repair after global routing stopped on GRT-0228 (twice stopped earlier by the memory guard)
      - 108,788 placed
-     - -56.4 placed; +5.1 after the tree's repair
+     - -56.4 placed; +5.1 after the tree's repair; -149.7 on the first global routes
      - -435 placed
-     - -8.5 FF before the tree's repair
+     - -8.5 FF before the tree's repair; -36.3 FF on the first global routes
      -
      -
      - 45.8% placed

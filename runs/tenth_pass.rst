@@ -219,5 +219,16 @@ first global route read -149.7 ps of setup at SS and -36.3 ps of hold at FF befo
 
 The east slots' configuration registers have no region, so slot 3's copy stands where the placer
 left it between the shared register and the pins. The global route was stopped twice by the
-memory guard beside the partition's detailed routes, and its repair had not ended when this
-record was written.
+memory guard beside the partition's detailed routes. On the third try the repair after global
+routing mended 1,300 slew misses with 1,791 buffers (top-21: 1,250 and 1,719), then started its
+setup repair at -399.0 ps (top-21: -134.0 ps) and stopped in the router:
+
+.. code-block:: text
+
+   0* ... -399.043 ... 430 | g_slot[3].g_far.u_tile_out_relay.out_data[101]$_DFFE_PP_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (697, 827) usage=65535 limit=3300
+
+The same count below zero stopped top-14's repair after a load split. Here the sequence holds
+no load split, so its cause was not found, and the worst path, slot 3's outbound wire from its
+slot to its relay west of slot 2 (about 300 um), was not read further. Top-23 has no saved global
+routes.

@@ -56,8 +56,10 @@ channel held the east slots' candidate stages far from the selector. Top-23 remo
 and keeps a relay on the outbound tiles, and placed at -56.4 ps (TNS -435 ps). Its first global
 route read -149.7 ps of setup at SS and -36.3 ps of hold at FF before repair (top-21: -68.4 and
 -3.9 ps), worst from the shared configuration register to slot 3's own, which the placer left far
-from it, and in slot 3's outbound relay. Its repair after global routing had not ended when these
-figures were written. Nothing at the top is signed off, and flat timing on version 2 has not run.
+from it, and in slot 3's outbound relay. Its repair after global routing then started its setup
+repair at -399.0 ps and stopped in the router on GRT-0228 (an edge count below zero), so top-23
+has no saved global routes. Nothing at the top is signed off, and flat timing on version 2 has not
+run.
 Open items stand in `signoff/pending`.
 
 RTL freeze: the RTL was frozen as of eb8f02e. The flat timing of both levels on budget version 1
@@ -166,6 +168,10 @@ grid changes.
   330 um with long M2 and M3 spans. With nothing held the repair passed on top-17's routes, but
   that rests on one repair session (and top-20's and top-21's); the cause of the earlier GRT-0183
   stops was not found, and the first route's resistance-aware session is where top-19 met it.
+- Top-23's repair after global routing stopped on GRT-0228 (an edge usage of 65535, a count run
+  below zero) at the start of its setup repair, with nothing held and no load split in the
+  sequence, so its cause is not known. Whether the partition's 85 ps input transition limit adds
+  to the top's slew repair was not read (1,300 misses against top-21's 1,250).
 - Sign-off's routing check on top-12 found 74 markers in its first 12 tiles where the router had
   reported none. On top-17 the whole check passes (1 h 53 min), so those markers went with
   top-12's routes, and their cause was not read.
