@@ -576,6 +576,83 @@ foreach entry $held_pins {
 }
 global_connect
 
+# Leaf buffers beside their registers
+# The tree builder puts the buffers of a small tree, such as a clock gate's, at the points of its
+# H-tree, and a buffer there may stand across a macro from the registers that it drives. On
+# core-11 the leaves of one fusion stage gate stood 23 to 29 um from their registers' centre, west
+# of the 256x64 macro u_tile.u_depth1 with the registers east of it, and the wire round the macro
+# gave 7 registers 64.2 ps of clock slew at TT against the specification's 60 (sign-off run of
+# core-11b); 11 of the 650 leaves stood more than 20 um from their registers. A leaf buffer of the
+# tree builder (its name is clkbuf_ and two numbers) that stands more than 10 um from the centre of
+# its registers moves to that centre, unless the centre lies on a macro; its input net, whose
+# loads are buffers only, takes the distance on the tree's layers. The legalization below puts it
+# on a site.
+set leaf_move_um 10.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver "NULL"
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$leaf || $count == 0 || $driver eq "NULL" || [llength [$net getBTerms]] > 0 || \
+    ![regexp {^clkbuf_[0-9]+_[0-9]+_} [$driver getName]]} {
+    continue
+  }
+  set master [$driver getMaster]
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  set box [$driver getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x) + \
+    abs(([$box yMin] + [$box yMax]) / 2.0 - $center_y)) / $dbu}]
+  if {$distance <= $leaf_move_um} {
+    continue
+  }
+  set on_macro 0
+  foreach macro $macro_boxes {
+    if {$center_x > [$macro xMin] && $center_x < [$macro xMax] && $center_y > [$macro yMin] && \
+      $center_y < [$macro yMax]} {
+      set on_macro 1
+      break
+    }
+  }
+  if {$on_macro} {
+    continue
+  }
+  $driver setLocation [expr {int($center_x - [$master getWidth] / 2)}] \
+    [expr {int($center_y - [$master getHeight] / 2)}]
+  $driver setPlacementStatus PLACED
+  lappend moved_leaves [format "%s %.1f um" [$driver getName] $distance]
+}
+puts "Leaf buffers moved to their registers: [llength $moved_leaves]"
+foreach line $moved_leaves {
+  puts "  $line"
+}
+
 # Legalization of the tree buffers
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $max_displacement
