@@ -115,7 +115,7 @@ TOP_ECO_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$
 
 .PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \
   core-final core-views top-synth top-floorplan top-place top-check top-ir top-cts top-route top-final \
-  ci-flow clean FORCE
+  ci-flow ci-rtl clean FORCE
 
 all: core-final core-views top-final
 
@@ -298,13 +298,20 @@ $(eval $(call level_checks,$(TOP),idf_top,$(CORE)/reports/chains.txt,$(TOP_SCAN)
 
 # Continuous integration
 # The flow part takes the partition through placement with its checks and synthesizes the top.
-# signoff then holds the bench and each level's constraints to the limits.
+# signoff then holds the bench and each level's constraints to the limits. The bench items, the
+# partition's flow, the top's synthesis and the hand-off checker's own test do not depend on each
+# other, so they run side by side: in series the mutants alone took 459 s of a 1,291 s run.
 ci-flow: core-check top-synth
 
-ci: ci-flow
+ci-rtl:
 	signoff run signoff/idf_top.toml --only lock,design,bench,mutants,coverage
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=line -j3 ci-flow ci-rtl handoff-test
 	signoff run signoff/idf_core.toml --early $(CORE)/4_place.odb
 	signoff run signoff/idf_top.toml -D core_views=rtl --early $(TOP)/1_synth.v
 
 clean:
 	rm -rf $(CORE) $(TOP)
+
+include flow/handoff.mk
