@@ -165,15 +165,17 @@ proc repair_step {script} {
   error "the repair step still stopped after 400 holds"
 }
 
-# Repair
-global_route -start_incremental
+# Repair steps
 # Slew is repaired to 25% under the limit, because sign-off's extraction of the routed partition
 # read up to 360 ps on scan enable pins that this estimate had left under 320 ps (core-6), and
 # 329 ps on pins that a margin of 15% had left under 272 ps (core-8).
 # test_mode's case is lifted for the slew repair, as in the placement and tree stages.
-unset_case_analysis [get_ports test_mode]
-repair_step {repair_design -slew_margin 25}
-set_case_analysis 0 [get_ports test_mode]
+proc repair_slew {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_step {repair_design -slew_margin 25}
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
 # out 10.6 ps short on two mapper endpoints that the flow had passed.
 # At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on
@@ -187,41 +189,69 @@ set setup_options {}
 if {$design eq "idf_top"} {
   set setup_options {-sequence "unbuffer vt_swap sizeup buffer"}
 }
-repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$setup_options}
-unset_dont_use $hold_cells
-repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 30}
-set_dont_use $hold_cells
-detailed_placement -max_displacement $max_displacement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus PLACED
+proc repair_setup {} {
+  repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$::setup_options}
 }
 
-estimate_parasitics -global_routing
-
-# A second round at the top, on the routes that the end of the first one laid
-# The end of the incremental route reroutes the changed nets against the whole congestion map,
-# which the resizer's own updates do not. On top-21 the first round ended at -6.2 ps of setup at
-# SS, and its routes then read -69.6 ps: the partition configuration net into u_core3/cfg_addr[4]
-# reached its pin at 341 ps of slew, and 20 pins were over the limit on top-17's routes so.
-if {$design eq "idf_top"} {
-  write_stage_reports $out_dir global_route_first_round
-  global_route -start_incremental
-  unset_case_analysis [get_ports test_mode]
-  repair_step {repair_design -slew_margin 25}
-  set_case_analysis 0 [get_ports test_mode]
-  repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$setup_options}
-  unset_dont_use $hold_cells
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
   repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 30}
-  set_dont_use $hold_cells
+  set_dont_use $::hold_cells
+}
+
+proc release_held {} {
+  foreach net $::held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $::held_insts {
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {$design ne "idf_top"} {
+  global_route -start_incremental
+  repair_slew
+  repair_setup
+  repair_hold
   detailed_placement -max_displacement $max_displacement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_2.rpt
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+  release_held
+  estimate_parasitics -global_routing
+} else {
+  # Repair rounds, each ended by a full resistance-aware route
+  # global_route sets the router's resistance-aware mode from its own flags at every call, so the
+  # incremental routes of a repair lay its new nets by the plain layer assignment. On top-23 the
+  # slew step's buffers on the nets round slot 2 so went onto M2 and M3 (200 um of M2 on one net)
+  # and setup went from -149.7 ps to -436.1 ps at SS, where the first route had laid those nets on
+  # M6 and M7. A resistance-aware incremental route stopped on GRT-0183 (heap underflow in the 3D
+  # maze routing) at the slew step's first net, as in top-19. So the steps route incrementally by
+  # the plain assignment, and each round ends with a full route like the first, whose guides the
+  # next round and the detailed router follow.
+  # Each step also ends its own incremental route: with the three steps in one, top-23's setup
+  # step stopped at its first move on GRT-0228 (an edge usage of 65535 against 3300).
+  foreach round {1 2} {
+    foreach step {slew setup hold} {
+      global_route -start_incremental
+      repair_$step
+      detailed_placement -max_displacement $max_displacement
+      check_placement -verbose
+      global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+      estimate_parasitics -global_routing
+      puts "Round $round $step: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+        hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_round_$round.rpt \
+      -verbose -resistance_aware
+    estimate_parasitics -global_routing
+    puts "Round $round full route: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+      hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+    if {$round == 1} {
+      write_stage_reports $out_dir global_route_first_round
+    }
+  }
+  release_held
   estimate_parasitics -global_routing
 }
 write_stage_reports $out_dir global_route
