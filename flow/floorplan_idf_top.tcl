@@ -13,21 +13,26 @@ lassign [master_size fakeram7_256x256] bank_width bank_height
 lassign [master_size fakeram_256x64] buffer_width buffer_height
 
 # Outline
-# Height: two slot rows with 20 um margins for the tile buses of the east slots, and the middle
-# band for the banks with a routing gap above and below them. About 2,300 nets cross the band
-# between bank pairs (the four 256-bit select chains, the writer's data, the candidate buses of
-# the east slots and the south slots' tile relays). Over a bank only M6 runs across (about
-# 10 tracks a micron after derating), and a gap gives about 40 (M2, M4 and M6), so two 36 um
-# gaps keep the crossing below 60% of its tracks. In run top-6, whose gaps were 16 um, global
-# routing overflowed over the middle banks. The band also has to be tall enough that the
+# Height: two slot rows with margins for the tile buses, and the middle band for the banks with a
+# routing gap above and below them. A margin carries the tile buses of both slots of its row
+# (262 signals each) and the wiring of the margin registers: at the first global route of top-23,
+# with 21.6 um margins, 581 to 654 nets crossed the margins past the west slots, about 80% of
+# their derated tracks, and 460 nets elsewhere took detours of 150 to 470 um, most of them round
+# slot 2 and slot 0 between the west region and the margins. The margins are therefore 25.9 um,
+# the next step of the rows' 4.32 um grid, and the band gaps give up what they gain. About 2,300
+# nets cross the band between bank pairs (the four 256-bit select chains, the writer's data, the
+# candidate buses of the east slots and the south slots' tile relays). Over a bank only M6 runs
+# across (about 10 tracks a micron after derating), and a gap gives about 40 (M2, M4 and M6), so
+# two 31.4 um gaps leave the crossing at about two thirds of its tracks. In run top-6, whose gaps
+# were 16 um, global routing overflowed over the middle banks. The band also has to be tall enough that the
 # keep-out, centred at 0.4 of the height, clears the south row by 2 um. Width: 3:2, unless the
 # slot rows, the east margin and a west region holding the top's cells at 50% with the line
 # buffers and one bank pair need more.
-set edge_margin 20.0
+set edge_margin 24.0
 set slot_channel 10.368
 set keepout_size 24.0
 set keepout_clearance 2.0
-set band_gap 36.0
+set band_gap 32.0
 set band_height [expr {max($bank_height + 2 * $band_gap, \
   ([snap_up $edge_margin 4.32] + $slot_height + $keepout_size / 2 + $keepout_clearance) / 0.4 - 2 * ($edge_margin + $slot_height))}]
 set die_height [snap_up [expr {2 * $edge_margin + 2 * $slot_height + $band_height}] 4.32]

@@ -345,12 +345,12 @@ if {$design eq "idf_core"} {
       lappend problems "$name [$inst getOrient]"
     }
     set margin [um [expr {$row eq "north" ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]]
-    if {$margin < 15.0 || $margin > 25.0} {
+    if {$margin < 20.0 || $margin > 27.0} {
       lappend problems [format "%s %.1f um from the %s edge" $name $margin $row]
     }
     dict set rows $name $box
   }
-  item [expr {[llength $problems] == 0}] slots "R0 north row, MX south row, about 20 um margins [lrange $problems 0 3]"
+  item [expr {[llength $problems] == 0}] slots "R0 north row, MX south row, margins of 20 to 27 um [lrange $problems 0 3]"
   set problems {}
   foreach {west east} {u_core0 u_core1 u_core2 u_core3} {
     if {[dict exists $rows $west] && [dict exists $rows $east]} {
