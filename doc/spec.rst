@@ -311,6 +311,56 @@ cycles, so it can afford about 16 words a candidate after sharing. A near-horizo
 segment needs 4 to 6 words (two rows, two words each, shared between the lanes), a 10-degree one
 about 16, and a 45-degree one about 90, which the 8-row reach clips.
 
+Each edge of the latency table is one register-to-register path that must close in the 898 ps
+left after the setup uncertainty, and no stage may be added on the far slot's way. The two edges
+at the partition's pins are the partition's port budgets. The read edge carries the bank's
+access and the slot's select chain, which collects the word from the end pairs to the pair
+nearest the slot (pair 1 for slots 0 and 2, pair 2 for slots 1 and 3, counting from the west).
+A request alone at its bank, with nothing older in its queue, reaches the return register four
+cycles after it is presented to the request repeater, which an assertion in ``idf_gather``
+checks in the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Path
+     - Bound
+     - Measured
+     - Run
+   * - 0 to 1
+     - partition request register to the request repeater
+     - 430 ps outside the partition
+     - worst outside 366.9 ps (``u_core1``, ``gat_req_bank``), hold -25.5 ps at FF (``u_core2``)
+     - top-17 with core-9, flat
+   * - 1 to 2
+     - request repeater to the slot queue
+     - one cycle
+     - not reported apart
+     -
+   * - 2 to 3
+     - queue head through the grant into the bank inputs
+     - one cycle, no exception
+     - the writer's request into the arbiters and bank inputs missed by 107.3 ps at placement
+       before the writer's requests became registers by bank (114973b)
+     - top-14
+   * - 3 to 4
+     - bank read through the select chain into the return register
+     - one cycle, no exception
+     - -53.2 ps from bank 1 on the global routes with the nets across the macros held; the
+       routed design's worst path lies elsewhere (-48.5 ps, est.)
+     - top-17
+   * - 4 to 5
+     - return register to the return repeater
+     - one cycle
+     - not reported apart
+     -
+   * - 5 to 6
+     - return repeater to the partition's response register
+     - 460 ps outside the partition
+     - worst outside 369.7 ps (``u_core3``, ``gat_rsp_data``), hold -23.4 ps at FF (``u_core0``)
+     - top-17 with core-9, flat
+
 Clocks, reset and test
 ----------------------
 
@@ -323,6 +373,67 @@ SRAM clock pins hang on the register tree.
 
 Port budgets count from the mean clock arrival at the level's registers, so the port registers
 sit on balanced leaves of the tree, within 5% of the period of that mean.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every corner each register on a port path must lie within 46.3 ps (5% of the period) of the
+mean arrival, and every clock pin must see at most 60 ps of slew at TT.
+
+The top's tree feeds a partition's ``clk`` pin at the top's register mean less the partition's
+insertion, which is the mean of the shortest and longest clock tree paths in the partition's slow
+timing view. In top-18's tree stage, for example, the register mean was 632.1 ps and the
+partition's insertion 350.0 to 443.3 ps, so the pins were aimed at 632.1 - 396.65 = 235.5 ps. A
+BUFx12 branch stage takes 27 ps plus 0.0042 ps for each um squared of its segment, so the 500 um
+from the clock port to a north partition take at least about 335 ps at any stage count (six
+stages of 83 um take 6 x 56 = 337 ps). The north pins cannot meet 235.5 ps, and the tree stage
+delays the register tree's root instead, by one BUFx12 for every 27 ps that the latest pin is
+late, until that pin's earliest arrival is within 10 ps of its target. In top-21 this moved the
+register mean to 774.0 ps and the pin target to 377.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target (ps)
+     - Tree stage estimate (ps)
+     - Sign-off's extraction (ps)
+     - Run
+   * - top register mean
+     -
+     - 632.1
+     - 646.7 at SS, 495.6 at TT (est.)
+     - top-17
+   * - top register mean with the root delay
+     -
+     - 774.0
+     - not routed
+     - top-21
+   * - partition pins ``u_core0`` to ``u_core3``
+     - 235.5
+     - 338.1, 422.0, 247.4, 230.0
+     - 407.2, 381.4, 210.4, 206.1 at SS (est.)
+     - top-17
+   * - partition pins with the root delay
+     - 377.3
+     - 373.2, 384.9, 378.2, 382.8
+     - not routed
+     - top-21
+   * - partition register arrival at TT
+     -
+     -
+     - mean 297.4, spread 60.7
+     - core-9
+   * - port registers off the mean
+     - 46.3
+     -
+     - 57.1 at SS and 49.0 at TT over 21 and 11 of 675 (est.)
+     - top-17
+   * - clock pin slew at TT
+     - 60
+     -
+     - 64.2 (7 of 14,110 pins); 81.0 (1 of 12,661, est.)
+     - core-11b; top-17
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +563,9 @@ direction work over two cycles, the reset copies, the inbound relay's valid regi
 router's intake register bring it to 12,274 flops (synthesis of run top-15). A data register of
 the inbound relay for each slot (387 more) brings it to 12,661 (synthesis of run top-16). The
 slots' own configuration registers and the port stages' pointers (158 more) bring it to 12,819,
-about 1,165 flops a chain. In ``test_mode`` the reset retiming is bypassed.
+about 1,165 flops a chain. In ``test_mode`` the reset retiming is bypassed. The chain reports
+measured 12 chains of up to 1,176 flops in a partition (14,110 flops, core-8 and core-9) and 11
+of up to 1,151 in the top's own logic (12,661 flops, top-17).
 
 Floorplan
 ---------
@@ -550,6 +663,112 @@ busy about 9% of a frame, easily absorbs.
 
 The outlines and the chain counts are recomputed from the trial synthesis. ``runs/`` records each
 figure with the run that made it.
+
+Outlines and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts compute every size from the synthesized netlist and the macro views, so
+the outlines follow each synthesis. Each row gives the rule of ``flow/floorplan_idf_core.tcl`` or
+``flow/floorplan_idf_top.tcl``, the figure that it gave, and the run that measured it.
+Figures without a run are the scripts' own arithmetic at the outlines of core-9 and top-16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Figure
+     - Run
+   * - partition core
+     - cell area plus the four 256x64 macros (2,809 um2), over 0.54
+     - 208.7 x 136.1 um (28,394 um2), 54.3% at floorplan with the taps
+     - core-9
+   * - partition die
+     - height sqrt(core / 1.5) plus two 1.08 um margins, width core / core height plus the
+       margins, snapped to the 4.32 um rows and 1.728 um columns of the 32-site by 16-row grid
+     - 210.816 x 138.240 um, aspect 1.53
+     - core-9 (and every run since core-8)
+   * - top height
+     - two 24 um edge margins, two slot heights and the band, where the band is the larger of
+       the bank height with two 32 um gaps (148 um) and the height that keeps the keep-out 2 um
+       clear of the south row (120.9 um), snapped up to 4.32 um: 48 + 276.48 + 148 = 472.48 um
+     - 475.200 um
+     - top-24
+   * - top width
+     - the larger of 1.5 times the height (712.8 um) and the west region (at least 150 um) with
+       two slots, the slot channel and the east margin (602.0 um), snapped up to 1.728 um, so
+       3:2 sets it
+     - 713.664 um, 44.9% at floorplan
+     - top-16
+   * - edge margins
+     - 24 um, then the slot rows snapped to the 4.32 um grid. A margin carries the tile buses of
+       both slots of its row (262 signals each) past the west slot and the margin registers' own
+       wiring, where the top can route only vertically on M7 over a partition. At 21.6 um (top-16
+       to top-23) the margin offered about 790 derated tracks, and at top-23's first global route
+       581 to 654 nets crossed it past the west slots while 460 nets elsewhere took detours of 150
+       to 470 um. At 25.9 um it offers about 950
+     - 25.9 um north and south, 24.2 um east; top-24's first global route: 506 to 627 crossing, 421
+       detoured nets, setup -56.9 ps at SS against top-23's -149.7 ps
+     - top-23, top-24
+   * - slot channel
+     - six steps of the 1.728 um column grid, so that both slots of a row stay on the grid,
+       under the 12 um limit
+     - 10.368 um
+     - top-16 (10.4 um)
+   * - band gaps
+     - about 2,300 nets cross the band between bank pairs. Over a bank only M6 crosses, about 10
+       tracks a micron once derated (840 over the 84 um bank), and a gap gives about 40 a
+       micron on M2, M4 and M6 (1,260 for 31.4 um), so the band offers about 3,360 tracks and the
+       crossing takes about two thirds of them. With 16 um gaps (top-6) global routing
+       overflowed over the middle banks, and the 36 um gaps of top-16 to top-23 gave up 4.3 um
+       each to the margins
+     - 31.3 um below and 31.5 um above the banks, after the row grid
+     - top-24 (no overflow at the first global route)
+   * - bank pair channel
+     - it takes both banks' data pins and the four slots' select taps, and at 12 um the global
+       route's worst overflow lay in these channels
+     - 30 um
+     - top-17 (no overflow)
+   * - bank pairs
+     - one pair 6 um west of the keep-out, three spread evenly from 6 um east of it to the east
+       margin, so 96.5 um pairs stand (693.7 - 255.9 - 3 x 96.5) / 3 = 49.4 um apart
+     - 145.9 um between the east pairs
+     -
+   * - keep-out
+     - 24 x 24 um centred at (W/3, 0.4 H)
+     - centre (237.9, 190.1) um, 18.2 um above the south row
+     - top-17 (no M1 to M5 shape inside)
+
+Supply drop
+~~~~~~~~~~~
+
+The drop limit is 3% on each rail, 21 mV at the 0.70 V at which the drop is analysed. A
+partition register sees the drop of the top's grid at the partition's M6 pins plus that of the
+partition's own grid, so the limit is shared out between the levels: 2.0% (14 mV) for the top,
+from the bumps to its cells and to the partition pins, and 1.0% (7 mV) for the partition, from
+its pins. The top's grid carries the current of all four partitions besides its own logic and
+twelve macros, so it takes the larger share. The macros count 8 x 8 + 4 x 3 = 76 mW at the top
+and 4 x 3 = 12 mW in each partition, which are estimates, so every drop figure is one too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Share
+     - Measured
+     - Run
+   * - partition
+     - M5 every 1.8 um and M6 every 2.7 um (the platform's 5.4 um pitches gave 1.6% to 1.9%)
+     - 1.0%
+     - 0.18% at 55.4 mW, fed at the M6 pins (est.)
+     - core-6
+   * - top
+     - M5 and M6 every 2.7 um (5.4 um gave 2.3% in the west region), M7 pairs every 10.8 um,
+       M8 and M9 2 um straps every 6 um, bumps every 50 um
+     - 2.0%
+     - within the share at the 888 feed points of each net (est.), the figure itself not kept
+     - top-17
 
 Size and throughput
 -------------------

@@ -378,7 +378,7 @@ something follows the table.
    * - top-23
      - idf_top
      - 1d4d93d (outbound relay kept, no channel regions), core-11's own views from its tree stage on
-     - placement, clock tree, first global route; repair after global routing stopped on GRT-0228 (twice stopped earlier by the memory guard)
+     - placement, clock tree, first global route; repair after global routing stopped on GRT-0228 (twice stopped earlier by the memory guard); in the eleventh pass stopped on GRT-0183 with resistance-aware incremental routes, then with the repair of 68557af its first round's steps passed (setup -436.1, -225.7, -225.7 ps, hold -41.6 ps at FF) and its full route was stopped after 42 of 100 overflow iterations
      - 108,788 placed
      - -56.4 placed; +5.1 after the tree's repair; -149.7 on the first global routes
      - -435 placed
@@ -386,6 +386,39 @@ something follows the table.
      -
      -
      - 45.8% placed
+   * - core-12
+     - idf_core
+     - c679190 as core-11, core-11's global placement, scan enable buffers named apart (003838e), leaf buffers beside their registers (16158aa)
+     - routed (0 router violations, 12 threads), ECO, GDS, views; signoff PASS (28 checks, recorded at 9a27582)
+     - 110,817 placed, 115,283 routed
+     - +5.3 (signoff); -23.0 before the ECO; -25.2 on global routing after repair; -3.1 after the tree; -7.7 placed
+     - 0 (signoff); -4,622 on global routing after repair
+     - +2.5 (signoff, worst of SS, TT and FF)
+     - 0
+     - 0 (signoff DRC passes)
+     - 210.8 x 138.2 um, 61.5% routed
+   * - top-24
+     - idf_top
+     - top-23's RTL (1d4d93d), margins of 25.9 um and band gaps of 31.4 um (645af74), core-12's views, repair of 68557af
+     - placement, clock tree, first global route; repair after global routing stopped with the session after its first round's full route
+     - 108,533 placed, 111,534 on the first global route
+     - -77.8 placed; -65.9 after the tree's repair; -56.9 on the first global routes; -105.3 after the first round's steps, -362.3 after its full route
+     - -3,718 placed; -1,493 on the first global routes
+     - +1.2 FF after the tree's repair; -8.8 FF on the first global routes; +1.3 after the first round's full route
+     - 0 (resistance-aware, 17 extra iterations)
+     - not run
+     - 45.7% placed
+   * - top-21 diagnostic
+     - idf_top
+     - top-21's global routes, detailed route with -droute_end_iter 5 at 10 threads (outside the flow)
+     - six iterations, marker report written: 938 markers, 860 of them within 10 um of u_core0's north-west corner
+     - as top-21
+     -
+     -
+     -
+     -
+     - 938 (52,739, 12,402, 9,981, 1,725, 1,081, 938 by iteration)
+     - as top-21
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
@@ -395,5 +428,6 @@ OPEN, top-14), ``seventh_pass.rst`` (the rebuild, the inbound relay's data regis
 top-16, top-17), ``eighth_pass.rst`` (top-17 routed and timed, the clock branch model, top-18, top-19),
 ``ninth_pass.rst`` (the top's whole sign-off run, the repair with nothing held, the register
 tree's root delay, top-20, top-21), ``tenth_pass.rst`` (budget version 2, the slot port
-registers, core-11, core-11b, top-22, top-23) and
+registers, core-11, core-11b, top-22, top-23), ``eleventh_pass.rst`` (the partition's clock
+leaves and core-12 signed off, the top's repair routes, the margins of top-24, top-21's markers) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
