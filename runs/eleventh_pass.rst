@@ -225,7 +225,8 @@ that the flow's own top stream draws every library cell used at both levels twic
 CI now runs the bench items, the partition's flow, the top's synthesis and ``handoff-test`` side by
 side. A clean-clone run with an empty HOME passed on acd9c18 in 1,413 s, beside a partition
 sign-off run and a top floorplan, so its time on a quiet machine was not measured (the serial run
-that landed at d52dda4 took 1,291 s). Where the time goes in that run: the partition's flow took
+that landed at d52dda4 took 1,291 s). The pre-check of 8ff3c5e, beside the top-24 repair only,
+passed in 1,154 s. Where the time goes in the first run: the partition's flow took
 about 21 minutes (global placement 7.6 and placement 7.3 of them), the mutants 459 s in parallel.
 
 Not run or not finished

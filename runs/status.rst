@@ -200,4 +200,5 @@ Known weaknesses
   an effect of it.
 - CI runs its independent parts side by side from acd9c18. Its only measurement since ran beside a
   partition sign-off run and a top floorplan (1,413 s, against 1,291 s for the serial run that
-  landed at d52dda4), so the gain on a quiet machine has not been measured.
+  landed at d52dda4), and again beside one top repair run (1,154 s on 8ff3c5e), so the gain on a
+  quiet machine has not been measured.
