@@ -400,7 +400,7 @@ something follows the table.
    * - top-24
      - idf_top
      - top-23's RTL (1d4d93d), margins of 25.9 um and band gaps of 31.4 um (645af74), core-12's views, repair of 68557af
-     - placement, clock tree, first global route; repair after global routing stopped with the session after its first round's full route
+     - placement, clock tree, first global route; repair after global routing stopped on GRT-0183 at the first net of its second round, after its first round's full route
      - 108,533 placed, 111,534 on the first global route
      - -77.8 placed; -65.9 after the tree's repair; -56.9 on the first global routes; -105.3 after the first round's steps, -362.3 after its full route
      - -3,718 placed; -1,493 on the first global routes

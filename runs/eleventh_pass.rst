@@ -181,8 +181,17 @@ floorplan's. The placement picture is ``idf_top24_place.png``.
 Top-24's repair after global routing (68557af) passed its first round's steps (setup -176.9,
 -105.3 and -105.3 ps after the slew, setup and hold steps, hold +4.9 ps at FF), and its full
 resistance-aware route then read -362.3 ps, worst on the reset path into ``u_core0/rst_n``
-(a 74.8 fF net after ``wire60200`` with 584 ps of wire delay). The second round had not ended when
-the pass closed, and it was stopped with the session, so top-24 has no saved repaired routes.
+(a 74.8 fF net after ``wire60200`` with 584 ps of wire delay; TNS -22.3 ns). The second round's
+slew step then stopped at its first net:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net61791: heap underflow during 3D maze routing.
+
+So an incremental route by the plain assignment on top of a full resistance-aware route in the same
+session stops as the resistance-aware incremental route did, and the stage of 68557af cannot run its
+second round. Top-24 has no saved repaired routes. Only its first round's steps, on the routes read
+from the first route's database, ran through.
 
 Top-21's detailed route markers
 -------------------------------
@@ -232,7 +241,7 @@ about 21 minutes (global placement 7.6 and placement 7.3 of them), the mutants 4
 Not run or not finished
 -----------------------
 
-- Top-24's repair after global routing (stopped with the session after its first full route).
+- Top-24's repair after global routing (stopped on GRT-0183 in its second round).
 - No detailed route of any top with the slots' port stages; top-21's markers were read on a
   diagnostic route of six iterations (-droute_end_iter 5), not on the full route's last state.
 - Flat timing on budget version 2 and the after table (no routed top with version 2 views).

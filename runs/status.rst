@@ -73,8 +73,8 @@ the regions of slot 1's outbound relay and of slot 1's inbound relay registers m
 end and the margin's tile buses turn into the west region. That fix is not made yet. The repair
 after global routing now keeps the resistance-aware layers (68557af), and top-24, with the 25.9 um
 margins of 645af74, read -56.9 ps at its first global route against top-23's -149.7 ps, but its
-repair's first full route read -362.3 ps on one reset net and the repair did not finish
-(``eleventh_pass.rst``).
+repair's first full route read -362.3 ps on one reset net and its second round stopped on
+GRT-0183 at its first net (``eleventh_pass.rst``).
 
 RTL freeze
 ----------
@@ -131,8 +131,9 @@ Known weaknesses
   and top-17's and top-21's repairs ran the same way. A resistance-aware incremental route stops on
   GRT-0183 at the first net, so the stage now routes each step incrementally by the plain
   assignment and ends each round with a full resistance-aware route. On top-23 that full route was
-  stopped after 42 of its 100 overflow iterations (about 50 minutes), so whether the stage
-  converges on a top has not been shown; top-24's run of it had not finished when this was written.
+  stopped after 42 of its 100 overflow iterations (about 50 minutes), and on top-24 the second
+  round's first incremental route after the full route stopped on GRT-0183, so the stage does not
+  run through on a top yet and no top has saved repaired routes with it.
 - The margins past the west slots carry both tile buses of their row. At 21.6 um they took about
   80% of their derated tracks and 460 nets detoured by up to 470 um (top-23). The 25.9 um margins
   of 645af74 took the first global route of top-24 to -56.9 ps (top-23 -149.7 ps), but 421 nets
