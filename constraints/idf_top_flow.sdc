@@ -19,3 +19,11 @@ source [file dirname [info script]]/idf_top_common.sdc
 
 # Port budgets
 source [file dirname [info script]]/idf_top_ports.sdc
+
+# Scan ports
+# Sign-off makes the scan ports false paths in the functional mode and gives them 2.5 ns of the
+# 10 ns period in the shift mode. Here they get that shift budget moved onto the 926 ps clock, as
+# scan_en does, so that repair still mends their hold and slew without a functional budget.
+set flow_scan_delay [expr {2500 - (10000 - 926)}]
+set_input_delay {*}$outside -max $flow_scan_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $flow_scan_delay [get_ports {scan_out[*]}]

@@ -128,14 +128,20 @@ foreach inst_name [dict keys $drivers] {
 puts "Slew: [llength [dict keys $drivers]] drivers of [expr {[llength $slew_pins] / 2}] pins over the limit, $slew_swaps moved to SLVT"
 
 # Hold
-# Each combinational cell on a path that misses hold at the fast corner goes to RVT, the slowest
-# flavour, unless that costs a setup path its slack. Clock-tree cells and flops keep theirs.
+# Each combinational cell on a path that misses hold at the slow or the fast corner goes to RVT,
+# the slowest flavour, unless that costs a setup path its slack. Clock-tree cells and flops keep
+# theirs. The flow's SDC leaves scan_en free, so the paths of both modes are seen here. The slow
+# corner matters too, since the slew and setup steps speed paths up and a scan path into a
+# partition missed hold at SS alone (top-25b, -4.0 ps).
 set hold_margin 5
 set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-    -group_path_count 200 -endpoint_path_count 1]
+  set ends {}
+  foreach corner {slow fast} {
+    lappend ends {*}[find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 200 -endpoint_path_count 1]
+  }
   if {[llength $ends] == 0} {
     break
   }
