@@ -120,21 +120,21 @@ measured from the die's lower left corner.
      - ``dma_in_*``, ``dma_out_*``
      - 262
      - x 0 to 255.5, above the router's corner
-   * - north
+   * - south
      - M5
      - ``scan_in[11:0]``, ``scan_out[11:0]`` (``u_core0``)
      - 24
-     - x 262.5 to 292.5
-   * - north
-     - M5
-     - ``scan_in[23:12]``, ``scan_out[23:12]`` (``u_core1``)
-     - 24
-     - x 483.7 to 513.7
+     - x 202.5 to 231.5
    * - south
      - M5
      - ``scan_in[35:24]``, ``scan_out[35:24]`` (``u_core2``)
      - 24
      - x 232.5 to 262.5
+   * - south
+     - M5
+     - ``scan_in[23:12]``, ``scan_out[23:12]`` (``u_core1``)
+     - 24
+     - x 423.7 to 452.7
    * - south
      - M5
      - ``scan_in[47:36]``, ``scan_out[47:36]`` (``u_core3``)
@@ -151,9 +151,9 @@ measured from the die's lower left corner.
      - 2
      - x 352.8 to 360.8, the middle of the edge
 
-The scan pins of each slot stand on the die edge nearest that slot, by its west side. In top-15
-the north slots' chains still crossed the die to the south edge, and their scan outputs missed the
-functional budget by 124 ps after the clock tree.
+Every scan pin is on the south edge. The chains of each column of slots stand just west of the
+column, since a slot's scan pins are on its west side, those of the south slot nearest and those of
+the north slot 30 um further west.
 
 Inside the block the partitions are placed in two rows, slots 0 and 1 in R0 at the north and slots
 2 and 3 in MX at the south, so that every slot's gather pins face the bank band between the rows.
@@ -325,7 +325,7 @@ input must be at least as strong and its load at each output no larger.
      -
      - 2,500
    * - ``scan_in``, ``scan_out``
-     - north, south
+     - south
      - false path
      - false path
      - 2,500
@@ -333,9 +333,10 @@ input must be at least as strong and its load at each output no larger.
 The pixel budget is for a neighbouring image signal processor and the DMA budget for a fabric
 across the die. In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
 analysis, and the scan ports are false paths, because no scan flop takes its scan input and the
-scan outputs are read only while shifting. The layout flow gives ``scan_en`` an input delay of
-2,500 - (10,000 - 926) = -6,574 ps instead, so that its tree to about 8,600 enable pins keeps the
-7.5 ns that it has in shift.
+scan outputs are read only while shifting. The layout flow gives ``scan_en`` and the scan ports a delay of
+2,500 - (10,000 - 926) = -6,574 ps instead, which is their shift budget moved onto the 926 ps
+clock, so that the enable's tree to about 8,600 pins keeps the 7.5 ns that it has in shift and
+repair still sees the scan ports' hold.
 
 In top-17's whole sign-off run (22818f5) 3 of the 192 output ports missed setup at SS, the worst
 ``scan_out[11]``, driven from ``u_core0``, at -15.5 ps (est.). That run predates the functional

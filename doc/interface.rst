@@ -106,12 +106,11 @@ Top level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 59
-     - north (chains 0 to 23), south
+     - south
      - scan chains
 
 Chains 12s to 12s+11 of the top's scan ports are the chains of partition ``u_core<s>``. Chains 48
-to 58 are the top's own. The chains of the north slots leave the north edge above each slot's west
-side, and the others the south edge.
+to 58 are the top's own. Every chain leaves the south edge.
 
 The scan ports carry data only while ``scan_en`` is high, and they are timed at the shift period.
 In operation the registers ignore ``scan_in``, and ``scan_out`` must not be read.

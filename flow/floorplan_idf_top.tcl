@@ -352,11 +352,10 @@ foreach {left_buffer right_buffer} $buffers buffer_y $buffer_rows {
 
 # Pins
 # Pixel streams enter west by the line buffers and DMA streams north above the router's corner.
-# The scan chains of each slot leave the die edge nearest to the slot, by the slot's west side,
-# where its scan pins are. The north slots' chains crossed the die to the south edge in top-15,
-# where the scan outputs missed their function-mode budget by 124 ps after the clock tree. The
-# top's own chains and test controls stand further west on the south edge, and the clock and
-# reset in its middle.
+# Every scan chain leaves the south edge. A slot's scan pins are on its west side, so the chains of
+# each column stand just west of it, the south slot's nearest and the north slot's 30 um further
+# west. The top's own chains and test controls stand further west, and the clock and reset in the
+# middle.
 set pixel_low [expr {$die_height / 2 - 60}]
 set pixel_high [expr {$die_height / 2 + 60}]
 set dma_high [expr {$west_column - $corner_clearance}]
@@ -371,7 +370,7 @@ foreach slot {0 1 2 3} column [list $west_column $east_column $west_column $east
     lappend chains scan_in\[$chain\] scan_out\[$chain\]
   }
   if {$slot < 2} {
-    set_io_pin_constraint -pin_names [get_ports $chains] -region top:[expr {$column + 5}]-[expr {$column + 35}]
+    set_io_pin_constraint -pin_names [get_ports $chains] -region bottom:[expr {$column - 55}]-[expr {$column - 26}]
   } else {
     set_io_pin_constraint -pin_names [get_ports $chains] -region bottom:[expr {$column - 25}]-[expr {$column + 5}]
   }

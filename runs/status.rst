@@ -165,11 +165,12 @@ Known weaknesses
 - Sign-off's routing check on top-12 found 74 markers in its first 12 tiles where the router had
   reported none. On top-17 the whole check passes (1 h 53 min), so those markers went with
   top-12's routes, and their cause was not read.
-- In function mode the north slots' scan outputs and inputs crossed the die to the south scan pins
-  within the 480 ps port budget that covers every port, and after top-15's clock tree they missed
-  it by up to 124 ps. The floorplan now puts those chains' pins on the north edge (632355a). In
-  top-16 slot 1's scan outputs still missed the budget by up to 48.5 ps after the clock tree,
-  behind a partition output of 157 ps slew.
+- The layout flow's SDC once timed the scan ports at the 480 ps functional budget, which sign-off
+  does not (false paths in function, 2.5 ns of 10 ns in shift). The north slots' chains then missed
+  it by up to 124 ps across the die (top-15), and their pins were moved to the north edge (632355a),
+  against the specification's scan on the south, with the floorplan check eased to match. Now the
+  flow times the scan ports on the shift budget, every chain leaves the south edge again and the
+  check expects it. No top has been laid out with this yet.
 - The inbound port stages put a read-pointer select in front of every data bit that they send to a
   partition (``cand_data``, ``tile_in_data``), which lengthens those inputs' outside delay. The
   east slots' candidate stages have no region, since one in the slot channel held them too far

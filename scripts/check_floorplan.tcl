@@ -113,14 +113,6 @@ if {$design eq "idf_core"} {
   set pin_layers {M2 M3 M4 M5 M6 M7}
   set signal_layers {M2 M7}
 }
-# At the top, the chains of the north slots (u_core0 and u_core1) leave the north edge.
-set north_chains 0
-if {$design eq "idf_top"} {
-  set slot_master [[ord::get_db] findMaster idf_core]
-  if {$slot_master ne "NULL"} {
-    set north_chains [expr {2 * [llength [lsearch -all [lmap mterm [$slot_master getMTerms] {$mterm getName}] scan_in*]]}]
-  }
-}
 foreach {pattern side} $sides {
   set count 0
   set wrong {}
@@ -129,16 +121,12 @@ foreach {pattern side} $sides {
       continue
     }
     incr count
-    set expected $side
-    if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> - chain] && $chain < $north_chains} {
-      set expected north
-    }
-    if {[pin_side $bterm] ne $expected} {
+    if {[pin_side $bterm] ne $side} {
       lappend wrong "[$bterm getName] [pin_side $bterm]"
     }
   }
   item [expr {$count > 0 && [llength $wrong] == 0}] pins_$pattern \
-    "$count on the $side edge expected[expr {$pattern eq {scan_*} && $north_chains ? ", the first $north_chains chains north" : ""}], [llength $wrong] elsewhere [lrange $wrong 0 3]"
+    "$count on the $side edge expected, [llength $wrong] elsewhere [lrange $wrong 0 3]"
 }
 
 set unassigned {}
