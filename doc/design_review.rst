@@ -159,7 +159,7 @@ and the scores of a new draw are in the next sign-off run.
    * - bit 0 of the candidate queue's next count stuck at 1 (``u_core0``)
      - The queue then stops at four entries, which only lowers throughput. The workload run fails
        below the target, but with the RTL of c679190 the mutant read 128.29 candidates per kcycle
-       (171.05 at four lanes) against 128.85 (171.81), still above 170.
+       against 128.85, still above the three-lane target of 127.5.
      - open, inside the target's margin
    * - bit 2 of ``markers_ahead`` stuck at 0
      - A slot holds two tiles and inbound tiles come in band, window and slot order, so no slot
@@ -211,8 +211,8 @@ and the scores of a new draw are in the next sign-off run.
        four. The sum reciprocal is issued in slot 10 of stage 3 and returns ten cycles later, in
        slot 5 of the next period, so it is always there when stage 4 ends. The mutant can only hold
        a period at slot 15 for one more cycle, and the data still come from the true pointers. In
-       the sign-off's mutant netlist the workload read 128.61 candidates per kcycle (171.48 at four
-       lanes) against 128.88 (171.84).
+       the sign-off's mutant netlist the workload read 128.61 candidates per kcycle against 128.88,
+       above the three-lane target of 127.5.
      - open, a delay only
    * - ``phase == 4'd15`` stuck at 1 in the load of the mapper's ``delta_y`` (partition draw)
      - ``delta_y`` is then loaded at every advance, but station 3 reads it only in phase 0, and the

@@ -202,7 +202,8 @@ first beat of a frame and ``pix_new_eol`` on the last beat of every row. The wri
 row and beat counters. A beat with sof restarts them at row 0, beat 0, so a frame cut short ends
 there. An eol on another beat than 159, or a missing eol on beat 159, counts one pixel framing
 error, and the row ends at the eol (or at beat 159 when eol is missing). A row cut short by an
-early eol is written with zero beats in the rest of its last word and counts as written. Beats
+early eol is written with zero beats in the rest of its last word and counts as written. Its later
+words are not written and keep the ring row's earlier contents. Beats
 before the first sof after reset are dropped without an error, and beats after row 799 are
 dropped up to the next sof, with one framing error for the run of them.
 
@@ -213,9 +214,18 @@ row 0 and column -3 carries column 0). ``pix_key_sof`` marks the first beat of t
 ``pix_key_eol`` the last beat of each window row. The selector counts positions itself. A sof
 restarts the count, and an eol on another beat than 32 counts one pixel framing error.
 
+A missing eol on beat 32 of a keyframe row counts no error, because the selector ends the row on
+its own count. After a keyframe's last beat, the next beat on ``pix_key`` must be a sof.
+
 The two streams pair frame by frame since reset: the n-th keyframe is searched in the n-th new
 frame. The selector accepts the sof beat of a keyframe only when a committed configuration waits
 for it. It takes at most one keyframe beat every two cycles.
+
+Each pixel port has a register of two beats at the pin, so the pins run ahead of the units behind
+them. ``pix_key`` takes the sof and the beat after it while the selector waits for a configuration,
+and two beats while it waits for the rows of a band. After a pause it takes three beats in
+consecutive cycles before it falls back to the selector's pace. ``pix_new`` takes up to six beats
+of a row that the writer may not write yet, four into the writer's word and two at the pin.
 
 Candidate stream
 ----------------
@@ -345,7 +355,8 @@ error. A packet of another type is dropped up to its last and counts one configu
 The fabric sends a frame's configuration packet before that frame's first tile, and the
 configuration of frame n+1 only after the last tile of frame n-1. The router takes the header of
 a configuration packet only once the selector and all four partitions have taken the previous
-configuration, and ``dma_in`` waits until then.
+configuration. Until then ``dma_in`` takes only the header and the two beats after it, which wait
+in its pin register and the router's spare register.
 
 Outbound tiles leave as each slot finishes one, one whole packet at a time, round robin over the
 slots that have a tile ready. The router numbers each slot's tiles since reset: the k-th tile of a
@@ -373,6 +384,29 @@ of the next frame waits for the status packet of the frame before.
      - frame number
 
 Every counter counts since reset and wraps.
+
+The status packet follows the last tile of its frame at once. Its counters are read as its counter
+beat enters the router's output stage, which is one cycle before that beat shows on ``dma_out``
+when the stream is not stalled. An error counts in the next status when the beat that shows it is
+taken at its pin fewer than N cycles before that read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat that shows the error
+     - N (cycles)
+   * - a header of unknown type, or a tile or configuration header with last
+     - 3
+   * - a tile beat with last before the 256th, or the 256th without last
+     - 3
+   * - a configuration beat with last before the eighth, or the eighth without last
+     - 6
+   * - a pixel beat with a framing error, or the first new-frame beat after row 799
+     - 4
+
+N holds for a beat that goes straight through its port. A beat that waits there counts
+correspondingly later. Configuration beats, for example, leave the router one every four cycles,
+so the last beat of a configuration packet sent at full rate needs 12 cycles.
 
 Configuration registers
 -----------------------

@@ -7,9 +7,9 @@ of four 1280 x 800 tracking cameras at 90 frames per second. It runs on one cloc
 of the new frame in eight banks, and gathers words from those banks for four copies of one
 hardened partition, ``idf_core`` (instances ``u_core0`` to ``u_core3``, slots 0 to 3). A partition
 maps each candidate's inverse-depth interval to a segment of its epipolar line in the new frame,
-searches that segment in four lanes, computes the variance of the match, and fuses the result into
-the pixel's Gaussian estimate. The estimates live in tiles of 64 x 16 pixels that come from memory
-and go back to it over the DMA fabric.
+searches that segment in three lanes (``LANES``), computes the variance of the match, and fuses
+the result into the pixel's Gaussian estimate. The estimates live in tiles of 64 x 16 pixels that
+come from memory and go back to it over the DMA fabric.
 
 The ports, packet formats and configuration registers are in ``interface.rst``. This page gives the
 processing order, the units and their arithmetic, and the sizes and budgets that follow from them.
@@ -145,8 +145,15 @@ Units
      - four 256x64 macros, two ping-pong tiles, each a depth macro and a variance macro with four
        pixels a word
 
-The number of lanes is ``LANES`` in ``rtl/idf_pkg.sv`` (3 to 6). The throughput target scales with
-it.
+The number of lanes is ``LANES`` in ``rtl/idf_pkg.sv`` (3 to 6). The design has three, where the
+throughput target is met (Size and throughput). Above three lanes the throughput no longer follows
+the lane count, because a bound of about 0.18 candidates a cycle lies ahead of the lanes. Each
+partition's mapper takes one candidate, or one change of keyframe row, every 16 cycles, which
+allows about 0.22 a cycle for four partitions on the sustained workload. The selector dispatches in
+raster order and stops at the first slot whose queue is full, and the other mappers then wait for
+candidates, which costs them about a fifth of their cycles. On that workload four lanes give 152.5
+and six give 176.0 candidates per kcycle, and segments of 6 to 13 steps on average give 179.5 at
+three, four and six lanes alike.
 
 Arithmetic
 ----------
@@ -789,10 +796,11 @@ Size and throughput
 
 A lane takes one step a cycle, and a 64-step candidate holds it for at most 76 cycles (64 steps,
 4 priming samples, and the subpixel and hand-over cycles). With gather stalls under 15%, four
-slots of four lanes finish 0.179 candidates a cycle. The testbench measures it over a sustained
-workload and prints ``FIGURE lanes``, ``FIGURE candidates_per_kcycle`` (candidates finished per 1,000
-cycles over the whole measured interval, band changes included) and ``FIGURE
-words_per_candidate``. The throughput target is candidates_per_kcycle x 4 / lanes >= 170.
+slots of four lanes would finish 0.179 candidates a cycle if the mappers kept up with them. The
+testbench measures the rate over a sustained workload and prints ``FIGURE lanes``, ``FIGURE
+candidates_per_kcycle`` (candidates finished per 1,000 cycles over the whole measured interval,
+band changes included) and ``FIGURE words_per_candidate``. The throughput target is
+candidates_per_kcycle x 4 / lanes >= 170, which is 127.5 at three lanes.
 
 Measured sizes
 ~~~~~~~~~~~~~~
@@ -825,8 +833,8 @@ placed cells. These figures are from placement, before scan, clock trees and rou
 
 The sustained workload of the testbench is four bands at 18% candidate density, every candidate
 with direction code 0 and a 64-step segment at about 4.3 degrees along +x, with no prior. It
-needs 10.97 distinct gather words a candidate before sharing. At three lanes it completes 128.85
-candidates per 1,000 cycles, 171.8 when scaled to four lanes, against the target of 170. This
+needs 10.97 distinct gather words a candidate before sharing. At three lanes it completes 128.88
+candidates per 1,000 cycles, which meets the target. This
 needs the queue of five candidates at each partition's candidate port and the seventh word buffer
 entry. Without them the lanes searched 62% of the cycles and waited 20% for a candidate and 15%
 for gather words.

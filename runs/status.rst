@@ -22,8 +22,8 @@ Top-24 has top-23's RTL, the floorplan of 645af74 and core-12's views, and reach
 global route in the eleventh pass. Older
 runs: core-9, core-8, top-12, top-15 to top-22, with the commits that ``third_pass.rst`` to
 ``tenth_pass.rst`` name. The RTL of both levels is complete at full size, and the testbench passes
-its ten runs against the reference model at 128.88 candidates per kcycle (171.8 scaled to four
-lanes, against 170).
+its ten runs against the reference model at 128.88 candidates per kcycle, against 127.5 at three
+lanes.
 
 Partition
 ---------
@@ -99,10 +99,19 @@ a reason from a report, a review or a failing test.
 Known weaknesses
 ----------------
 
+- The partition's mapper may read the priors of the wrong tile when inbound tiles come slowly. It
+  waits only until the ping-pong buffer of its window's parity is filled, and the older tile of
+  that parity counts as filled until fusion closes it, so a mapper two windows ahead of fusion can
+  read that tile's priors. A run outside the bench, the frames case with ``dma_in`` offered at
+  about one beat in 16, failed: nine tiles carried a wrong clipped count, the writer-rule check
+  fired at row 312, and the fusion assertion on an unfilled tile failed, with slot 2's mapper
+  reading priors for window 18 while 17 of its tiles were in. No bench run covers it, and the RTL
+  is not mended. The committed runs pass, since they send tiles at full rate.
 - Both levels are far over their planned size; the specified units need more than the plan's
   budget even without their arithmetic (``doc/spec.rst``, measured sizes). Three reductions
   were tried. The chained gather select adds 3,072 kept buffers at the top.
-- Throughput is 171.8 of the 170 target, a margin of 1.1%. The lanes still wait for candidates
+- Throughput is 128.88 of the three-lane target of 127.5 candidates per kcycle, a margin of 1.1%.
+  Above three lanes it does not follow the lane count (``doc/spec.rst``, Units). The lanes still wait for candidates
   about 14% of the time, most in slot 3, which the selector serves last in each row.
 - Top-17 misses timing on sign-off's extraction by 48.5 ps of setup at SS and 24.2 ps of hold at
   FF. Its margin trees and partition clock pins were costed by a branch model that sign-off's

@@ -52,7 +52,7 @@ estimates.
 | Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 711.5 x 473.0 um core, 44.9% at floorplan, 10.4 um between slots; margins 25.9 um from 645af74 (top-24) | top-16, top-24 | 7959402, 645af74 |
 | Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff); top within its limit at the 888 bump points (signoff ir check passes, an estimate on the typical-only SRAM models) | core-6, top-17 | 5e1d769 with the flow of 5eec4fe; eb8f02e |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench | eb8f02e |
-| Throughput | 170 candidates per kcycle at four lanes | 128.88 at three lanes, 171.8 scaled | bench (RTL eb8f02e) | eb8f02e |
+| Throughput | 127.5 candidates per kcycle at three lanes (170 x 3/4) | 128.88 | bench, workload run (signoff's bench check on the RTL of 1d4d93d and the bench of 9957ce5) | f0decaa |
 | Cells | about 120,000 in all | 102,414 per partition and 69,574 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows; 115,283 placed and routed in the partition | core-12, top-23 | c679190; 1d4d93d |
 | Mutants | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 (top's draw) | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 | ee5ed55 |
 | Coverage | 90% of lines and branches | 99.63% of lines, 98.80% of branches | RTL of eb8f02e, bench of 9957ce5, CI on a clean clone of ee5ed55 | ee5ed55 |
@@ -69,7 +69,8 @@ Closed, on the runs above:
   on the 692 windows that it drew;
 - the scan shift and four-state reset simulations and the floorplan check on both levels' final
   netlists and databases (core-9, top-17);
-- the throughput target (171.8 against 170) and the gather latency (6 cycles against 7).
+- the throughput target at three lanes (128.88 against 127.5 candidates per kcycle) and the gather
+  latency (6 cycles against 7).
 
 Open, each with its row in `signoff/pending`:
 
@@ -81,6 +82,10 @@ Open, each with its row in `signoff/pending`:
 
 The clocks row is gone: on top-25b the port register skew (22.5 ps at SS) and the clock slew (45.5
 ps at TT) pass, and sign-off asked for the row's removal.
+
+A known defect, not mended: the partition's mapper can read the priors of the wrong tile when
+inbound tiles arrive slowly (a run outside the bench at about one `dma_in` beat in 16 failed, see
+`runs/status.rst`). The bench sends tiles at full rate and does not cover it.
 
 Also open, outside sign-off: top-25b is routed (0 router violations) but has had only sign-off's
 timing groups, not the whole run, and its first repair round's full route was a trial outside the
