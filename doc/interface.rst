@@ -200,19 +200,26 @@ Pixel streams
 A new frame on ``pix_new`` is 800 rows of 160 beats in raster order. ``pix_new_sof`` is 1 on the
 first beat of a frame and ``pix_new_eol`` on the last beat of every row. The writer keeps its own
 row and beat counters. A beat with sof restarts them at row 0, beat 0, so a frame cut short ends
-there. An eol on another beat than 159, or a missing eol on beat 159, counts one pixel framing
-error, and the row ends at the eol (or at beat 159 when eol is missing). A row cut short by an
-early eol is written with zero beats in the rest of its last word and counts as written. Its later
-words are not written and keep the ring row's earlier contents. Beats
-before the first sof after reset are dropped without an error, and beats after row 799 are
-dropped up to the next sof, with one framing error for the run of them.
+there, and a row that the sof interrupts does not count as written. Band b of the paired keyframe
+gets no candidates when row min(799, 16b+23) of the cut frame was not written, so its tiles leave
+unchanged with a clipped count of 0. An eol on another beat than 159, or a missing eol on beat
+159, counts one pixel framing error, and the row ends at the eol (or at beat 159 when eol is
+missing). A row cut short by an early eol is written with zero beats in the rest of its last
+word and counts as written. Its later words are not written and keep the ring row's earlier
+contents. Beats before the first sof after reset are dropped without an error, and beats after
+row 799 are dropped up to the next sof, with one framing error for the run of them.
 
 A keyframe on ``pix_key`` comes band by band and window by window. For band b (0 to 49) and window
 w (0 to 4) it carries rows 16b-2 to 16b+17, each as 33 beats covering columns 256w-4 to 256w+259.
 Rows and columns outside the frame are sent as copies of the nearest edge pixel (row -1 carries
 row 0 and column -3 carries column 0). ``pix_key_sof`` marks the first beat of the frame and
 ``pix_key_eol`` the last beat of each window row. The selector counts positions itself. A sof
-restarts the count, and an eol on another beat than 32 counts one pixel framing error.
+restarts the count, and a sof in the middle of a keyframe ends that frame there. The beats already
+taken are searched as usual. Every window that had not ended is then closed without further
+candidates, each once the router has sent that window's tiles to all four slots. Every slot thus
+sends all 250 tiles of the frame, and the status packet follows. A window that the cut keyframe
+did not reach leaves unchanged, with a clipped count of 0. The next frame starts once the cut
+frame is closed. An eol on another beat than 32 counts one pixel framing error.
 
 A missing eol on beat 32 of a keyframe row counts no error, because the selector ends the row on
 its own count. After a keyframe's last beat, the next beat on ``pix_key`` must be a sof.
@@ -492,8 +499,8 @@ Requests that meet
      - The slot wins until the writer has waited 8 cycles, then the writer wins once.
    * - A gather read of a ring row that the writer will replace
      - Never happens. The writer writes a row only when every band that needs the old row of
-       that ring row, released or not, has finished, and a band is released only when its last
-       row is written.
+       that ring row, released or not, has finished, and the candidates of a band are released
+       only when its last row is written.
    * - A word that one lane of a partition has fetched or has in flight, wanted by another lane
      - The partition sends no second request. The word buffer is tagged by frame row and word
        (within a band that is the same as bank and address) and is cleared at every band end, so

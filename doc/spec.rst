@@ -50,7 +50,9 @@ above and below its band. Those 32 rows take 32 of the 48 rows of the bank ring 
 mod 48), and the writer fills the next 16 rows while the band is searched. A band change therefore
 costs no time while the new-frame stream keeps up.
 
-Three rules couple the streams, and no other wait depends on them.
+Three rules couple the streams. Apart from the close of a keyframe cut short, which waits for the
+tiles of the windows that it closes (``interface.rst``, Pixel streams), no other wait depends on
+them.
 
 1. The writer writes a row only when every band that needs the row that it replaces has finished,
    whether that band was released or not. A band is finished when every slot has sent its band
@@ -59,7 +61,7 @@ Three rules couple the streams, and no other wait depends on them.
    previous frame: 768+y for y < 32 and 720+y for 32 <= y < 48. Row o is needed by bands 0 to
    min(49, (o+8)/16). The first frame after reset replaces nothing.
 2. The selector releases the candidates of band b of frame f only when row min(799, 16b+23) of new
-   frame f is written.
+   frame f is written. If new frame f was cut short before that row, band b has no candidates.
 3. The selector starts a frame only when a complete configuration for it is committed. The fabric
    sends a frame's configuration before that frame's first tile, and the configuration of frame
    n+1 only after the last tile of frame n-1.

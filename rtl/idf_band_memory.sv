@@ -24,6 +24,7 @@ module idf_band_memory
 
   output logic [1:0]              rows_frame,
   output logic [9:0]              rows_done,
+  output logic [9:0]              rows_previous,
   output logic                    framing_error
 );
 
@@ -53,6 +54,7 @@ module idf_band_memory
     .write_grant   (write_grant),
     .rows_frame    (rows_frame),
     .rows_done     (rows_done),
+    .rows_previous (rows_previous),
     .framing_error (framing_error)
   );
 

@@ -24,6 +24,8 @@ module idf_selector
   output logic             cfg_swapped,
   input  logic [1:0]       rows_frame,
   input  logic [9:0]       rows_done,
+  input  logic [9:0]       rows_previous,
+  input  logic [3:0]       tile_sent,
   output logic [3:0]       cand_valid,
   input  logic [3:0]       cand_ready,
   output logic [3:0][95:0] cand_data,
@@ -36,6 +38,7 @@ module idf_selector
     logic       row_end;
     logic       window_end;
     logic       centre;
+    logic       searched;
     logic       first;
     logic [5:0] band;
     logic [2:0] window;
@@ -44,10 +47,13 @@ module idf_selector
   } group_t;
 
   logic accept;
+  logic frame_open;
+  logic start_held;
+  logic close_done;
   logic swap;
 
   assign accept = key_valid && key_ready;
-  assign swap = accept && key_sof;
+  assign swap = accept && key_sof && !frame_open || close_done && start_held;
 
   // Configuration copies
   logic signed [31:0] shadow_epipole_x;
@@ -105,11 +111,13 @@ module idf_selector
   logic [4:0] port_row;
   logic [2:0] port_window;
   logic [5:0] port_band;
+  logic       frame_last;
 
   assign port_beat = key_sof ? '0 : beat_count;
   assign port_row = key_sof ? '0 : row_count;
   assign port_window = key_sof ? '0 : window_count;
   assign port_band = key_sof ? '0 : band_count;
+  assign frame_last = port_band == 6'd49 && port_window == 3'd4 && port_row == 5'd19 && port_beat == 6'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,13 +126,18 @@ module idf_selector
       window_count <= '0;
       band_count <= '0;
       frame_number <= 2'd3;
+      frame_open <= 1'b0;
       framing_error <= 1'b0;
     end else begin
       framing_error <= accept && key_eol && port_beat != 6'd32;
       if (swap) begin
         frame_number <= frame_number + 2'd1;
       end
+      if (close_done) begin
+        frame_open <= start_held;
+      end
       if (accept) begin
+        frame_open <= !frame_last;
         beat_count <= port_beat + 6'd1;
         row_count <= port_row;
         window_count <= port_window;
@@ -156,6 +169,19 @@ module idf_selector
   assign band_released = rows_frame == frame_number ? rows_done >= rows_needed : rows_frame == frame_number + 2'd1;
   assign position_open = row_count < 5'd4 || band_released;
 
+  // A band whose last row did not come before the writer moved on gets no candidates. The flag
+  // is a register and is taken with a beat, which is never accepted within a cycle of a change
+  // of the band, the frame or the writer's frame.
+  logic band_unwritten;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_unwritten <= 1'b0;
+    end else begin
+      band_unwritten <= rows_frame == frame_number + 2'd1 && rows_previous < rows_needed;
+    end
+  end
+
   // Accepted beat
   logic        fresh_valid;
   logic [63:0] fresh_data;
@@ -164,6 +190,8 @@ module idf_selector
   logic [2:0]  fresh_window;
   logic [5:0]  fresh_band;
   logic        fresh_start;
+  logic        fresh_unwritten;
+  logic        fresh_window_end;
   logic        read_now;
 
   always_ff @(posedge clk) begin
@@ -184,12 +212,15 @@ module idf_selector
       fresh_window <= port_window;
       fresh_band <= port_band;
       fresh_start <= key_sof;
+      fresh_unwritten <= band_unwritten;
+      fresh_window_end <= port_beat == 6'd32 && port_row == 5'd19;
     end
   end
 
   // Ready for the next beat
-  // A sof beat needs a committed configuration. With no beat shown we cannot
-  // tell, so ready then also waits for one, at the cost of a cycle.
+  // A sof beat needs a committed configuration, and the frame before it must
+  // be complete or closed. With no beat shown we cannot tell, so ready then
+  // also waits for a configuration, at the cost of a cycle.
   logic fresh_free_next;
   logic start_shown;
 
@@ -200,7 +231,7 @@ module idf_selector
     if (!rst_n) begin
       key_ready <= 1'b0;
     end else if (start_shown) begin
-      key_ready <= fresh_free_next && config_waiting;
+      key_ready <= fresh_free_next && config_waiting && !frame_open;
     end else begin
       key_ready <= fresh_free_next && position_open && (key_valid || config_waiting);
     end
@@ -218,16 +249,22 @@ module idf_selector
   logic   flush_wanted;
   logic   drain_done_next;
   logic   direction_ready;
+  logic   closing;
+  logic   close_left;
+  logic   close_now;
+  logic   injecting;
+  group_t fresh_group;
   group_t eval_group;
+  group_t close_group;
   // The waiting stage keeps the whole record although it reads neither
-  // row_end nor first, which only the evaluation stage needs.
+  // row_end, centre nor first, which only the evaluation stage needs.
   /* verilator lint_off UNUSEDSIGNAL */
   group_t waiting_group;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign shift = writing || flushing;
   assign advance_open = drain_done_next && !(eval_group.valid && eval_group.first && !direction_ready);
-  assign read_now = fresh_valid && !shift && advance_open;
+  assign read_now = fresh_valid && !shift && advance_open && !start_held;
   assign flush_wanted = eval_group.valid && (eval_group.row_end || start_shown) || waiting_group.valid && !eval_group.valid;
   assign flush_now = !fresh_valid && !shift && advance_open && flush_wanted;
 
@@ -237,8 +274,100 @@ module idf_selector
       flushing <= 1'b0;
     end else begin
       writing <= read_now;
-      flushing <= flush_now;
+      flushing <= flush_now || close_now;
     end
+  end
+
+  // Close of a frame cut short
+  // A sof shown in mid-frame waits while every window that has not ended enters as a window-end
+  // group without candidates, up to band 49 window 4. A sof that ready let in after a cycle with
+  // no beat shown waits in the fresh register instead, and swaps when the close is done. A sof
+  // still in the fresh register must enter first, so it starts no close.
+  logic       close_start;
+  logic       close_inject;
+  logic [5:0] close_band;
+  logic [2:0] close_window;
+
+  // Tiles ahead of the window-end groups, by slot
+  // A partition lets the window-end token of window k into fusion once tile buffer k mod 2 is
+  // filled, and until window k-2 has left fusion that buffer still holds its tile. Keyframe
+  // windows are far apart, but closed windows are not, so a closing group waits until the router
+  // has sent its tile to every slot, which a partition takes only after window k-2 has drained.
+  logic [3:0]      tile_seen;
+  logic            window_entered;
+  logic [3:0][7:0] tiles_ahead;
+  logic [3:0]      tile_waiting;
+
+  assign window_entered = writing && fresh_window_end || injecting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_seen <= '0;
+      tiles_ahead <= '0;
+    end else begin
+      tile_seen <= tile_sent;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (tile_seen[slot] && !window_entered) begin
+          tiles_ahead[slot] <= tiles_ahead[slot] + 8'd1;
+        end else if (!tile_seen[slot] && window_entered) begin
+          tiles_ahead[slot] <= tiles_ahead[slot] - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      tile_waiting[slot] = !tiles_ahead[slot][7] && tiles_ahead[slot] != 8'd0;
+    end
+  end
+
+  assign close_start = start_shown && frame_open && !closing && !(fresh_valid && fresh_start);
+  assign close_inject = close_left && &tile_waiting;
+  assign close_now = closing && !shift && advance_open && (!fresh_valid || start_held) && (close_inject || eval_group.valid || waiting_group.valid);
+  assign close_done = closing && !close_left && !shift && !eval_group.valid && !waiting_group.valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      close_left <= 1'b0;
+      start_held <= 1'b0;
+      injecting <= 1'b0;
+    end else begin
+      injecting <= close_now && close_inject;
+      if (close_start) begin
+        closing <= 1'b1;
+        close_left <= 1'b1;
+        start_held <= accept;
+      end else if (close_done) begin
+        closing <= 1'b0;
+        start_held <= 1'b0;
+      end
+      if (injecting && close_band == 6'd49 && close_window == 3'd4) begin
+        close_left <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_start) begin
+      close_band <= band_count;
+      close_window <= window_count;
+    end else if (injecting && close_window == 3'd4) begin
+      close_band <= close_band + 6'd1;
+      close_window <= '0;
+    end else if (injecting) begin
+      close_window <= close_window + 3'd1;
+    end
+  end
+
+  always_comb begin
+    close_group = '0;
+    close_group.valid = 1'b1;
+    close_group.row_end = 1'b1;
+    close_group.window_end = 1'b1;
+    close_group.band = close_band;
+    close_group.window = close_window;
   end
 
   // Line buffers
@@ -283,14 +412,13 @@ module idf_selector
   end
 
   // Groups
-  group_t fresh_group;
-
   always_comb begin
     fresh_group.valid = 1'b1;
     fresh_group.start = fresh_start;
     fresh_group.row_end = fresh_beat == 6'd32;
     fresh_group.window_end = fresh_beat == 6'd32 && fresh_row == 5'd19;
     fresh_group.centre = fresh_row >= 5'd4 && fresh_beat != 6'd0;
+    fresh_group.searched = fresh_row >= 5'd4 && fresh_beat != 6'd0 && !fresh_unwritten;
     fresh_group.first = fresh_row >= 5'd4 && fresh_beat == 6'd1;
     fresh_group.band = fresh_band;
     fresh_group.window = fresh_window;
@@ -308,7 +436,13 @@ module idf_selector
       waiting_group <= '0;
       eval_phase <= '0;
     end else if (shift) begin
-      eval_group <= writing ? fresh_group : '0;
+      if (writing) begin
+        eval_group <= fresh_group;
+      end else if (injecting) begin
+        eval_group <= close_group;
+      end else begin
+        eval_group <= '0;
+      end
       waiting_group <= eval_group;
       eval_phase <= '0;
     end else if (eval_phase != 2'd3) begin
@@ -461,7 +595,7 @@ module idf_selector
     .enter                   (shift),
     .enter_start             (waiting_group.valid && waiting_group.start),
     .enter_window_end        (waiting_group.valid && waiting_group.window_end),
-    .enter_mask              (waiting_group.valid && waiting_group.centre ? waiting_result : 8'd0),
+    .enter_mask              (waiting_group.valid && waiting_group.searched ? waiting_result : 8'd0),
     .enter_band              (waiting_group.band),
     .enter_window            (waiting_group.window),
     .enter_line              (waiting_group.line),
@@ -493,6 +627,11 @@ module idf_selector
       assert (!(accept && accepted_last)) else $error("two key beats in consecutive cycles");
       assert (!(accept && !key_sof && row_count >= 5'd4 && !band_released)) else $error("band taken before its rows were written");
       assert (!(swap && !config_waiting)) else $error("frame started without a committed configuration");
+      assert (!(accept && closing)) else $error("key beat taken while a cut frame was closed");
+      assert (!(close_done && fresh_valid && !start_held)) else $error("cut frame closed before its last beat");
+      for (int slot = 0; slot < 4; slot++) begin
+        assert (tiles_ahead[slot] != 8'd127 && tiles_ahead[slot] != 8'd128) else $error("tile count of a slot out of range");
+      end
     end
   end
 

@@ -135,6 +135,8 @@ module idf_top
   logic                   selector_swapped;
   logic [1:0]             rows_frame;
   logic [9:0]             rows_done;
+  logic [9:0]             rows_previous;
+  logic [SLOTS-1:0]       tile_sent;
   logic [SLOTS-1:0]       queue_valid;
   logic [SLOTS-1:0]       queue_ready;
   logic [SLOTS-1:0][95:0] queue_data;
@@ -155,6 +157,8 @@ module idf_top
     .cfg_swapped   (selector_swapped),
     .rows_frame    (rows_frame),
     .rows_done     (rows_done),
+    .rows_previous (rows_previous),
+    .tile_sent     (tile_sent),
     .cand_valid    (queue_valid),
     .cand_ready    (queue_ready),
     .cand_data     (queue_data),
@@ -187,6 +191,7 @@ module idf_top
     .rsp_data      (rsp_data),
     .rows_frame    (rows_frame),
     .rows_done     (rows_done),
+    .rows_previous (rows_previous),
     .framing_error (framing_error[1])
   );
 
@@ -236,6 +241,9 @@ module idf_top
     .tile_out_clipped (route_out_clipped),
     .framing_error    (framing_error)
   );
+
+  // Last beat of an inbound tile, by slot
+  assign tile_sent = route_in_last && route_in_ready ? route_in_valid : '0;
 
   // Own scan chains are stitched by the flow
   assign scan_out[TOP_SCAN_CHAINS-1:SLOTS*CORE_SCAN_CHAINS] = '0;

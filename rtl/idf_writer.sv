@@ -25,6 +25,7 @@ module idf_writer
 
   output logic [1:0]           rows_frame,
   output logic [9:0]           rows_done,
+  output logic [9:0]           rows_previous,
   output logic                 framing_error
 );
 
@@ -125,6 +126,7 @@ module idf_writer
       previous_frame <= 1'b0;
       rows_frame <= '0;
       rows_done <= '0;
+      rows_previous <= '0;
       row_base <= '0;
       word <= '0;
       write_address <= '0;
@@ -134,6 +136,7 @@ module idf_writer
       previous_frame <= frame_seen;
       rows_frame <= rows_frame + (frame_seen ? 2'd1 : 2'd0);
       rows_done <= '0;
+      rows_previous <= rows_done;
       row_base <= '0;
       word <= '0;
       write_address <= '0;
