@@ -225,14 +225,17 @@ A missing eol on beat 32 of a keyframe row counts no error, because the selector
 its own count. After a keyframe's last beat, the next beat on ``pix_key`` must be a sof.
 
 The two streams pair frame by frame since reset: the n-th keyframe is searched in the n-th new
-frame. The selector accepts the sof beat of a keyframe only when a committed configuration waits
-for it. It takes at most one keyframe beat every two cycles.
+frame. The selector accepts the sof beat of keyframe n only when a committed configuration waits
+for it and the writer has started new frame n. The writer takes the sof of new frame n+1 like
+any other beat, but if keyframe n has not started yet, ``pix_new`` then waits until it starts. The selector takes at most one keyframe beat every two cycles.
 
 Each pixel port has a register of two beats at the pin, so the pins run ahead of the units behind
-them. ``pix_key`` takes the sof and the beat after it while the selector waits for a configuration,
-and two beats while it waits for the rows of a band. After a pause it takes three beats in
-consecutive cycles before it falls back to the selector's pace. ``pix_new`` takes up to six beats
-of a row that the writer may not write yet, four into the writer's word and two at the pin.
+them. ``pix_key`` takes the sof and the beat after it while the selector waits for a
+configuration or for the new frame's sof, and two beats while it waits for the rows of a band.
+After a pause it takes three beats in consecutive cycles before it falls back to the selector's
+pace. ``pix_new`` takes up to six beats of a row that the writer may not write yet, four into the
+writer's word and two at the pin. While the writer waits for the selector's frame start, it takes
+the sof and the two beats after it.
 
 Candidate stream
 ----------------

@@ -50,7 +50,7 @@ above and below its band. Those 32 rows take 32 of the 48 rows of the bank ring 
 mod 48), and the writer fills the next 16 rows while the band is searched. A band change therefore
 costs no time while the new-frame stream keeps up.
 
-Three rules couple the streams. Apart from the close of a keyframe cut short, which waits for the
+Five rules couple the streams. Apart from the close of a keyframe cut short, which waits for the
 tiles of the windows that it closes (``interface.rst``, Pixel streams), no other wait depends on
 them.
 
@@ -65,6 +65,9 @@ them.
 3. The selector starts a frame only when a complete configuration for it is committed. The fabric
    sends a frame's configuration before that frame's first tile, and the configuration of frame
    n+1 only after the last tile of frame n-1.
+4. The writer starts new frame f+1 only once the selector has started keyframe f. It takes a sof
+   that comes earlier, and ``pix_new`` then waits until that start.
+5. The selector starts keyframe f only once the writer has started new frame f.
 
 Rule 1 is what keeps a late keyframe safe. If the new frame streams ahead while the keyframe or
 the configuration is late, the writer stops after row 47 (or, in mid-frame, after the rows that
@@ -72,6 +75,16 @@ the unreleased band still needs) instead of overwriting rows that band 0 will se
 rule 1 never wait on each other: releasing band b+1 needs row 16b+39, which replaces row 16b-9,
 and that row is needed only up to band b-1. At a frame change, row 0 of frame f+1 replaces row 768
 of frame f, which band 49 needs, so frame f+1 starts once frame f has finished.
+
+Rules 4 and 5 keep the writer in the selector's frame or one frame ahead of it, whichever stream
+cuts frames short. The writer never has to keep the row count of more than one finished frame for
+rule 2, and two-bit frame numbers tell the two cases apart. The two rules never wait on each other,
+because rule 4 waits only while the writer is ahead and rule 5 only while it is not. With the
+writer ahead, every band of the selector's frame is released, and the keyframe runs to its end
+or is closed, after which its successor's sof needs only a configuration. With the writer in the
+selector's frame, the keyframe before the waiting sof is complete or closed and all its bands
+finish. Rule 1 then lets the writer write the rest of its frame, and the next sof on ``pix_new``
+starts the writer's next frame at once.
 
 Rule 3 keeps configuration packets from blocking the tiles that they wait for. The router takes
 a configuration packet only when every unit has taken the previous one, and a partition takes a

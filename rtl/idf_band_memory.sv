@@ -22,6 +22,7 @@ module idf_band_memory
   output logic [SLOTS-1:0]        rsp_valid,
   output logic [SLOTS-1:0][255:0] rsp_data,
 
+  input  logic [1:0]              key_frame,
   output logic [1:0]              rows_frame,
   output logic [9:0]              rows_done,
   output logic [9:0]              rows_previous,
@@ -47,6 +48,7 @@ module idf_band_memory
     .new_eol       (new_eol),
     .done_frame    (done_frame),
     .done_band     (done_band),
+    .key_frame     (key_frame),
     .write_request (write_request),
     .write_urgent  (write_urgent),
     .write_address (write_address),

@@ -22,6 +22,7 @@ module idf_selector
   input  logic [31:0]      cfg_data,
   input  logic             cfg_commit,
   output logic             cfg_swapped,
+  output logic [1:0]       key_frame,
   input  logic [1:0]       rows_frame,
   input  logic [9:0]       rows_done,
   input  logic [9:0]       rows_previous,
@@ -118,6 +119,7 @@ module idf_selector
   assign port_window = key_sof ? '0 : window_count;
   assign port_band = key_sof ? '0 : band_count;
   assign frame_last = port_band == 6'd49 && port_window == 3'd4 && port_row == 5'd19 && port_beat == 6'd32;
+  assign key_frame = frame_number;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,25 +162,29 @@ module idf_selector
 
   // Release of the next band
   // Band b waits for row min(799, 16b+23) of its new frame. A writer already
-  // in the following frame has finished ours.
+  // in the following frame has finished ours. The writer is never behind us
+  // and never more than one frame ahead, so two-bit frame numbers suffice.
   logic [9:0] rows_needed;
+  logic       writer_ahead;
   logic       band_released;
   logic       position_open;
 
   assign rows_needed = band_count == 6'd49 ? 10'd800 : {band_count, 4'd0} + 10'd24;
-  assign band_released = rows_frame == frame_number ? rows_done >= rows_needed : rows_frame == frame_number + 2'd1;
+  assign writer_ahead = rows_frame == frame_number + 2'd1;
+  assign band_released = rows_frame == frame_number ? rows_done >= rows_needed : writer_ahead;
   assign position_open = row_count < 5'd4 || band_released;
 
   // A band whose last row did not come before the writer moved on gets no candidates. The flag
-  // is a register and is taken with a beat, which is never accepted within a cycle of a change
-  // of the band, the frame or the writer's frame.
+  // is registered from the same cycle as the ready that lets its beat in, so the two agree when
+  // the writer's frame changes in between. A beat is never accepted within a cycle of a change of
+  // the band or the frame.
   logic band_unwritten;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_unwritten <= 1'b0;
     end else begin
-      band_unwritten <= rows_frame == frame_number + 2'd1 && rows_previous < rows_needed;
+      band_unwritten <= writer_ahead && rows_previous < rows_needed;
     end
   end
 
@@ -218,9 +224,10 @@ module idf_selector
   end
 
   // Ready for the next beat
-  // A sof beat needs a committed configuration, and the frame before it must
-  // be complete or closed. With no beat shown we cannot tell, so ready then
-  // also waits for a configuration, at the cost of a cycle.
+  // A sof beat needs a committed configuration and a writer that has started
+  // the matching new frame, and the frame before it must be complete or
+  // closed. With no beat shown we cannot tell, so ready then also waits for
+  // the configuration and the writer, at the cost of a cycle.
   logic fresh_free_next;
   logic start_shown;
 
@@ -231,9 +238,9 @@ module idf_selector
     if (!rst_n) begin
       key_ready <= 1'b0;
     end else if (start_shown) begin
-      key_ready <= fresh_free_next && config_waiting && !frame_open;
+      key_ready <= fresh_free_next && config_waiting && writer_ahead && !frame_open;
     end else begin
-      key_ready <= fresh_free_next && position_open && (key_valid || config_waiting);
+      key_ready <= fresh_free_next && position_open && (key_valid || config_waiting && writer_ahead);
     end
   end
 
@@ -627,6 +634,8 @@ module idf_selector
       assert (!(accept && accepted_last)) else $error("two key beats in consecutive cycles");
       assert (!(accept && !key_sof && row_count >= 5'd4 && !band_released)) else $error("band taken before its rows were written");
       assert (!(swap && !config_waiting)) else $error("frame started without a committed configuration");
+      assert (!(swap && !writer_ahead)) else $error("frame started before the writer's matching frame");
+      assert (rows_frame == frame_number || writer_ahead) else $error("writer behind the selector or two frames ahead");
       assert (!(accept && closing)) else $error("key beat taken while a cut frame was closed");
       assert (!(close_done && fresh_valid && !start_held)) else $error("cut frame closed before its last beat");
       for (int slot = 0; slot < 4; slot++) begin

@@ -133,6 +133,7 @@ module idf_top
   logic [31:0]            top_cfg_data;
   logic                   top_cfg_commit;
   logic                   selector_swapped;
+  logic [1:0]             key_frame;
   logic [1:0]             rows_frame;
   logic [9:0]             rows_done;
   logic [9:0]             rows_previous;
@@ -155,6 +156,7 @@ module idf_top
     .cfg_data      (top_cfg_data),
     .cfg_commit    (top_cfg_commit),
     .cfg_swapped   (selector_swapped),
+    .key_frame     (key_frame),
     .rows_frame    (rows_frame),
     .rows_done     (rows_done),
     .rows_previous (rows_previous),
@@ -189,6 +191,7 @@ module idf_top
     .credit        (credit),
     .rsp_valid     (rsp_valid),
     .rsp_data      (rsp_data),
+    .key_frame     (key_frame),
     .rows_frame    (rows_frame),
     .rows_done     (rows_done),
     .rows_previous (rows_previous),

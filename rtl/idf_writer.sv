@@ -2,6 +2,8 @@
 // to the bank arbiters, one word at a time, with new_ready low while a word waits. Row, word and
 // bank positions come from our own counters, which advance when a word is written, and a row is
 // written only once every band that still needs the old contents of its ring row has finished.
+// A new frame starts only after the selector has started the previous one, which keeps us at
+// most one frame ahead of it.
 module idf_writer
   import idf_pkg::*;
 (
@@ -16,6 +18,7 @@ module idf_writer
 
   input  logic [1:0]           done_frame,
   input  logic [5:0]           done_band,
+  input  logic [1:0]           key_frame,
 
   output logic [BANKS-1:0]     write_request,
   output logic [BANKS-1:0]     write_urgent,
@@ -54,7 +57,7 @@ module idf_writer
   logic       in_frame;
   logic       take;
   logic       drop;
-  logic       start_frame;
+  logic       sof_taken;
   logic [1:0] beat_lane;
   logic       last_beat;
   logic       row_end;
@@ -64,11 +67,39 @@ module idf_writer
   assign in_frame = frame_seen && rows_done != 10'(FRAME_HEIGHT);
   assign take = accept && (new_sof || in_frame);
   assign drop = accept && !new_sof && !in_frame;
-  assign start_frame = take && new_sof;
+  assign sof_taken = take && new_sof;
   assign beat_lane = new_sof ? 2'd0 : lane;
   assign last_beat = !new_sof && word == 6'(LAST_WORD) && lane == 2'd3;
   assign row_end = new_eol || last_beat;
   assign word_end = row_end || beat_lane == 2'd3;
+
+  // Frame start
+  // A sof taken while we are a frame ahead of the selector keeps its beat in lane 0, but the
+  // counters restart only once the selector has started our current frame. Until then pix_new
+  // waits and the word is not requested, because the row and bank counters still belong to the
+  // frame that the sof ended. The selector's frame number is registered here, and a stale copy
+  // only delays the start.
+  logic [1:0] selector_frame;
+  logic       start_waiting;
+  logic       start_pending;
+  logic       frame_ahead;
+  logic       start_deferred;
+  logic       start_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selector_frame <= 2'd3;
+      start_waiting <= 1'b0;
+    end else begin
+      selector_frame <= key_frame;
+      start_waiting <= start_deferred;
+    end
+  end
+
+  assign start_pending = sof_taken || start_waiting;
+  assign frame_ahead = rows_frame != selector_frame;
+  assign start_deferred = start_pending && frame_ahead;
+  assign start_frame = start_pending && !frame_ahead;
 
   // Word buffer
   // The first beat of a word clears the other lanes, so that a word cut short by eol is written
@@ -107,7 +138,7 @@ module idf_writer
       last_in_row <= 1'b0;
     end else begin
       complete <= complete_next;
-      new_ready <= !complete_next;
+      new_ready <= !complete_next && !start_deferred;
       if (take) begin
         lane <= word_end ? 2'd0 : beat_lane + 2'd1;
         last_in_row <= row_end;
@@ -116,6 +147,8 @@ module idf_writer
   end
 
   // Frame, row and word counters
+  // The frame number is 3 until the first sof, which makes it 0. It then never differs from the
+  // selector's by more than one frame.
   logic [7:0] next_row_base;
 
   assign next_row_base = row_base == 8'(LAST_RING_BASE) ? 8'd0 : row_base + 8'(ROW_ADDRESSES);
@@ -124,7 +157,7 @@ module idf_writer
     if (!rst_n) begin
       frame_seen <= 1'b0;
       previous_frame <= 1'b0;
-      rows_frame <= '0;
+      rows_frame <= 2'd3;
       rows_done <= '0;
       rows_previous <= '0;
       row_base <= '0;
@@ -134,7 +167,7 @@ module idf_writer
     end else if (start_frame) begin
       frame_seen <= 1'b1;
       previous_frame <= frame_seen;
-      rows_frame <= rows_frame + (frame_seen ? 2'd1 : 2'd0);
+      rows_frame <= rows_frame + 2'd1;
       rows_done <= '0;
       rows_previous <= rows_done;
       row_base <= '0;
@@ -209,7 +242,7 @@ module idf_writer
   logic                 row_advanced;
   logic [WAIT_BITS-1:0] waited_next;
 
-  assign request_next = complete_next && permitted && !start_frame && !row_advanced;
+  assign request_next = complete_next && permitted && !start_pending && !row_advanced;
 
   always_comb begin
     waited_next = waited;
@@ -270,5 +303,9 @@ module idf_writer
     word_bank != '0 && (word_bank & (word_bank - BANKS'(1))) == '0);
   a_no_beat_while_full: assert property (@(posedge clk) disable iff (!rst_n)
     !(accept && complete));
+  a_no_beat_while_start_waits: assert property (@(posedge clk) disable iff (!rst_n)
+    !(accept && start_waiting));
+  a_start_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+    !start_frame || rows_frame == key_frame);
 
 endmodule

@@ -110,11 +110,6 @@ Known weaknesses
   fired at row 312, and the fusion assertion on an unfilled tile failed, with slot 2's mapper
   reading priors for window 18 while 17 of its tiles were in. No bench run covers it, and the RTL
   is not mended. The committed runs pass, since they send tiles at full rate.
-- Frame numbers are two bits wide, and a band counts as released without its rows only while the
-  writer is exactly one frame ahead of the selector. A new frame cut within its first beats while
-  the keyframe before it still runs, followed by another new frame, leaves the writer two frames
-  ahead, and the selector then waits as it did before the close of cut frames was added (found by
-  reading the RTL, not by a run).
 - Both levels are far over their planned size; the specified units need more than the plan's
   budget even without their arithmetic (``doc/spec.rst``, measured sizes). Three reductions
   were tried. The chained gather select adds 3,072 kept buffers at the top.
