@@ -122,6 +122,27 @@ expect("writer missing eol", m.writer_framing_errors(flags), 1)
 flags = [(beat == 0, beat in (10, 32)) for beat in range(33)]
 expect("selector early eol", m.selector_framing_errors(flags), 1)
 
+# New frame cut short: 136 whole rows and 77 beats of row 136, then the next sof
+flags = [(index == 0, index % 160 == 159) for index in range(136 * 160 + 77)]
+expect("rows before a cut", m.writer_rows(flags), 136)
+expect("rows after the next sof", m.writer_rows(flags + [(True, False)]), 0)
+expect("no framing error at a cut", m.writer_framing_errors(flags + [(True, False)]), 0)
+# An early eol on beat 20 of row 5 ends that row, and it counts as written
+flags = [(index == 0, index % 160 == 159) for index in range(5 * 160)] + [(False, beat == 20) for beat in range(21)]
+expect("rows with an early eol", m.writer_rows(flags), 6)
+# Band 7 needs row 135 and band 8 row 151, band 49 needs row 799
+expect("band 7 after 136 rows", m.band_searched(7, 136), True)
+expect("band 8 after 136 rows", m.band_searched(8, 136), False)
+expect("band 49 after 799 rows", m.band_searched(49, 799), False)
+
+# Keyframe cut short: pixel (690, 791) lies in band 49, window 2, line 7 and column group 22, which
+# beat 23 of window row 11 completes, beat ((49 * 5 + 2) * 20 + 11) * 33 + 23
+expect("group beat", m.group_beat(49, 2, 690, 791), 163406)
+expect("group beat of column 8c + 7", m.group_beat(49, 2, 695, 791), 163406)
+expect("group beat of column 8c + 8", m.group_beat(49, 2, 696, 791), 163407)
+# Line 0 of band 0 is complete with window row 4
+expect("first group", m.group_beat(0, 0, 0, 0), 4 * 33 + 1)
+
 # Whole images against the per-pixel definitions
 scene = {"seed": 0x1234, "lattice_shift": 2, "region_shift": 3, "density": 30000, "edge_width": 20,
          "edge_density": 50000, "flat": 77}

@@ -373,6 +373,29 @@ def writer_framing_errors(flags):
     return errors
 
 
+def writer_rows(flags):
+    """Rows of the last frame in a new-frame stream, from its (sof, eol) beats, that were written
+    before the stream stopped. A row ends at its eol or at beat 159, and a sof starts the count again,
+    so a row that the next frame's sof interrupts does not count."""
+    rows = 0
+    beat = 0
+    for sof, eol in flags:
+        if sof:
+            beat = 0
+            rows = 0
+        if eol or beat == NEW_BEATS_PER_ROW - 1:
+            rows += 1
+            beat = 0
+        else:
+            beat += 1
+    return min(rows, FRAME_HEIGHT)
+
+
+def band_searched(band, rows):
+    """Whether band b of a frame has candidates when its new frame brought only its first `rows` rows."""
+    return release_row(band) < rows
+
+
 def selector_framing_errors(flags):
     """Framing errors of the keyframe stream from its (sof, eol) beats."""
     errors = 0
@@ -421,12 +444,28 @@ def references(key, x, y, code):
     return [window_pixel(key, x + (k - 2) * lx, y + (k - 2) * ly) for k in range(5)]
 
 
-def select_window(key, cfg, band, window):
-    """Candidates of one window, per slot in raster order."""
+def key_beat_index(band, window, row, beat):
+    return ((band * WINDOWS + window) * KEY_ROWS_PER_WINDOW + row) * KEY_BEATS_PER_ROW + beat
+
+
+def group_beat(band, window, x, y):
+    """Keyframe beat that completes the group of eight pixels holding (x, y).
+
+    Pixels are evaluated eight columns at a time, columns 256w+8c to 256w+8c+7 once beat c+1 of
+    window row y-16b+4 is in. That beat brings row y+2 up to column 256w+8c+11."""
+    column = (x - window * WINDOW_COLUMNS) // 8
+    return key_beat_index(band, window, y - BAND_ROWS * band + 4, column + 1)
+
+
+def select_window(key, cfg, band, window, key_beats=None):
+    """Candidates of one window, per slot in raster order. A keyframe cut short after key_beats
+    beats keeps only the pixels whose group was completed before the cut."""
     x0 = window * WINDOW_COLUMNS
     slots = [[] for _ in range(SLOTS)]
     for y in range(16 * band, 16 * band + BAND_ROWS):
         for x in range(x0, x0 + WINDOW_COLUMNS):
+            if key_beats is not None and group_beat(band, window, x, y) >= key_beats:
+                continue
             gx, gy = gradient(key, x, y)
             if gx * gx + gy * gy < cfg["gradient_min"]:
                 continue

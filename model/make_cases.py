@@ -35,9 +35,12 @@ KIND_TILE = 0
 KIND_CONFIG = 1
 KIND_OTHER = 2
 
-# Framing injections
+# Framing injections, and cuts where the next frame's sof follows the given number of beats
 INJECT_NEW_MISSING_EOL = 0
 INJECT_KEY_EXTRA_EOL = 1
+INJECT_KEY_CUT = 2
+INJECT_NEW_CUT = 3
+FRAMING_INJECTIONS = (INJECT_NEW_MISSING_EOL, INJECT_KEY_EXTRA_EOL)
 
 
 # Fixed-point helpers
@@ -160,6 +163,29 @@ def frame_bands(case):
     return bands if isinstance(bands, list) else [bands] * len(case["frames"])
 
 
+def cut_beats(case, stream, frame):
+    """Beats of a frame that come before the next frame's sof, or None when the frame is whole."""
+    return next((position for kind, cut_frame, position in case["injections"] if kind == stream and cut_frame == frame),
+                None)
+
+
+def new_flags(case, frame):
+    """(sof, eol) of every beat of one new frame as the testbench sends it."""
+    missing = {position for stream, f, position in case["injections"] if stream == INJECT_NEW_MISSING_EOL and f == frame}
+    beats = cut_beats(case, INJECT_NEW_CUT, frame) or m.FRAME_HEIGHT * m.NEW_BEATS_PER_ROW
+    row_end = m.NEW_BEATS_PER_ROW - 1
+    return [(index == 0, index % m.NEW_BEATS_PER_ROW == row_end and index // m.NEW_BEATS_PER_ROW not in missing)
+            for index in range(beats)]
+
+
+def key_flags(case, frame):
+    """(sof, eol) of every beat of one keyframe as the testbench sends it."""
+    extra = {position for stream, f, position in case["injections"] if stream == INJECT_KEY_EXTRA_EOL and f == frame}
+    beats = cut_beats(case, INJECT_KEY_CUT, frame) or m.BANDS * m.WINDOWS * m.KEY_ROWS_PER_WINDOW * m.KEY_BEATS_PER_ROW
+    return [(index == 0, index % m.KEY_BEATS_PER_ROW == m.KEY_BEATS_PER_ROW - 1 or index in extra)
+            for index in range(beats)]
+
+
 def evaluate(case):
     """Runs the model over a case and fills in its expected tiles and status packets."""
     frames = case["frames"]
@@ -174,10 +200,17 @@ def evaluate(case):
     outputs = []
     slot_count = [0] * m.SLOTS
     for frame_index, frame in enumerate(frames):
+        if not bands[frame_index]:
+            continue
         cfg = m.config_fields(commits[frame_index])
+        key_beats = cut_beats(case, INJECT_KEY_CUT, frame_index)
+        rows = m.writer_rows(new_flags(case, frame_index))
         for band in range(bands[frame_index]):
             for window in range(m.WINDOWS):
-                per_slot = m.select_window(frame["key"], cfg, band, window)
+                if m.band_searched(band, rows):
+                    per_slot = m.select_window(frame["key"], cfg, band, window, key_beats)
+                else:
+                    per_slot = [[] for _ in range(m.SLOTS)]
                 for slot in range(m.SLOTS):
                     index = slot_count[slot]
                     slot_count[slot] += 1
@@ -196,6 +229,10 @@ def evaluate(case):
         check_band_words(case, *case["band_words"])
     if "close_minima" in case:
         check_close_minima(case, *case["close_minima"])
+    for frame_index in case.get("key_cut_edges", []):
+        check_key_cut(case, frame_index)
+    for frame_index in case.get("new_cut_edges", []):
+        check_new_cut(case, frame_index)
 
     # A status packet counts the errors of every packet up to its frame's last tile. No case puts a
     # bad packet or a framing error near a frame boundary, because its count would then depend on
@@ -206,7 +243,8 @@ def evaluate(case):
             last = max(i for i, entry in enumerate(case["script"])
                        if entry["kind"] == KIND_TILE and entry["content"] // m.TILES_PER_FRAME == frame_index)
             _, _, tile_errors, config_errors = m.route_packets(packets[:last + 1])
-            framing_errors = sum(1 for _, frame, _ in case["injections"] if frame <= frame_index)
+            framing_errors = sum(1 for stream, frame, _ in case["injections"]
+                                 if stream in FRAMING_INJECTIONS and frame <= frame_index)
             status.append({"frame": frame_index, "tile_errors": tile_errors, "config_errors": config_errors,
                            "framing_errors": framing_errors})
     case["status"] = status
@@ -339,23 +377,62 @@ def check_close_minima(case, x, y):
     assert candidate["gx"] * lx + candidate["gy"] * ly != 0 and candidate["references"][3] != candidate["references"][1]
 
 
+def check_key_cut(case, frame_index):
+    """Checks that the window in which a keyframe is cut holds, in one slot, candidates of the group that
+    the last beat before the cut completes and of the group that the next beat would have completed,
+    one of them in the first two columns of that group, whose gradient and references were already in.
+    Each group alone must change the slot's tile or its clipped count."""
+    frame = case["frames"][frame_index]
+    packets = [packet_beats(entry, case["frames"], case["configs"]) for entry in case["script"]]
+    _, commits, _, _ = m.route_packets(packets)
+    cfg = m.config_fields(commits[frame_index])
+    cut = cut_beats(case, INJECT_KEY_CUT, frame_index)
+    band, window = divmod(cut // (m.KEY_ROWS_PER_WINDOW * m.KEY_BEATS_PER_ROW), m.WINDOWS)
+    slots = m.select_window(frame["key"], cfg, band, window)
+
+    def visible(slot, candidates):
+        content = tile_content(frame_index, band, window, slot)
+        tile = [prior_pixel(frame["prior"], content, pixel) for pixel in range(m.TILE_PIXELS)]
+        out, stats = m.process_tile(cfg, frame["new"], candidates, tile)
+        return out != tile or stats["clipped"] > 0
+
+    for slot in range(m.SLOTS):
+        taken = [c for c in slots[slot] if m.group_beat(band, window, c["x"], c["y"]) == cut - 1]
+        dropped = [c for c in slots[slot] if m.group_beat(band, window, c["x"], c["y"]) == cut]
+        if taken and any(c["x"] % 8 < 2 for c in dropped) and visible(slot, taken) and visible(slot, dropped):
+            return slot, len(taken), len(dropped)
+    raise AssertionError(f"no slot has candidates on both sides of the cut of keyframe {frame_index}")
+
+
+def check_new_cut(case, frame_index):
+    """Checks that a new frame is cut right after the last row of a band or inside the last row of the
+    next band, that the last band whose rows came changes its tiles, and that the first band whose rows
+    did not come has candidates in its keyframe, which must then be dropped."""
+    frame = case["frames"][frame_index]
+    packets = [packet_beats(entry, case["frames"], case["configs"]) for entry in case["script"]]
+    _, commits, _, _ = m.route_packets(packets)
+    cfg = m.config_fields(commits[frame_index])
+    rows = m.writer_rows(new_flags(case, frame_index))
+    first_dropped = next(band for band in range(m.BANDS) if not m.band_searched(band, rows))
+    assert first_dropped > 0 and rows - 1 in (m.release_row(first_dropped - 1), m.release_row(first_dropped) - 1), \
+        f"the cut of new frame {frame_index} is not next to the last row of a band"
+    changed = sum(len(o["changes"]) for o in case["outputs"] if (o["frame"], o["band"]) == (frame_index, first_dropped - 1))
+    assert changed, f"band {first_dropped - 1} of frame {frame_index} changes no pixel"
+    dropped = sum(len(c) for window in range(m.WINDOWS) for c in m.select_window(frame["key"], cfg, first_dropped, window))
+    assert dropped, f"band {first_dropped} of frame {frame_index} has no candidates to drop"
+    return changed, dropped
+
+
 def check_framing(case):
-    """Counts the framing errors of the injected streams with the writer's and selector's rules."""
+    """Counts the framing errors of the injected streams with the writer's and selector's rules. A frame
+    cut short by the next sof counts none."""
     for frame in range(len(case["frames"])):
-        missing = {position for stream, f, position in case["injections"]
-                   if stream == INJECT_NEW_MISSING_EOL and f == frame}
-        flags = []
-        for row in range(m.FRAME_HEIGHT):
-            for beat in range(m.NEW_BEATS_PER_ROW):
-                eol = beat == m.NEW_BEATS_PER_ROW - 1 and row not in missing
-                flags.append((row == 0 and beat == 0, eol))
-        assert m.writer_framing_errors(flags) == len(missing)
-        extra = {position for stream, f, position in case["injections"]
-                 if stream == INJECT_KEY_EXTRA_EOL and f == frame}
-        beats = m.BANDS * m.WINDOWS * m.KEY_ROWS_PER_WINDOW * m.KEY_BEATS_PER_ROW
-        flags = [(index == 0, index % m.KEY_BEATS_PER_ROW == m.KEY_BEATS_PER_ROW - 1 or index in extra)
-                 for index in range(beats)]
-        assert m.selector_framing_errors(flags) == len(extra)
+        injected = [stream for stream, f, _ in case["injections"] if f == frame]
+        next_sof = [(True, False)]
+        flags = new_flags(case, frame) + next_sof * (INJECT_NEW_CUT in injected)
+        assert m.writer_framing_errors(flags) == injected.count(INJECT_NEW_MISSING_EOL)
+        flags = key_flags(case, frame) + next_sof * (INJECT_KEY_CUT in injected)
+        assert m.selector_framing_errors(flags) == injected.count(INJECT_KEY_EXTRA_EOL)
 
 
 # Files
@@ -618,6 +695,49 @@ def case_reconfig():
     return case
 
 
+def cut_scene(seed, shift, prior_seed):
+    return {"key_scene": scene(seed, region_shift=2, density=600, edge_width=16, edge_density=2000, flat=110),
+            "warp": shift_warp(*shift, seed=seed & 0xFF),
+            "prior": prior(1, prior_seed, mean_base=8192, fraction=10, variance_base=64, variance_mask=1023)}
+
+
+def cut_config(motion, gradient_min, **extra):
+    return config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0), far_epipole(*motion),
+                            gradient_min=gradient_min, **extra)
+
+
+def case_key_cut():
+    # Keyframe 0 is cut right after the first sof after reset. Keyframe 1 is cut in band 49 right
+    # after a beat that completes a group of candidates in slot 2, and the next beat would have
+    # completed another. Frame 2 runs two bands. Every configuration is committed long before its
+    # sof, so that each sof waits only for the selector to end the frame before.
+    frames = [cut_scene(0xC08, (8, -10), 0xC170), cut_scene(0xC07, (20, 6), 0xC171), cut_scene(0xC09, (-12, 8), 0xC172)]
+    configs = [cut_config((4, -5), 1500), cut_config((10, 3), 1500), cut_config((-6, 4), 2500)]
+    bands = [m.BANDS, m.BANDS, 2]
+    inserts = {(0, 0, 0, 3): [config_entry(1)], (0, 49, 4, 3): [config_entry(2)]}
+    injections = [(INJECT_KEY_CUT, 0, 1), (INJECT_KEY_CUT, 1, key_beat(49, 2, 11, 24))]
+    return {"name": "key_cut", "bands": bands, "frames": frames, "configs": configs,
+            "script": build_script(frames, bands, inserts), "injections": injections, "key_cut_edges": [1]}
+
+
+def case_new_cut():
+    # New frame 0 ends after row 135, the last row of band 7. New frames 1 and 2 end inside rows 799
+    # and 39, the last rows of bands 49 and 1. Every searched candidate is accepted, so that a band
+    # searched on rows that its frame never wrote changes its tiles. New frame 3 only brings the sof
+    # that ends frame 2.
+    frames = [cut_scene(0xC0B, (20, 6), 0xC174), cut_scene(0xC0C, (-12, 8), 0xC175), cut_scene(0xC0D, (8, -10), 0xC176),
+              cut_scene(0xC0E, (16, 0), 0xC177)]
+    accept_all = {"ssd_max": (1 << 27) - 1, "ratio_min": 0.0}
+    configs = [cut_config((10, 3), 1500, **accept_all), cut_config((-6, 4), 2500, **accept_all),
+               cut_config((4, -5), 1500, **accept_all)]
+    bands = [m.BANDS, m.BANDS, 3, 0]
+    inserts = {(0, 0, 0, 3): [config_entry(1)], (0, 49, 4, 3): [config_entry(2)]}
+    row = m.NEW_BEATS_PER_ROW
+    injections = [(INJECT_NEW_CUT, 0, 136 * row), (INJECT_NEW_CUT, 1, 799 * row + 77), (INJECT_NEW_CUT, 2, 39 * row + 100)]
+    return {"name": "new_cut", "bands": bands, "frames": frames, "configs": configs,
+            "script": build_script(frames, bands, inserts), "injections": injections, "new_cut_edges": [0, 1, 2]}
+
+
 CASES = {
     "workload": case_workload,
     "frames": case_frames,
@@ -629,6 +749,8 @@ CASES = {
     "stalls": lambda: short_scene("stalls", 0x57A11, 2),
     "short": lambda: short_scene("short", 0x5E7, 1),
     "reconfig": case_reconfig,
+    "key_cut": case_key_cut,
+    "new_cut": case_new_cut,
 }
 
 

@@ -98,6 +98,8 @@ module idf_tb;
   int injection_stream [MAX_INJECTIONS];
   int injection_frame [MAX_INJECTIONS];
   int injection_position [MAX_INJECTIONS];
+  int key_frame_beats [MAX_FRAMES];
+  int new_frame_beats [MAX_FRAMES];
   int slot_records [SLOTS][MAX_SLOT_TILES];
   int slot_tiles [SLOTS];
   int band_last_busy [MAX_FRAMES][BANDS];
@@ -138,6 +140,7 @@ module idf_tb;
 
   localparam int KEY_BEATS_PER_BAND = WINDOWS * KEY_ROWS_PER_WINDOW * KEY_BEATS_PER_ROW;
   localparam int KEY_BEATS_PER_FRAME = BANDS * KEY_BEATS_PER_BAND;
+  localparam int NEW_BEATS_PER_FRAME = FRAME_HEIGHT * NEW_BEATS_PER_ROW;
   localparam int TILES_PER_FRAME = BANDS * WINDOWS * SLOTS;
 
   // Checker state
@@ -218,6 +221,13 @@ module idf_tb;
         test_mode_on = 1;
       end
       "adjacent", "steep", "diagonal", "extremes": begin
+      end
+      "key_cut", "new_cut": begin
+        key_idle = 0;
+        new_idle = 0;
+        in_idle = 0;
+        out_ready = 256;
+        watchdog_cycles = 1500000;
       end
       "band_change": begin
         watchdog_cycles = 100000;
@@ -325,6 +335,18 @@ module idf_tb;
       injection_stream[i] = int'(case_memory[INJECTION_BLOCK + 4 * i]);
       injection_frame[i] = int'(case_memory[INJECTION_BLOCK + 4 * i + 1]);
       injection_position[i] = int'(case_memory[INJECTION_BLOCK + 4 * i + 2]);
+    end
+
+    // Frames cut short by the next frame's sof
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      key_frame_beats[f] = KEY_BEATS_PER_FRAME;
+      new_frame_beats[f] = NEW_BEATS_PER_FRAME;
+    end
+    for (int i = 0; i < injections && i < MAX_INJECTIONS; i++) begin
+      if (injection_frame[i] >= 0 && injection_frame[i] < MAX_FRAMES) begin
+        if (injection_stream[i] == INJECT_KEY_CUT) key_frame_beats[injection_frame[i]] = injection_position[i];
+        if (injection_stream[i] == INJECT_NEW_CUT) new_frame_beats[injection_frame[i]] = injection_position[i];
+      end
     end
 
     // Expected tiles of every slot
@@ -543,7 +565,7 @@ module idf_tb;
       key_random <= next_random(key_random);
       if (pix_key_valid && pix_key_ready) begin
         index++;
-        if (index == KEY_BEATS_PER_FRAME) begin
+        if (index == key_frame_beats[frame]) begin
           index = 0;
           frame++;
         end
@@ -560,7 +582,6 @@ module idf_tb;
   end
 
   // New-frame stream
-  localparam int NEW_BEATS_PER_FRAME = FRAME_HEIGHT * NEW_BEATS_PER_ROW;
   int new_frame;
   int new_index;
 
@@ -609,7 +630,7 @@ module idf_tb;
       new_random <= next_random(new_random);
       if (pix_new_valid && pix_new_ready) begin
         index++;
-        if (index == NEW_BEATS_PER_FRAME) begin
+        if (index == new_frame_beats[frame]) begin
           index = 0;
           frame++;
         end

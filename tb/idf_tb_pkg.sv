@@ -22,6 +22,8 @@ package idf_tb_pkg;
 
   localparam int INJECT_NEW_MISSING_EOL = 0;
   localparam int INJECT_KEY_EXTRA_EOL = 1;
+  localparam int INJECT_KEY_CUT = 2;
+  localparam int INJECT_NEW_CUT = 3;
 
   // One frame of a case
   typedef struct packed {

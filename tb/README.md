@@ -26,6 +26,8 @@ hand-worked examples of the arithmetic.
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat, on the keyframe and pose of `adjacent` with low noise and a higher gradient threshold, where a lane-1 match has its ratio test between two close minima |
 | `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
+| `+test=key_cut` | key_cut | keyframe 0 cut right after its sof and keyframe 1 in band 49 by the next sof, then two bands of frame 2 |
+| `+test=new_cut` | new_cut | new frame 0 cut after row 135, new frame 1 inside row 799 and new frame 2 inside row 39 by the next sof, with every searched candidate accepted |
 
 Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of the random resets of
 `reset_out`. The configuration resets of `reset_in` land while the second configuration of
@@ -111,6 +113,44 @@ buffer entry that matched after reset without being valid would be hit there. Th
 found with a monitor on a copy of the RTL outside the bench, and a change of timing before the
 first search can move them off those fetches.
 
+## Frames cut short
+
+A sof in the middle of a frame ends that frame on either pixel stream. Both runs send every stream
+at full rate with `dma_out` always ready. A cut frame that a run takes to its end must still give
+all 250 tiles of every slot and then its status packet, and the next frame must run on its own
+configuration. A cut counts no framing error, because it breaks neither eol rule.
+
+`key_cut` sends only the sof beat of keyframe 0, the first after reset, and then the sof of
+keyframe 1. Keyframe 1 stops after beat 23 of row 11 in window 2 of band 49, and frame 2 runs two
+bands. New frames and tiles come whole. The windows that a cut keyframe did not bring must leave
+unchanged with a clipped count of 0. A selector that leaves the cut frame open sends no tile of
+the missing windows, and the run stops on its watchdog. The cut frame's tiles alone take about
+258,000 cycles on `dma_out` and a whole keyframe about 330,000, so no keyframe after a cut comes
+whole here, which keeps the run shorter than `frames`.
+
+The interface does not say which pixels of the window in progress are still evaluated at a cut.
+The model takes them in groups of eight columns, as the selector evaluates them. Columns 256w+8c
+to 256w+8c+7 of line y count once beat c+1 of window row y-16b+4 is in, which is the beat that
+brings column 256w+8c+11 of row y+2. In keyframe 1 the last beat before the cut completes a group
+with three candidates in slot 2 (pixels 688, 690 and 691 of row 791), and the next beat would have
+completed one with four. Two of those four are in the first two columns of their group, where the
+gradient and references were already in. `make_cases.py` checks that such a slot exists and that
+either group alone changes the tile or its clipped count.
+
+`new_cut` sends new frame 0 up to row 135, new frame 1 up to beat 76 of row 799 and new frame 2 up
+to beat 99 of row 39, each followed by the next frame's sof. Keyframes and tiles come whole. The
+model counts a row as written when it ended (at its eol or at beat 159) before the sof, so the
+interrupted rows 799 and 39 do not count, and band b has candidates only when row min(799, 16b+23)
+was written. Bands 0 to 7 of frame 0, bands 0 to 48 of frame 1 and band 0 of frame 2 therefore run
+as usual. Bands 8 to 49 of frame 0, band 49 of frame 1 and bands 1 and 2 of frame 2 must leave
+their tiles unchanged with a clipped count of 0. Each cut lies at a band edge (row 135 is the last
+row of band 7, and rows 799 and 39 are those of bands 49 and 1), and `make_cases.py` checks that
+the last band with its rows changes its tiles and that the first band without them has candidates
+in its keyframe. Every searched candidate is accepted (SSD maximum 2^27-1, ratio minimum 0), so a
+band searched on ring rows that its frame never wrote changes its tiles. Frame 2 runs three bands,
+and new frame 3 only brings the sof that ends new frame 2. Its row 0 then waits for band 49 of
+frame 2, which this run never reaches.
+
 ## Checks
 
 - Every tile header (slot, band, window, frame number, clipped steps) and every tile beat.
@@ -120,10 +160,11 @@ first search can move them off those fetches.
   port registers until that reset ends (without the retiming delay in `test_mode`).
 - No packet after the last expected one, and a watchdog on the run and on a silent `dma_out`.
 - The writer rule at the pins, in every run. Band b can only have finished once the keyframe is in
-  up to row 16b+16 of window 4 and every tile of the band that has candidates has been taken on
-  `dma_in`. From these two streams the bench works out which new-frame rows rule 1 frees, and
-  fails when pix_new takes more than the first 6 beats of a row that is not free. The slack is one
-  word of 4 beats in the writer and 2 beats in the pin register.
+  up to row 16b+16 of window 4 (or was cut before it) and every tile of the band that has
+  candidates has been taken on `dma_in`. From these two streams the bench works out which
+  new-frame rows rule 1 frees, and fails when pix_new takes more than the first 6 beats of a row
+  that is not free. The slack is one word of 4 beats in the writer and 2 beats in the pin
+  register.
 - The sender rule for configurations, when the case is loaded. The k-th configuration packet of
   the script configures frame k. It must come before the first tile of frame k and after the last
   tile of frame k-2, or the run stops with BENCH FAIL. `make_cases.py` checks the same rule.
