@@ -81,7 +81,9 @@
    "+test=band_change",
    "+test=stalls",
    "+test=reset_in",
-   "+test=reset_out +verilator+rand+reset+2 +verilator+seed+3", "+test=key_cut", "+test=new_cut"
+   "+test=reset_out +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=key_cut",
+   "+test=new_cut"
   ],
   "instance": "dut.u_core0"
  },
