@@ -115,7 +115,7 @@ TOP_ECO_ENV := DESIGN=idf_top SDC_FILE=constraints/idf_top_flow.sdc BLOCK_LEFS=$
 
 .PHONY: all ci signoff core-synth core-floorplan core-place core-check core-ir core-cts core-route \
   core-final core-views top-synth top-floorplan top-place top-check top-ir top-cts top-route top-final \
-  ci-flow ci-rtl clean FORCE
+  ci-flow ci-rtl floorplan-check-test clean FORCE
 
 all: core-final core-views top-final
 
@@ -234,6 +234,21 @@ $(TOP)/reports/check_floorplan.txt: $(TOP)/4_place.odb scripts/check_floorplan.t
 	@cp $(TOP)/logs/check_floorplan.log $@
 	@grep -E '^(PASS|FAIL|NOTE)' $@
 
+# Check of the check
+# The placed partition with one scan pin moved to the north edge must fail on exactly that pin.
+BAD_PIN := $(CORE)/bad_pin
+floorplan-check-test: $(CORE)/4_place.odb
+	@rm -rf $(BAD_PIN) && mkdir -p $(BAD_PIN)
+	@cp $(CORE)/2_floorplan.odb $(BAD_PIN)/
+	@env IN_ODB=$< OUT_ODB=$(BAD_PIN)/4_place.odb PIN='scan_in[0]' $(OPENROAD) \
+	  tests/cases/floorplan_bad_pin/move_pin.tcl > $(BAD_PIN)/move.log 2>&1 || \
+	  { cat $(BAD_PIN)/move.log; echo "FAIL the bad case could not be made"; exit 1; }
+	@! env DESIGN=idf_core ODB=$(BAD_PIN)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BAD_PIN)/check.txt 2>&1 || { cat $(BAD_PIN)/check.txt; echo "FAIL the bad case passes"; exit 1; }
+	@grep '^FAIL' $(BAD_PIN)/check.txt | diff tests/cases/floorplan_bad_pin/expected.txt - || \
+	  { echo "FAIL the bad case fails otherwise than tests/cases/floorplan_bad_pin/expected.txt"; exit 1; }
+	@echo "PASS floorplan-check-test: the moved scan pin fails pins_scan_* alone"
+
 # Static drop on the placed levels
 $(CORE)/ir.hash: FORCE | $(CORE)/4_place.odb
 	$(call stamp,$(CORE)/4_place.odb flow/ir.tcl flow/platform.tcl $(CORE_FLOW_SDC),$(NUM_THREADS))
@@ -302,7 +317,7 @@ $(eval $(call level_checks,$(TOP),idf_top,$(CORE)/reports/chains.txt,$(TOP_SCAN)
 # signoff then holds the bench and each level's constraints to the limits. The bench items, the
 # partition's flow, the top's synthesis and the hand-off checker's own test do not depend on each
 # other, so they run side by side: in series the mutants alone took 459 s of a 1,291 s run.
-ci-flow: core-check top-synth
+ci-flow: core-check floorplan-check-test top-synth
 
 ci-rtl:
 	signoff run signoff/idf_top.toml --only lock,design,bench,mutants,coverage
