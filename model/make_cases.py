@@ -203,6 +203,7 @@ def evaluate(case):
         if not bands[frame_index]:
             continue
         cfg = m.config_fields(commits[frame_index])
+        # The n-th keyframe since reset is searched in the n-th new frame, wherever either is cut
         key_beats = cut_beats(case, INJECT_KEY_CUT, frame_index)
         rows = m.writer_rows(new_flags(case, frame_index))
         for band in range(bands[frame_index]):

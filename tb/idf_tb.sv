@@ -120,6 +120,8 @@ module idf_tb;
   int hold_index;
   int hold_packet;
   int hold_rows;
+  int hold_until_frame;
+  int new_hold_frame;
   int resets;
   int reset_kind [MAX_RESETS];
   int reset_tile [MAX_RESETS];
@@ -191,6 +193,8 @@ module idf_tb;
     hold_index = 0;
     hold_packet = -1;
     hold_rows = 0;
+    hold_until_frame = -1;
+    new_hold_frame = -1;
     random_from = -1;
     seed_value = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -228,6 +232,14 @@ module idf_tb;
         in_idle = 0;
         out_ready = 256;
         watchdog_cycles = 1500000;
+        // New frame 0 held after reset in key_cut, so that the cut keyframe 0 waits for its sof.
+        // Keyframe 2 held at its sof in new_cut, so that the sof of new frame 3 waits for it.
+        if (test_name == "key_cut") begin
+          new_hold_frame = 0;
+        end else begin
+          hold_frame = 2;
+          hold_until_frame = 3;
+        end
       end
       "band_change": begin
         watchdog_cycles = 100000;
@@ -278,6 +290,7 @@ module idf_tb;
         $finish;
       end
     endcase
+    if (hold_until_frame < 0) hold_until_frame = hold_frame;
 
     // Case files
     for (int i = 0; i < $size(case_memory); i++) case_memory[i] = '0;
@@ -491,7 +504,9 @@ module idf_tb;
   endfunction
 
   // Held keyframe. The keyframe (and, where set, one dma_in packet) waits at its hold position
-  // until pix_new has reached hold_rows rows and its ready has been low for HOLD_QUIET cycles.
+  // until pix_new has reached hold_rows rows of hold_until_frame and its ready has been low for
+  // HOLD_QUIET cycles. A held new frame waits at its sof until pix_key has taken the sof of the
+  // keyframe of the same number and its ready has been low for HOLD_QUIET cycles.
   localparam int HOLD_ARMED = 0;
   localparam int HOLD_ON = 1;
   localparam int HOLD_DONE = 2;
@@ -500,7 +515,10 @@ module idf_tb;
 
   int hold_state;
   int hold_start;
-  int ready_low_cycles;
+  int new_hold_state;
+  int new_hold_start;
+  int new_ready_low_cycles;
+  int key_ready_low_cycles;
 
   function automatic bit key_held(input int frame, input int index);
     return hold_frame >= 0 && hold_state != HOLD_DONE && frame == hold_frame && index == hold_index;
@@ -508,6 +526,10 @@ module idf_tb;
 
   function automatic bit in_held(input int packet, input int beat);
     return hold_packet >= 0 && hold_state != HOLD_DONE && packet == hold_packet && beat == 0;
+  endfunction
+
+  function automatic bit new_held(input int frame, input int index);
+    return new_hold_frame >= 0 && new_hold_state != HOLD_DONE && frame == new_hold_frame && index == 0;
   endfunction
 
   // Keyframe stream
@@ -623,7 +645,7 @@ module idf_tb;
       pix_new_sof <= 1'b0;
       pix_new_eol <= 1'b0;
       pix_new_data <= '0;
-      if (releasing) load_new_beat(0, 0);
+      if (releasing && !new_held(0, 0)) load_new_beat(0, 0);
     end else begin
       frame = new_frame;
       index = new_index;
@@ -638,7 +660,7 @@ module idf_tb;
         new_index <= index;
       end
       if (!pix_new_valid || pix_new_ready) begin
-        if (frame < frames && pass_random(new_random, new_idle) && !stalled(STALL_NEW))
+        if (frame < frames && !new_held(frame, index) && pass_random(new_random, new_idle) && !stalled(STALL_NEW))
           load_new_beat(frame, index);
         else
           pix_new_valid <= 1'b0;
@@ -754,14 +776,61 @@ module idf_tb;
                      tile_taken));
   end
 
+  // Frame pairing at the pins. The selector starts keyframe f only once the writer has started new
+  // frame f, and the writer starts new frame f+1 only once the selector has started keyframe f.
+  // While the selector waits, pix_key takes the sof and one beat more into its pin register.
+  // While the writer waits, it holds the sof itself and pix_new takes two beats more.
+  localparam int KEY_START_SLACK = 2;
+  localparam int NEW_START_SLACK = 3;
+
+  int key_taken;
+  int new_taken;
+  int key_starts;
+  int new_starts;
+  int key_start_beat [MAX_FRAMES];
+  int new_start_beat [MAX_FRAMES];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      key_taken <= 0;
+      new_taken <= 0;
+      key_starts <= 0;
+      new_starts <= 0;
+    end else begin
+      if (pix_key_valid && pix_key_ready) begin
+        if (key_index == 0) begin
+          key_start_beat[key_frame] <= key_taken;
+          key_starts <= key_frame + 1;
+        end
+        if (key_starts > new_starts && key_taken - key_start_beat[new_starts] >= KEY_START_SLACK)
+          fail($sformatf("pix_key took frame %0d beat %0d, %0d beats after the sof of keyframe %0d, before pix_new took the sof of new frame %0d",
+                         key_frame, key_index, key_taken - key_start_beat[new_starts], new_starts, new_starts));
+        key_taken <= key_taken + 1;
+      end
+      if (pix_new_valid && pix_new_ready) begin
+        if (new_index == 0) begin
+          new_start_beat[new_frame] <= new_taken;
+          new_starts <= new_frame + 1;
+        end
+        if (new_starts > key_starts + 1 && new_taken - new_start_beat[key_starts + 1] >= NEW_START_SLACK)
+          fail($sformatf("pix_new took frame %0d beat %0d, %0d beats after the sof of new frame %0d, before pix_key took the sof of keyframe %0d",
+                         new_frame, new_index, new_taken - new_start_beat[key_starts + 1], key_starts + 1, key_starts));
+        new_taken <= new_taken + 1;
+      end
+    end
+  end
+
   // Hold progress
   initial begin
     hold_state = HOLD_ARMED;
     hold_start = 0;
+    new_hold_state = HOLD_ARMED;
+    new_hold_start = 0;
   end
 
   always @(posedge clk) begin
-    ready_low_cycles <= (!rst_n || pix_new_ready) ? 0 : ready_low_cycles + 1;
+    new_ready_low_cycles <= (!rst_n || pix_new_ready) ? 0 : new_ready_low_cycles + 1;
+    key_ready_low_cycles <= (!rst_n || pix_key_ready) ? 0 : key_ready_low_cycles + 1;
     if (rst_n && hold_frame >= 0) begin
       case (hold_state)
         HOLD_ARMED: begin
@@ -771,16 +840,43 @@ module idf_tb;
           end
         end
         HOLD_ON: begin
-          if (new_frame == hold_frame && new_index >= hold_rows * NEW_BEATS_PER_ROW && ready_low_cycles >= HOLD_QUIET) begin
-            $display("keyframe held at frame %0d beat %0d for %0d cycles, pix_new stopped at row %0d beat %0d",
-                     hold_frame, hold_index, cycle - hold_start, new_index / NEW_BEATS_PER_ROW,
+          if (new_frame == hold_until_frame && new_index >= hold_rows * NEW_BEATS_PER_ROW
+              && new_ready_low_cycles >= HOLD_QUIET) begin
+            $display("keyframe held at frame %0d beat %0d for %0d cycles, pix_new stopped at frame %0d row %0d beat %0d",
+                     hold_frame, hold_index, cycle - hold_start, new_frame, new_index / NEW_BEATS_PER_ROW,
                      new_index % NEW_BEATS_PER_ROW);
             hold_state <= HOLD_DONE;
           end else if (cycle - hold_start >= HOLD_LIMIT) begin
-            fail($sformatf("keyframe held at frame %0d beat %0d: pix_new reached frame %0d row %0d beat %0d, not row %0d",
+            fail($sformatf("keyframe held at frame %0d beat %0d: pix_new reached frame %0d row %0d beat %0d, not frame %0d row %0d",
                            hold_frame, hold_index, new_frame, new_index / NEW_BEATS_PER_ROW,
-                           new_index % NEW_BEATS_PER_ROW, hold_rows));
+                           new_index % NEW_BEATS_PER_ROW, hold_until_frame, hold_rows));
             hold_state <= HOLD_DONE;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && new_hold_frame >= 0) begin
+      case (new_hold_state)
+        HOLD_ARMED: begin
+          if (new_frame == new_hold_frame && new_index == 0) begin
+            new_hold_state <= HOLD_ON;
+            new_hold_start <= cycle;
+          end
+        end
+        HOLD_ON: begin
+          if ((key_frame > new_hold_frame || key_frame == new_hold_frame && key_index > 0)
+              && key_ready_low_cycles >= HOLD_QUIET) begin
+            $display("new frame %0d held at its sof for %0d cycles, pix_key stopped at frame %0d beat %0d",
+                     new_hold_frame, cycle - new_hold_start, key_frame, key_index);
+            new_hold_state <= HOLD_DONE;
+          end else if (cycle - new_hold_start >= HOLD_LIMIT) begin
+            fail($sformatf("new frame %0d held at its sof: pix_key reached frame %0d beat %0d without stopping",
+                           new_hold_frame, key_frame, key_index));
+            new_hold_state <= HOLD_DONE;
           end
         end
         default: ;

@@ -26,8 +26,8 @@ hand-worked examples of the arithmetic.
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat, on the keyframe and pose of `adjacent` with low noise and a higher gradient threshold, where a lane-1 match has its ratio test between two close minima |
 | `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
-| `+test=key_cut` | key_cut | keyframe 0 cut right after its sof and keyframe 1 in band 49 by the next sof, then two bands of frame 2 |
-| `+test=new_cut` | new_cut | new frame 0 cut after row 135, new frame 1 inside row 799 and new frame 2 inside row 39 by the next sof, with every searched candidate accepted |
+| `+test=key_cut` | key_cut | keyframe 0 cut right after its sof and keyframe 1 in band 49 by the next sof, then two bands of frame 2, with new frame 0 held after reset so that the selector must wait for it |
+| `+test=new_cut` | new_cut | new frame 0 cut after row 135, new frame 1 inside row 799 and new frame 2 inside row 39 by the next sof, with every searched candidate accepted and keyframe 2 held at its sof so that the writer must wait for it in new frame 3 |
 
 Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of the random resets of
 `reset_out`. The configuration resets of `reset_in` land while the second configuration of
@@ -116,9 +116,10 @@ first search can move them off those fetches.
 ## Frames cut short
 
 A sof in the middle of a frame ends that frame on either pixel stream. Both runs send every stream
-at full rate with `dma_out` always ready. A cut frame that a run takes to its end must still give
-all 250 tiles of every slot and then its status packet, and the next frame must run on its own
-configuration. A cut counts no framing error, because it breaks neither eol rule.
+at full rate with `dma_out` always ready, apart from one hold at a sof (see Frame pairing). A cut
+frame that a run takes to its end must still give all 250 tiles of every slot and then its status
+packet, and the next frame must run on its own configuration. A cut counts no framing error,
+because it breaks neither eol rule.
 
 `key_cut` sends only the sof beat of keyframe 0, the first after reset, and then the sof of
 keyframe 1. Keyframe 1 stops after beat 23 of row 11 in window 2 of band 49, and frame 2 runs two
@@ -151,6 +152,36 @@ band searched on ring rows that its frame never wrote changes its tiles. Frame 2
 and new frame 3 only brings the sof that ends new frame 2. Its row 0 then waits for band 49 of
 frame 2, which this run never reaches.
 
+## Frame pairing
+
+The n-th keyframe since reset is searched in the n-th new frame. The selector starts keyframe f
+only once the writer has started new frame f, and the writer starts new frame f+1 only once the
+selector has started keyframe f. Every run checks both rules at the pins. Until pix_new has taken
+the sof of new frame f, pix_key may take only the sof of keyframe f and one beat more, which wait
+in its pin register. Until pix_key has taken the sof of keyframe f, pix_new may take only the sof
+of new frame f+1 and two beats more, because the writer holds the sof and the pin register the
+other two. A sof reaches its unit a few cycles after the pin takes it, so these checks can miss a
+start that comes that early, but they never fail on a correct design.
+
+With whole frames at full rate neither rule ever waits, because each stream is far behind the
+other's next sof. Two runs therefore hold one stream at a sof.
+
+In `key_cut`, new frame 0 waits at its sof after reset until pix_key has taken the sof of keyframe
+0 and its ready has been low for 2,000 cycles. The first configuration is committed within 50
+cycles of reset, so only the missing new frame keeps keyframe 0 from starting. pix_key stops with
+the sofs of keyframes 0 and 1 in its pin register, since keyframe 0 is a single beat. A selector
+that started keyframe 0 early would let pix_key take a third beat, and its writer would then wait
+at new frame 0 for a selector in its own frame, so the run also stops on its watchdog.
+
+In `new_cut`, keyframe 2 waits at its sof until pix_new has reached new frame 3 and its ready has
+been low for 2,000 cycles. New frame 2 ends inside row 39, and its rows 0 to 47 replace rows of
+frame 1 and wait for no band of frame 2, so the writer reaches the sof of new frame 3 while
+keyframe 2 waits. pix_new must
+stop after beat 2 of frame 3. A writer that started new frame 3 at once would take beats 3 to 5
+into its word and run two frames ahead of the selector, which then never starts keyframe 2.
+
+As with the held keyframe, a hold that has not ended after 100,000 cycles fails.
+
 ## Checks
 
 - Every tile header (slot, band, window, frame number, clipped steps) and every tile beat.
@@ -165,6 +196,7 @@ frame 2, which this run never reaches.
   new-frame rows rule 1 frees, and fails when pix_new takes more than the first 6 beats of a row
   that is not free. The slack is one word of 4 beats in the writer and 2 beats in the pin
   register.
+- Frame pairing at the pins, in every run (see Frame pairing).
 - The sender rule for configurations, when the case is loaded. The k-th configuration packet of
   the script configures frame k. It must come before the first tile of frame k and after the last
   tile of frame k-2, or the run stops with BENCH FAIL. `make_cases.py` checks the same rule.
