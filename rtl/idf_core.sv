@@ -227,7 +227,7 @@ module idf_core
   logic       prior_rsp_valid;
   logic [15:0] prior_mean;
   logic [15:0] prior_variance;
-  logic [1:0] tile_filled;
+  logic [3:0] tile_held;
   logic       segment_valid;
   logic       segment_ready;
   segment_t   segment;
@@ -248,7 +248,7 @@ module idf_core
     .prior_rsp_valid (prior_rsp_valid),
     .prior_mean      (prior_mean),
     .prior_variance  (prior_variance),
-    .tile_filled     (tile_filled),
+    .tile_held       (tile_held),
     .segment_valid   (segment_valid),
     .segment_ready   (segment_ready),
     .segment         (segment),
@@ -305,7 +305,7 @@ module idf_core
     .prior_rsp_valid  (prior_rsp_valid),
     .prior_mean       (prior_mean),
     .prior_variance   (prior_variance),
-    .tile_filled      (tile_filled),
+    .tile_held        (tile_held),
     .result_valid     (result_valid),
     .result_ready     (result_ready),
     .result           (result),

@@ -17,7 +17,7 @@ module idf_fusion
   input  logic                  result_valid,
   output logic                  result_ready,
   input  result_t               result,
-  input  logic [1:0]            tile_filled,
+  input  logic [3:0]            tile_held,
   output logic                  port_read,
   output logic                  port_write,
   output logic                  port_tile,
@@ -77,7 +77,7 @@ module idf_fusion
   logic    take;
   logic    drop;
   logic    in_valid_next;
-  logic    window_pointer;
+  logic [1:0] window_pointer;
 
   // Period and stage control
   logic [3:0]        slot;
@@ -117,7 +117,7 @@ module idf_fusion
   assign in_match = in_result.kind == RESULT_MATCH;
   assign in_window_end = in_result.kind == RESULT_WINDOW_END;
   assign in_observe = line_gradient_magnitude != '0 && contrast_magnitude != '0;
-  assign enter = in_match && in_observe || in_window_end && tile_filled[window_pointer];
+  assign enter = in_match && in_observe || in_window_end && tile_held[window_pointer];
   assign take = advance && in_valid && enter;
   assign drop = in_valid && !(in_match && in_observe) && !in_window_end;
   assign in_valid_next = in_valid && !take && !drop || result_valid && result_ready;
@@ -138,17 +138,17 @@ module idf_fusion
     end
   end
 
-  // The k-th window-end token since reset closes buffer k mod 2
+  // The k-th window-end token since reset closes the tile of window k, in buffer k mod 2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_pointer <= 1'b0;
+      window_pointer <= '0;
     end else if (take && in_window_end) begin
-      window_pointer <= !window_pointer;
+      window_pointer <= window_pointer + 2'd1;
     end
   end
 
   assign window_open = take && in_window_end;
-  assign window_open_tile = window_pointer;
+  assign window_open_tile = window_pointer[0];
   assign window_clipped = in_result.clipped;
 
   // Reciprocal results
@@ -297,7 +297,7 @@ module idf_fusion
   logic signed [35:0] offset_product;
 
   always_ff @(posedge stage_clock[0]) begin
-    s0.tile <= in_window_end ? window_pointer : in_result.tile;
+    s0.tile <= in_window_end ? window_pointer[0] : in_result.tile;
     s0.pixel <= in_result.pixel;
     s0.alpha <= in_result.alpha;
     s0.offset_negative <= in_result.position[10];
@@ -703,7 +703,7 @@ module idf_fusion
       assert (!(sum_push && sum_full));
       assert (32'(pair_count) <= 32'(working[0]) + 32'(working[1]));
       assert (32'(sum_count) <= 32'(working[3]) + 32'(working[4]));
-      assert (!(take && in_match && !tile_filled[in_result.tile]));
+      assert (!(take && in_match && !(tile_held[window_pointer] && in_result.tile == window_pointer[0])));
       assert (!recip_out_valid || recip_out_q[15]);
     end
   end

@@ -24,7 +24,7 @@ module idf_mapper
   input  logic        prior_rsp_valid,
   input  logic [15:0] prior_mean,
   input  logic [15:0] prior_variance,
-  input  logic [1:0]  tile_filled,
+  input  logic [3:0]  tile_held,
 
   output logic        segment_valid,
   input  logic        segment_ready,
@@ -149,13 +149,13 @@ module idf_mapper
   logic        prior_outstanding;
   logic [15:0] held_mean;
   logic [15:0] held_variance;
-  logic        window_parity;
+  logic [1:0]  window_number;
   logic        prior_want;
 
   // No request in phases 0 and 1, so the held mean stays put until the entering
   // candidate has used it in phase 4
   assign prior_want = cand_valid && head.kind == CAND_PIXEL && !prior_held && !prior_outstanding
-      && !prior_valid && !cand_ready && tile_filled[window_parity] && phase > 4'd1;
+      && !prior_valid && !cand_ready && tile_held[window_number] && phase > 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,7 +176,7 @@ module idf_mapper
 
   always_ff @(posedge clk) begin
     if (prior_want) begin
-      prior_tile <= window_parity;
+      prior_tile <= window_number[0];
       prior_pixel <= {head.y[3:0], head.x[5:0]};
     end
   end
@@ -300,7 +300,7 @@ module idf_mapper
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prior_held <= 1'b0;
-      window_parity <= 1'b0;
+      window_number <= '0;
       row_valid <= 1'b0;
       row_y <= '0;
     end else begin
@@ -312,7 +312,7 @@ module idf_mapper
           prior_held <= 1'b0;
         end
         if (decision == DECIDE_WINDOW_END) begin
-          window_parity <= !window_parity;
+          window_number <= window_number + 2'd1;
         end
         if (decision == DECIDE_ROW_FILL) begin
           row_valid <= 1'b1;
@@ -372,7 +372,7 @@ module idf_mapper
   );
 
   always_comb begin
-    entry_carried.tile = window_parity;
+    entry_carried.tile = window_number[0];
     entry_carried.band = decision == DECIDE_WINDOW_END ? head_token.band : head.band;
     entry_carried.band_end = head_token.band_end;
     entry_carried.gradient_x = head.gradient_x;

@@ -31,7 +31,7 @@ module idf_tile_unit
   output logic          prior_rsp_valid,
   output logic [15:0]   prior_mean,
   output logic [15:0]   prior_variance,
-  output logic [1:0]    tile_filled,
+  output logic [3:0]    tile_held,
   input  logic          result_valid,
   output logic          result_ready,
   input  result_t       result,
@@ -105,7 +105,7 @@ module idf_tile_unit
     .result_valid      (result_valid),
     .result_ready      (result_ready),
     .result            (result),
-    .tile_filled       (tile_filled),
+    .tile_held         (tile_held),
     .port_read         (fusion_read),
     .port_write        (fusion_write),
     .port_tile         (fusion_tile),
@@ -127,6 +127,7 @@ module idf_tile_unit
   logic        fill_pointer;
   logic [7:0]  fill_count;
   logic [1:0]  filled;
+  logic [1:0]  generation;
   logic [1:0]  complete;
   logic [1:0]  filled_next;
   logic [1:0]  complete_next;
@@ -166,6 +167,7 @@ module idf_tile_unit
       fill_pointer <= 1'b0;
       fill_count <= '0;
       filled <= '0;
+      generation <= '1;
       complete <= '0;
       tile_in_ready <= 1'b0;
     end else begin
@@ -173,13 +175,24 @@ module idf_tile_unit
       if (fill_beat) begin
         fill_count <= fill_count + 8'd1;
       end
+      if (fill_done) begin
+        generation[fill_pointer] <= !generation[fill_pointer];
+      end
       filled <= filled_next;
       complete <= complete_next;
       tile_in_ready <= !filled_next[fill_pointer_next] && !complete_next[fill_pointer_next];
     end
   end
 
-  assign tile_filled = filled;
+  // Tile k since reset fills buffer k mod 2 as that buffer's fill number k / 2, so a filled buffer
+  // and the low bit of its fill count tell which window mod 4 it holds. A slot without candidates
+  // can run two windows ahead of the inbound tiles, and parity alone would then pick the tile of
+  // the window before last.
+  always_comb begin
+    for (int window = 0; window < 4; window++) begin
+      tile_held[window] = filled[window % 2] && generation[window % 2] == window[1];
+    end
+  end
 
   // The token's clipped count is kept until its tile drains
   always_ff @(posedge clk) begin
