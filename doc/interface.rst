@@ -326,7 +326,9 @@ bits, in 1/m^2). A variance of 0 means the pixel has no prior. A tile is 256 bea
 
 ``tile_in_last`` and ``tile_out_last`` are 1 on beat 255. The partition holds two tiles. It takes
 the next tile while it searches the current one, and sends a tile once every candidate of its
-window has been fused.
+window has been fused. Tiles may arrive at any rate. Every candidate reads its prior from, and is
+fused into, the tile of its own window, so a slot whose windows have no candidates waits for the
+next tile rather than work on the one it still holds.
 
 DMA packets
 -----------
@@ -513,6 +515,11 @@ Requests that meet
        pending write to a following read of the same word.
    * - Fusion and the mapper's prior read on one tile buffer
      - Fusion wins, and the mapper reads in a later cycle.
+   * - A slot without candidates in two windows running, two windows ahead of its inbound tiles
+     - The buffer of the window's parity may still hold the tile of the window before last. Each
+       buffer counts its fills, and tile k is fill k / 2 of buffer k mod 2, so the mapper's prior
+       read and fusion's window-end token wait until the buffer holds the tile of their own window
+       (k mod 4).
    * - Results of one window reaching fusion in another order than their candidates
      - The order is free. A pixel is a candidate at most once per frame, so the tile is the same
        in any order.

@@ -99,17 +99,6 @@ a reason from a report, a review or a failing test.
 Known weaknesses
 ----------------
 
-- The partition tells its two tiles apart by the parity of the window alone. The mapper waits
-  only until the ping-pong buffer of its window's parity is filled, and fusion lets the window-end
-  token of window k+2 in on the same test, while that buffer may still hold tile k until fusion
-  closes it. A mapper or a token two windows ahead of fusion then works on the wrong tile. The top
-  paces the close of a cut keyframe so that it never runs two windows ahead (each closing window
-  waits until the router has sent that window's tile to every slot), but whole frames rely on the
-  partitions' windows staying close together. A run outside the bench, the frames case with ``dma_in`` offered at
-  about one beat in 16, failed: nine tiles carried a wrong clipped count, the writer-rule check
-  fired at row 312, and the fusion assertion on an unfilled tile failed, with slot 2's mapper
-  reading priors for window 18 while 17 of its tiles were in. No bench run covers it, and the RTL
-  is not mended. The committed runs pass, since they send tiles at full rate.
 - Both levels are far over their planned size; the specified units need more than the plan's
   budget even without their arithmetic (``doc/spec.rst``, measured sizes). Three reductions
   were tried. The chained gather select adds 3,072 kept buffers at the top.

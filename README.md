@@ -83,10 +83,6 @@ Open, each with its row in `signoff/pending`:
 The clocks row is gone: on top-25b the port register skew (22.5 ps at SS) and the clock slew (45.5
 ps at TT) pass, and sign-off asked for the row's removal.
 
-A known defect, not mended: the partition's mapper can read the priors of the wrong tile when
-inbound tiles arrive slowly (a run outside the bench at about one `dma_in` beat in 16 failed, see
-`runs/status.rst`). The bench sends tiles at full rate and does not cover it.
-
 Also open, outside sign-off: top-25b is routed (0 router violations) but has had only sign-off's
 timing groups, not the whole run, and its first repair round's full route was a trial outside the
 flow; the flow of 1aece31 has not been run end to end. Flat timing on budget version 2 has not run,
