@@ -223,7 +223,13 @@ module idf_mapper
             decision_next = DECIDE_CANDIDATE;
           end
         end
-        CAND_WINDOW_END: decision_next = DECIDE_WINDOW_END;
+        // A window-end token waits for its own tile, so the mapper is never more than one window
+        // ahead of the inbound tiles and a window number mod 4 tells the two held tiles apart.
+        CAND_WINDOW_END: begin
+          if (tile_held[window_number]) begin
+            decision_next = DECIDE_WINDOW_END;
+          end
+        end
         CAND_FRAME_START: decision_next = DECIDE_NONE;
         default: decision_next = DECIDE_DROP;
       endcase

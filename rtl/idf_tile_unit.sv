@@ -186,8 +186,8 @@ module idf_tile_unit
 
   // Tile k since reset fills buffer k mod 2 as that buffer's fill number k / 2, so a filled buffer
   // and the low bit of its fill count tell which window mod 4 it holds. A slot without candidates
-  // can run two windows ahead of the inbound tiles, and parity alone would then pick the tile of
-  // the window before last.
+  // runs one window ahead of its inbound tiles while the buffer of that window's parity still
+  // holds the tile of the window before last, which parity alone would pick.
   always_comb begin
     for (int window = 0; window < 4; window++) begin
       tile_held[window] = filled[window % 2] && generation[window % 2] == window[1];
