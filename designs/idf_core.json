@@ -78,7 +78,7 @@
    "+test=steep",
    "+test=diagonal",
    "+test=extremes",
-   "+test=band_change",
+   "+test=slow_tiles",
    "+test=stalls",
    "+test=reset_in",
    "+test=reset_out +verilator+rand+reset+2 +verilator+seed+3",

@@ -26,6 +26,9 @@ CASE_TILES = 4
 CASE_STATUS = 5
 CASE_INJECTIONS = 6
 CASE_TILE_WORDS = 7
+CASE_IN_SPACING = 8
+CASE_IN_PACED_FIRST = 9
+CASE_IN_PACED_END = 10
 FRAME_BLOCK = 16
 FRAME_BLOCK_WORDS = 24
 INJECTION_BLOCK = FRAME_BLOCK + MAX_FRAMES * FRAME_BLOCK_WORDS
@@ -234,6 +237,8 @@ def evaluate(case):
         check_key_cut(case, frame_index)
     for frame_index in case.get("new_cut_edges", []):
         check_new_cut(case, frame_index)
+    if "pacing" in case:
+        check_tile_gap(case)
 
     # A status packet counts the errors of every packet up to its frame's last tile. No case puts a
     # bad packet or a framing error near a frame boundary, because its count would then depend on
@@ -424,6 +429,46 @@ def check_new_cut(case, frame_index):
     return changed, dropped
 
 
+def check_tile_gap(case):
+    """Checks that a slot has candidates in one window, none in the next two or more, and candidates
+    again in the window after those, and that dma_in paces every tile of the empty windows. The two
+    tile buffers of a partition alternate by window, so the buffer of the window after the gap held
+    the tile of two windows before it. Fused into that tile, the window's candidates must change it,
+    and read with its priors, they must give other results than with their own."""
+    frame = case["frames"][0]
+    packets = [packet_beats(entry, case["frames"], case["configs"]) for entry in case["script"]]
+    _, commits, _, _ = m.route_packets(packets)
+    cfg = m.config_fields(commits[0])
+    _, paced_first, paced_end = case["pacing"]
+    paced = {entry["content"] for index, entry in enumerate(case["script"])
+             if entry["kind"] == KIND_TILE and paced_first <= index < paced_end}
+
+    def priors(index, slot):
+        content = tile_content(0, *divmod(index, m.WINDOWS), slot)
+        return [prior_pixel(frame["prior"], content, pixel) for pixel in range(m.TILE_PIXELS)]
+
+    gaps = []
+    for slot in range(m.SLOTS):
+        counts = [o["stats"]["candidates"] for o in case["outputs"] if (o["frame"], o["slot"]) == (0, slot)]
+        busy = [index for index, count in enumerate(counts) if count]
+        for before, after in zip(busy, busy[1:]):
+            if after - before < 3:
+                continue
+            if not all(tile_content(0, *divmod(index, m.WINDOWS), s) in paced
+                       for index in range(before + 1, after) for s in range(m.SLOTS)):
+                continue
+            candidates = m.select_window(frame["key"], cfg, *divmod(after, m.WINDOWS))[slot]
+            own = priors(after, slot)
+            stale = priors(after - 2, slot)
+            right, _ = m.process_tile(cfg, frame["new"], candidates, own)
+            wrong, _ = m.process_tile(cfg, frame["new"], candidates, stale)
+            pixels = [m.tile_index(c["x"], c["y"]) for c in candidates]
+            if right != own and wrong != stale and any(right[p] != wrong[p] for p in pixels):
+                gaps.append((slot, before, after))
+    assert gaps, "no slot has a paced gap of two windows without candidates between windows with candidates"
+    return gaps
+
+
 def check_framing(case):
     """Counts the framing errors of the injected streams with the writer's and selector's rules. A frame
     cut short by the next sof counts none."""
@@ -479,6 +524,7 @@ def write_case(case, root):
     words[CASE_STATUS] = len(case["status"])
     words[CASE_INJECTIONS] = len(case["injections"])
     words[CASE_TILE_WORDS] = len(tile_words)
+    words[CASE_IN_SPACING:CASE_IN_PACED_END + 1] = case.get("pacing", (0, 0, 0))
     for index, frame in enumerate(case["frames"]):
         base = FRAME_BLOCK + index * FRAME_BLOCK_WORDS
         words[base:base + FRAME_BLOCK_WORDS] = frame_block(frame)
@@ -646,20 +692,30 @@ def case_extremes():
             "script": build_script(frames, bands), "injections": []}
 
 
-def case_band_change():
+def case_slow_tiles():
     # Only window 4 has candidates in either band, and every segment runs along -x. A slot's last
     # candidate of band 0 ends on row 15 just left of its tile, where its first candidate of band 1
-    # begins, so those first reads look up words that the buffer held when band 0 ended.
+    # begins, so those first reads look up words that the buffer held when band 0 ended. Under this
+    # prior seed the two candidates of every slot still share a word.
+    #
+    # The tiles of band 1 windows 0 to 3 come one beat in 24 cycles. The window-end tokens of those
+    # windows pass at once, so the slots reach window 4 of band 1 while the tiles of windows 5 to 8
+    # are still coming in. check_tile_gap() proves that the tile of two windows back would give other
+    # results.
     shift = (-40, 0)
     depth = 2.0
     frames = [{"key_scene": scene(0x1D5EED01, region_shift=4, dark_rows=34, dark_tiles=0xFFFF),
-               "warp": shift_warp(*shift, noise=8), "prior": prior()}]
+               "warp": shift_warp(*shift, noise=8),
+               "prior": prior(1, 0x5111, mean_base=2048, fraction=6, variance_base=64, variance_mask=1023)}]
     motion = (shift[0] / depth, shift[1] / depth)
     configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
                                 far_epipole(*motion), gradient_min=18000)]
     bands = 2
-    return {"name": "band_change", "bands": bands, "frames": frames, "configs": configs,
-            "script": build_script(frames, bands), "injections": [], "band_words": (0,)}
+    script = build_script(frames, bands)
+    packet = {entry["content"]: index for index, entry in enumerate(script) if entry["kind"] == KIND_TILE}
+    pacing = (24, packet[tile_content(0, 1, 0, 0)], packet[tile_content(0, 1, 4, 0)])
+    return {"name": "slow_tiles", "bands": bands, "frames": frames, "configs": configs, "script": script,
+            "injections": [], "band_words": (0,), "pacing": pacing}
 
 
 def short_scene(name, seed, bands, **extra):
@@ -746,7 +802,7 @@ CASES = {
     "steep": case_steep,
     "diagonal": case_diagonal,
     "extremes": case_extremes,
-    "band_change": case_band_change,
+    "slow_tiles": case_slow_tiles,
     "stalls": lambda: short_scene("stalls", 0x57A11, 2),
     "short": lambda: short_scene("short", 0x5E7, 1),
     "reconfig": case_reconfig,

@@ -110,6 +110,9 @@ module idf_tb;
   int key_idle;
   int new_idle;
   int in_idle;
+  int in_spacing;
+  int in_paced_first;
+  int in_paced_end;
   int out_ready;
   int stall_period;
   int stall_length;
@@ -241,8 +244,12 @@ module idf_tb;
           hold_until_frame = 3;
         end
       end
-      "band_change": begin
-        watchdog_cycles = 100000;
+      "slow_tiles": begin
+        key_idle = 0;
+        new_idle = 0;
+        in_idle = 0;
+        out_ready = 256;
+        watchdog_cycles = 300000;
       end
       "stalls": begin
         key_idle = 64;
@@ -310,6 +317,10 @@ module idf_tb;
     tiles = int'(case_memory[CASE_TILES]);
     statuses = int'(case_memory[CASE_STATUS]);
     injections = int'(case_memory[CASE_INJECTIONS]);
+    in_spacing = int'(case_memory[CASE_IN_SPACING]);
+    in_paced_first = int'(case_memory[CASE_IN_PACED_FIRST]);
+    in_paced_end = int'(case_memory[CASE_IN_PACED_END]);
+    void'($value$plusargs("in_spacing=%d", in_spacing));
     for (int f = 0; f < MAX_FRAMES; f++) begin
       scene_t scene;
       int base;
@@ -692,6 +703,12 @@ module idf_tb;
     return filler_beat(content, index);
   endfunction
 
+  // Packets of the case's paced range offer a beat only in every in_spacing-th cycle
+  function automatic bit in_paced(input int packet);
+    if (in_spacing <= 1 || packet < in_paced_first || packet >= in_paced_end) return 1;
+    return segment_cycle % in_spacing == 0;
+  endfunction
+
   task automatic load_in_beat(input int packet, input int beat);
     dma_in_valid <= 1'b1;
     dma_in_data <= in_beat_data(packet, beat);
@@ -710,7 +727,7 @@ module idf_tb;
       dma_in_valid <= 1'b0;
       dma_in_last <= 1'b0;
       dma_in_data <= '0;
-      if (releasing && !in_held(0, 0)) load_in_beat(0, 0);
+      if (releasing && !in_held(0, 0) && in_paced(0)) load_in_beat(0, 0);
     end else begin
       packet = in_packet;
       beat = in_beat;
@@ -730,7 +747,8 @@ module idf_tb;
         in_beat <= beat;
       end
       if (!dma_in_valid || dma_in_ready) begin
-        if (packet < packets && !in_held(packet, beat) && pass_random(in_random, in_idle) && !stalled(STALL_IN))
+        if (packet < packets && !in_held(packet, beat) && pass_random(in_random, in_idle) && !stalled(STALL_IN)
+            && in_paced(packet))
           load_in_beat(packet, beat);
         else
           dma_in_valid <= 1'b0;

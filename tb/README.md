@@ -6,7 +6,7 @@ backpressure, and compares every outbound beat with the reference model's result
 one case from `tests/cases/<case>/`, which `model/make_cases.py` writes from `model/idf_model.py`.
 The images and the tile priors are not stored. Both sides compute them from the seeded formulas in
 `idf_tb_pkg.sv` and `idf_model.py`, and the case files hold only the scene parameters, the packet
-script, the configuration words and the pixels that each tile changes.
+script, the configuration words, the pacing of `dma_in` and the pixels that each tile changes.
 
 Regenerate the cases with `python3 model/make_cases.py`, and check that the committed ones still
 match the model with `python3 model/make_cases.py --check`. `python3 model/check_model.py` runs
@@ -22,7 +22,7 @@ hand-worked examples of the arithmetic.
 | `+test=steep` | steep | dense segments at about 88 degrees with no prior, all on one new-frame column, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
 | `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
-| `+test=band_change` | band_change | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0 |
+| `+test=slow_tiles` | slow_tiles | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0, with the tiles of band 1 windows 0 to 3 offered one beat in 24 cycles, so that the slots wait in window 4 of band 1 while those tiles come in |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat, on the keyframe and pose of `adjacent` with low noise and a higher gradient threshold, where a lane-1 match has its ratio test between two close minima |
 | `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
@@ -99,19 +99,49 @@ pixel to another lane without any run failing.
 ## Stale words after a band end or a reset
 
 The word buffer is cleared at every band end, but its entries keep their row and word tags. In
-`band_change` the top 34 rows are flat in windows 0 to 3, so a slot fetches nothing between its
+`slow_tiles` the top 34 rows are flat in windows 0 to 3, so a slot fetches nothing between its
 last candidate of band 0 and its first of band 1, both in window 4. Along -x the last segment of
-band 0 ends on row 15 just left of the slot's tile, and the first segment of band 1 starts there,
-on rows 15 and 16. Slot 0, for example, reads words 31 and 32 of row 15 in both. A buffer that
-matched a cleared entry would book a word that is never fetched, and the run would stop on its
-watchdog after 100,000 cycles. `make_cases.py` checks that windows 0 to 3 of band 1 stay empty
-and that the two candidates of every slot share a word.
+band 0 ends on row 15 just left of the slot's tile, and the first segment of band 1 starts there.
+Slot 0, for example, reads word 31 of row 15 in both. A buffer that matched a cleared entry would
+book a word that is never fetched, and the run would stop on its watchdog after 300,000 cycles.
+`make_cases.py` checks that windows 0 to 3 of band 1 stay empty and that the two candidates of
+every slot share a word.
 
 The first two resets of `reset_out` come 5,038 and 5,052 cycles after a reset ends, while slot 0
 fetches the words of its first candidate. The restarted case asks for the same words again, so a
 buffer entry that matched after reset without being valid would be hit there. The cycles were
 found with a monitor on a copy of the RTL outside the bench, and a change of timing before the
 first search can move them off those fetches.
+
+## Slots ahead of their tiles
+
+A partition holds two tiles, and the k-th tile since reset goes to buffer k mod 2. A slot whose
+windows have no candidates needs nothing from their tiles, so it can run several windows ahead of
+`dma_in`. Its next candidates must still wait for the tile of their own window, read their priors
+there and fuse into it, at any inbound rate.
+
+In `slow_tiles` the 16 tiles of band 1 windows 0 to 3 (packets 21 to 36) are offered one beat in
+every 24 cycles and held until they move. The case sets this pacing, and `+in_spacing=N` changes
+the spacing. Every other stream runs at full rate with `dma_out` always ready. Each slot has
+candidates in window 4 of band 0, none in windows 5 to 8 and candidates again in window 9 (window
+4 of band 1), with priors on 6 pixels in 16. All four slots reach window 9 near cycle 19,600.
+Slots 1 to 3 get their tile of window 5 only near cycles 22,300, 28,500 and 34,700, slot 0 waits
+there for its tile of window 7, and the tiles of window 9 come near cycle 109,000. A monitor on a
+copy of the RTL outside the bench showed this.
+
+A partition that finds the buffer by window parity alone reads the priors of tile 5 (slots 1 to 3)
+or tile 7 (slot 0) for window 9 and fuses into that tile. One that counts windows modulo 4 takes
+tile 5 in slots 1 to 3. Either way pixels of tile 9 leave unchanged or with other values and its
+beats fail. With the RTL's assertions on, fusion's check that a match goes to a filled buffer
+fails first. `make_cases.py` checks that some slot has candidates in one window, none in at least
+the next two and candidates in the window after them, that every tile of the empty windows is
+paced, and that the candidates after the gap would change the tile of two windows back and give
+other results with its priors.
+
+The four-window case rests on timing. At one beat in 12 cycles only slot 3 still reaches window 9
+before its tile of window 5, and at one beat in 8 cycles none does, so a slower band 0 can remove
+it without any run failing. At full rate the tiles come long before the slots need them and the run
+takes about 27,000 cycles instead of 116,600.
 
 ## Frames cut short
 
