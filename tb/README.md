@@ -116,32 +116,32 @@ first search can move them off those fetches.
 ## Slots ahead of their tiles
 
 A partition holds two tiles, and the k-th tile since reset goes to buffer k mod 2. A slot whose
-windows have no candidates needs nothing from their tiles, so it can run several windows ahead of
-`dma_in`. Its next candidates must still wait for the tile of their own window, read their priors
-there and fuse into it, at any inbound rate.
+windows have no candidates needs nothing from their tiles, but its next candidates must still wait
+for the tile of their own window, read their priors there and fuse into it, at any inbound rate.
 
 In `slow_tiles` the 16 tiles of band 1 windows 0 to 3 (packets 21 to 36) are offered one beat in
 every 24 cycles and held until they move. The case sets this pacing, and `+in_spacing=N` changes
 the spacing. Every other stream runs at full rate with `dma_out` always ready. Each slot has
 candidates in window 4 of band 0, none in windows 5 to 8 and candidates again in window 9 (window
-4 of band 1), with priors on 6 pixels in 16. All four slots reach window 9 near cycle 19,600.
-Slots 1 to 3 get their tile of window 5 only near cycles 22,300, 28,500 and 34,700, slot 0 waits
-there for its tile of window 7, and the tiles of window 9 come near cycle 109,000. A monitor on a
-copy of the RTL outside the bench showed this.
+4 of band 1), with priors on 6 pixels in 16. The window-end tokens of windows 5 to 8 reach every
+slot long before their tiles, and the tiles of window 9 come near cycle 109,000.
 
-A partition that finds the buffer by window parity alone reads the priors of tile 5 (slots 1 to 3)
-or tile 7 (slot 0) for window 9 and fuses into that tile. One that counts windows modulo 4 takes
-tile 5 in slots 1 to 3. Either way pixels of tile 9 leave unchanged or with other values and its
-beats fail. With the RTL's assertions on, fusion's check that a match goes to a filled buffer
-fails first. `make_cases.py` checks that some slot has candidates in one window, none in at least
-the next two and candidates in the window after them, that every tile of the empty windows is
-paced, and that the candidates after the gap would change the tile of two windows back and give
-other results with its priors.
+A partition whose window-end tokens pass without their tile runs ahead of `dma_in`. If it finds
+the buffer by window parity alone, all four slots reach window 9 near cycle 19,600, while slots 1
+to 3 get their tile of window 5 only near cycles 22,300, 28,500 and 34,700 and slot 0 waits for
+its tile of window 7. They then read the priors of tile 5 (slots 1 to 3) or tile 7 (slot 0) for
+window 9 and fuse into that tile. One that counts windows modulo 4 takes tile 5 in slots 1 to 3.
+Either way pixels of tile 9 leave unchanged or with other values and its beats fail. With the
+RTL's assertions on, fusion's check that a match goes to the filled buffer of its window fails
+first. A monitor on copies of such RTL outside the bench showed these cycles. `make_cases.py`
+checks that some slot has candidates in one window, none in at least the next two and candidates
+in the window after them, that every tile of the empty windows is paced, and that the candidates
+after the gap would change the tile of two windows back and give other results with its priors.
 
-The four-window case rests on timing. At one beat in 12 cycles only slot 3 still reaches window 9
-before its tile of window 5, and at one beat in 8 cycles none does, so a slower band 0 can remove
-it without any run failing. At full rate the tiles come long before the slots need them and the run
-takes about 27,000 cycles instead of 116,600.
+The case rests on timing. For the parity-only partition, at one beat in 12 cycles only slot 3
+still reaches window 9 before its tile of window 5, and at one beat in 8 cycles none does, so a
+slower band 0 can remove the condition without any run failing. At full rate the tiles come long
+before the slots need them and the run takes about 27,000 cycles instead of 116,600.
 
 ## Frames cut short
 
