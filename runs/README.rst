@@ -453,6 +453,50 @@ something follows the table.
      - not run
      - 45.8%
 
+   * - core-13
+     - idf_core
+     - c679190, flow with the ECO's hold step at SS and FF; its build folder was lost with the machine before sign-off
+     - routed, ECO
+     - as core-15
+     - -55.3 placed; -18.8 after the tree's repair; -87.5 on the first global routes, -50.0 after repair; -22.6 before the ECO and +5.5 after it (the ECO stage's own timing on sign-off's extraction)
+     - -3,500 after the repair at global routing
+     - +5.1 FF and +20.6 SS after the ECO (the ECO stage's own timing)
+     - 0
+     - 0 router violations (1 h 03 min)
+     -
+   * - top-27
+     - idf_top
+     - trial on the top RTL of 1d4d93d with the south scan pins of f0decaa; its build folder was lost with the machine
+     - placement, clock tree
+     -
+     - -72.3 placed; -126.1 after the tree's repair, with 82 ps of skew at g_slot[3].u_tile_in_repeater
+     -
+     -
+     -
+     - not run
+     -
+   * - core-15
+     - idf_core
+     - c679190, flow of 2a14766; its build folder was lost with the machine during detailed routing
+     - synthesis to detailed routing (first iteration: 36,081 violations in 33 min at 8 threads, about 30 GB)
+     - 102,418 synthesized
+     - -55.3 placed; -18.5 after the tree's repair; -87.5 on the first global routes, -26.9 after repair
+     - -11,870 placed; -200 after the tree's repair; -44,100 on the first global routes, -3,550 after repair
+     - -1.9 FF on the first global routes, -0.1 FF after repair
+     - 0
+     - not finished
+     -
+   * - top-30
+     - idf_top
+     - e583407 (68,917 cells, 12,871 flops synthesized), flow of 2a14766, core-15's views from its scan placement and its tree stage; its build folder was lost with the machine during its first global route
+     - placement, clock tree, first global route unfinished after 77 min
+     - 68,917 synthesized
+     - -130.8 placed (slot 3's outbound relay, in_ready to in_data, about 310 ps of buffered wire); -60.4 after the tree's repair (slot 0's outbound repeater to the router's intake)
+     - -15,800 placed; -1,970 after the tree's repair
+     - +6.8 FF after the tree's repair
+     - not run
+     - not run
+     -
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
@@ -464,5 +508,6 @@ tree's root delay, top-20, top-21), ``tenth_pass.rst`` (budget version 2, the sl
 registers, core-11, core-11b, top-22, top-23), ``eleventh_pass.rst`` (the partition's clock
 leaves and core-12 signed off, the top's repair routes, the margins of top-24, top-21's markers),
 ``twelfth_pass.rst`` (the west slots' corners, the repair in two stages, the routing margin,
-top-25, top-25b routed) and
+top-25, top-25b routed), ``thirteenth_pass.rst`` (frames cut short, scan pins south, the ECO's
+hold corners, the partition's tile buffers, core-13 to core-17, top-27 to top-31) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).
