@@ -59,26 +59,39 @@ global_route -start_incremental
 # one at SS, so this covers the 60 ps limit with 4 ps to spare also on a leaf whose slew is set by
 # its wire, where the two corners nearly agree (core-11: a BUFx12 leaf over 29 um of a fusion stage
 # gate read 64.2 ps at TT, and the earlier threshold of 66 ps at SS had left it).
+# One flavour was not always enough: on core-18 a BUFx8 leaf of a word buffer entry over 25
+# registers still read 66.5 ps at TT as LVT, so the step repeats on the new slews until no driver
+# is over or none has a faster flavour left.
 set clock_swaps 0
 set clock_drivers [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {![string is double -strict $slew] || $slew <= 56} {
-    continue
+for {set pass 0} {$pass < 2} {incr pass} {
+  set over [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 56} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set over [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+    }
   }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    dict set clock_drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+  set pass_swaps 0
+  foreach inst_name [dict keys $over] {
+    dict set clock_drivers $inst_name 1
+    set inst [find_instance $inst_name]
+    if {$inst eq "NULL" || ![regexp {^(BUF.*)_(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
+      continue
+    }
+    set faster [$db findMaster ${base}_[dict get {R L L SL} $flavour]]
+    if {$faster ne "NULL"} {
+      $inst swapMaster $faster
+      incr pass_swaps
+    }
   }
-}
-foreach inst_name [dict keys $clock_drivers] {
-  set inst [find_instance $inst_name]
-  if {$inst eq "NULL" || ![regexp {^(BUF.*)_(R|L)$} [[$inst getMaster] getName] -> base flavour]} {
-    continue
-  }
-  set faster [$db findMaster ${base}_[dict get {R L L SL} $flavour]]
-  if {$faster ne "NULL"} {
-    $inst swapMaster $faster
-    incr clock_swaps
+  puts "Clock slew pass $pass: [dict size $over] drivers of clock pins over 56 ps at the slow corner, $pass_swaps moved to a faster flavour"
+  incr clock_swaps $pass_swaps
+  if {$pass_swaps == 0} {
+    break
   }
 }
 puts "Clock slew: [dict size $clock_drivers] drivers of clock pins over 56 ps at the slow corner, $clock_swaps moved to a faster flavour"
