@@ -497,6 +497,39 @@ something follows the table.
      - not run
      - not run
      -
+   * - core-17
+     - idf_core
+     - c651d74 (tile buffers told apart by window mod 4), flow of 5a84a4e's parent
+     - stopped in its tree stage when ``slow_tiles`` failed its RTL
+     - 102,598 synthesized
+     - -61.1 placed
+     - -16,743 placed
+     -
+     -
+     - not run
+     - 59.6% placed
+   * - core-18
+     - idf_core
+     - 6867d5e (window-end held for its tile), flow of 5a84a4e, ECO of 589f27d
+     - routed, ECO, final, GDS; whole sign-off run recorded at 589f27d: 26 checks pass, clocks fail (63.9 ps at TT on 6 pins of one word buffer leaf)
+     - 102,961 synthesized, 115,130 routed
+     - +5.0 (signoff); -28.0 placed; -2.4 after the tree's repair; -76.8 on the first global routes, -37.4 after repair; -18.2 before the ECO
+     - 0 (signoff); -3,799 placed; -18,464 after repair
+     - +2.3 (signoff); +5.4 FF after the tree's repair
+     - 0
+     - 0 router violations (1 h 09 min at 8 threads, 31.6 GB); signoff DRC pass
+     - 61.4% routed
+   * - top-31
+     - idf_top
+     - e583407 (68,917 cells, 12,871 flops synthesized), flow of 5a84a4e; placed on the views of a partition run of 49968c3 stopped after its scan placement, from the tree on core-18's tree-stage views
+     - placement, clock tree, first global route, both repair stages
+     - 109,922 placed, 116,911 after repair
+     - -130.8 placed; -58.1 after the tree's repair; -114.9 on the first global routes; -302.9 after the first round's full route; -108.0 after the second round
+     - -15,782 placed; -2,141 after the tree's repair; -1,664 after repair
+     - +6.8 FF after the tree's repair; -15.1 FF on the first global routes; -0.5 FF after repair
+     - 0 on both full routes
+     - not run
+     - 45.9% placed
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
@@ -509,5 +542,5 @@ registers, core-11, core-11b, top-22, top-23), ``eleventh_pass.rst`` (the partit
 leaves and core-12 signed off, the top's repair routes, the margins of top-24, top-21's markers),
 ``twelfth_pass.rst`` (the west slots' corners, the repair in two stages, the routing margin,
 top-25, top-25b routed), ``thirteenth_pass.rst`` (frames cut short, scan pins south, the ECO's
-hold corners, the partition's tile buffers, core-13 to core-17, top-27 to top-31) and
+hold corners, the partition's tile buffers, core-13 to core-18, top-27 to top-31) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -1,16 +1,21 @@
 Status and known weaknesses
 ===========================
 
-The partition is signed off: core-12's whole sign-off run gives SIGNOFF PASS (28 checks,
-recorded at 9a27582). The top is not. Top-17 is the last top with a whole sign-off run (slack,
-clocks, electrical, size and levels open); top-25b, routed in the twelfth pass, has had sign-off's
-timing groups only (setup +5.2 ps, hold -4.0 ps on one endpoint, clocks pass, 27 slew pins). Each
-open item stands in ``signoff/pending`` with its figure.
+The RTL of both levels changed in the thirteenth pass (frames cut short on either pixel stream,
+frame pairing, the partition's tile buffers), so no level is signed off on the current RTL.
+Core-18, the partition on the current sources, is routed and passes 26 of sign-off's checks, and
+misses clocks on 6 register clock pins of one word buffer leaf (63.9 ps at TT against 60). Top-31,
+the top on the current sources, reached its repair after global routing at -108.0 ps of setup and
+is not routed. Core-12 (SIGNOFF PASS) and top-25b (routed, sign-off's timing groups only) are of
+older RTL. Each open item stands in ``signoff/pending`` with its figure.
 
 Runs and commits
 ----------------
 
 The figures of the README come from the runs named in its table, whose records are in this folder.
+Core-18 has the partition RTL of 6867d5e, the flow of 5a84a4e and the ECO of 589f27d, and its
+sign-off run was recorded at 589f27d. Top-31 has the top RTL of e583407 and the flow of 5a84a4e,
+and was placed on the views of a partition run of 49968c3 (``thirteenth_pass.rst``).
 Core-12 has the partition RTL of c679190, budget version 2 (fb20720), the scan enable split of
 1f19e39 and 003838e, the ECO of 380e7af and the tree stage of 16158aa, and its sign-off run was
 recorded at 9a27582 (``eleventh_pass.rst``).
@@ -22,7 +27,7 @@ Top-24 has top-23's RTL, the floorplan of 645af74 and core-12's views, and reach
 global route in the eleventh pass. Older
 runs: core-9, core-8, top-12, top-15 to top-22, with the commits that ``third_pass.rst`` to
 ``tenth_pass.rst`` name. The RTL of both levels is complete at full size, and the testbench passes
-its ten runs against the reference model at 128.88 candidates per kcycle, against 127.5 at three
+its twelve runs against the reference model at 128.88 candidates per kcycle, against 127.5 at three
 lanes.
 
 Partition
@@ -90,15 +95,24 @@ a trial outside the flow, and no whole sign-off run has been made on it.
 RTL freeze
 ----------
 
-The RTL was frozen as of eb8f02e. The flat timing of both levels on budget version 1 called for
-two changes at the top (e0391a5, 1d4d93d): the slots' own configuration registers, which synthesis
-had merged into one set across the band, and the port stages that capture the partitions' ready
-outputs beside the slots. The partition's RTL is unchanged since c679190. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL was frozen as of eb8f02e. The README lists every change since then with its reason: two
+at the top for the flat timing of budget version 1 (e0391a5, 1d4d93d), two at the top for frames
+cut short and frame pairing (4470b7e, e583407), and two in the partition for its tile buffers
+(c651d74, 6867d5e). Each of the last four came with a bench run that fails without it. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Known weaknesses
 ----------------
 
+- One leaf of a word buffer entry's gated tree in core-18 serves 24 registers spread 78 um along
+  a row band, and its clock slew at TT is 63.9 ps even as SLVT. The tree builder clusters those
+  registers, which the placer spreads across the partition's width, and neither the leaf move of
+  the tree stage nor the ECO can shorten the wire.
+- Top-31's worst path after its repair at global routing runs from slot 0's outbound repeater to
+  the router's intake with the capture clock about 120 ps before the launch, and its placement's
+  worst path stays inside slot 3's outbound relay, whose ready register the placer left about
+  310 ps of buffered wire from its data registers. The first repair round's full route laid the
+  writer's write data nets low again (-302.9 ps), and only the second round recovered them.
 - Both levels are far over their planned size; the specified units need more than the plan's
   budget even without their arithmetic (``doc/spec.rst``, measured sizes). Three reductions
   were tried. The chained gather select adds 3,072 kept buffers at the top.
@@ -171,7 +185,7 @@ Known weaknesses
   it by up to 124 ps across the die (top-15), and their pins were moved to the north edge (632355a),
   against the specification's scan on the south, with the floorplan check eased to match. Now the
   flow times the scan ports on the shift budget, every chain leaves the south edge again and the
-  check expects it. No top has been laid out with this yet.
+  check expects it. Top-31 is placed so and passes the check; no such top has been routed yet.
 - The inbound port stages put a read-pointer select in front of every data bit that they send to a
   partition (``cand_data``, ``tile_in_data``), which lengthens those inputs' outside delay. The
   east slots' candidate stages have no region, since one in the slot channel held them too far

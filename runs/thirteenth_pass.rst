@@ -181,3 +181,108 @@ partition's run: the bench 15 of 15 items, coverage 99.64% of lines and 98.83% o
 mutants 26 of 30 and 19 of 20 (survivors 10, 16, 17 and 22 of the whole draw and 93 of the
 control draw, as in ``doc/design_review.rst``), the floorplan check and its test, and the early
 checks of both levels.
+
+Core-18
+-------
+
+Core-18 is the partition on the RTL of 6867d5e and the flow of 5a84a4e, from synthesis on
+(core-17, started on c651d74, was stopped at its tree stage when ``slow_tiles`` failed that RTL).
+Synthesis gave 102,961 cells. The detailed route took 1 h 09 min at 8 threads (peak 31.6 GB) and
+ended with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own timing unless named)
+     - Setup at SS
+     - Hold
+   * - placement
+     - -28.0 ps, TNS -3.8 ns
+     -
+   * - tree stage after repair
+     - -2.4 ps, TNS -6.6 ps
+     - +5.4 ps at FF
+   * - global route before and after repair
+     - -76.8 ps (TNS -36.5 ns), -37.4 ps (TNS -18.5 ns)
+     - +0.9 ps at FF after repair
+   * - ECO on sign-off's extraction, before and after (500 Vt swaps)
+     - -18.2 ps, +5.0 ps
+     - +2.3 ps at FF, +18.3 ps at SS
+   * - sign-off, whole run
+     - +5.0 ps
+     - +2.3 ps
+
+Its first whole sign-off run (``--record``, in a clean clone of 5dd53c8) passed 26 checks and
+failed clocks only: 10 register clock pins read 66.5 ps of slew at TT
+against 60. They hang on leaves of word buffer entries' gated trees. The ECO's clock step had
+moved those leaves from RVT to LVT in one pass, and the slew at SS after that swap was still over
+its 56 ps threshold. The step now repeats on the new slews (589f27d), which took four of the
+leaves on to SLVT. The second whole run (at 589f27d, recorded in ``runs/signoff.csv``) again
+passed 26 checks and failed clocks on 6 pins at 63.9 ps:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 1270 s
+         fail slew/func/TT: 63.92 ps (at most 60), u_search.u_client.u_buffer.g_entry[4].entry_word[72]$_DFF_P_/CLK; 6 of 14114 pins over
+   SIGNOFF FAIL idf_core (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The leaf is a BUFx8 over 24 registers of entry 4 that lie 27.4 to 105.5 um apart along one row
+band, so its slew is set by 78 um of wire, and no faster flavour is left. Its cluster has to be
+cut at the tree stage. That needs the partition rebuilt from its tree stage, which did not fit in
+this pass, so ``idf_core:clocks`` stands in ``signoff/pending``. Both runs ran in a clone outside
+the project's folder, where the lock check had nothing to compare. ``signoff run --only lock`` in
+the project passed.
+
+The project's own checks on core-18's final database and netlist (at 589f27d, and before on the
+first ECO's, with the same results): the floorplan check passed its 23 items, the 12 chains of up
+to 1,177 flops shifted through in simulation (1,304 shift cycles), the four-state reset check
+found no unknown control output, and the SLVT share is 8.8% (register clock latency 364.8 to
+421.6 ps at SS on sign-off's extraction).
+
+Top-31
+------
+
+Top-31 is the top on the RTL of e583407 (68,917 cells, 12,871 flops synthesized) and the flow of
+5a84a4e. It was placed on the views of a partition run of 49968c3's RTL stopped after its scan
+placement (the same outline and pins as core-18) and continued from its tree stage on core-18's
+tree-stage views. The floorplan check of the placed top passed every item, with all 119 scan pins
+on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own timing)
+     - Setup at SS
+     - Hold at FF
+     - Time
+   * - placement
+     - -130.8 ps, TNS -15.8 ns
+     -
+     - 14 min
+   * - tree stage after repair
+     - -58.1 ps, TNS -2.1 ns
+     - +6.8 ps
+     - 29 min
+   * - first global route (100 ps routing margin), 0 overflow
+     - -114.9 ps, TNS -2.3 ns
+     - -15.1 ps
+     - 62 min
+   * - first repair round and its full route, 0 overflow
+     - -302.9 ps, TNS -20.1 ns
+     - +5.5 ps
+     - 78 min
+   * - second repair round
+     - -108.0 ps, TNS -1.7 ns
+     - -0.5 ps
+     - 18 min
+
+The worst path after the second round runs from slot 0's outbound repeater to the router's intake,
+with the capture clock about 120 ps earlier than the launch. The first round's full route laid
+the writer's write data nets to the far banks on low layers (-302.9 ps, from bank 0's write data
+register to bank 7, about 540 ps of wire and a hold buffer), which the second round recovered.
+Top-31 was not routed: a detailed route of the top takes 1.5 to 2 hours, and its timing at global
+route is far from met (top-25b read -40.5 ps there). Its databases up to ``5_2_grt.odb`` are kept
+in the build folder of this pass.
+
+What was not run: the top's detailed route, ECO, final stage and sign-off, flat timing across both
+levels, and the release run.
