@@ -106,8 +106,9 @@ Known weaknesses
 
 - One leaf of a word buffer entry's gated tree in core-18 serves 24 registers spread 78 um along
   a row band, and its clock slew at TT is 63.9 ps even as SLVT. The tree builder clusters those
-  registers, which the placer spreads across the partition's width, and neither the leaf move of
-  the tree stage nor the ECO can shorten the wire.
+  registers, which the placer spreads across the partition's width, into one leaf already in the
+  tree stage although its sink clusters are limited to 20 um, and neither the leaf move of the
+  tree stage nor the ECO can shorten the wire.
 - Top-31's worst path after its repair at global routing runs from slot 0's outbound repeater to
   the router's intake with the capture clock about 120 ps before the launch, and its placement's
   worst path stays inside slot 3's outbound relay, whose ready register the placer left about

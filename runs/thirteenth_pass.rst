@@ -227,8 +227,10 @@ passed 26 checks and failed clocks on 6 pins at 63.9 ps:
    SIGNOFF FAIL idf_core (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The leaf is a BUFx8 over 24 registers of entry 4 that lie 27.4 to 105.5 um apart along one row
-band, so its slew is set by 78 um of wire, and no faster flavour is left. Its cluster has to be
-cut at the tree stage. That needs the partition rebuilt from its tree stage, which did not fit in
+band, so its slew is set by 78 um of wire, and no faster flavour is left. The leaf has that span
+already in the tree stage's database (``5_1_cts.odb``), and so do leaf 4 of entries 2, 3 and 5
+(66 to 76 um), although the tree is built with a sink cluster diameter of 20 um, so that limit
+did not hold on these gated nets. Its cluster has to be cut at the tree stage. That needs the partition rebuilt from its tree stage, which did not fit in
 this pass, so ``idf_core:clocks`` stands in ``signoff/pending``. Both runs ran in a clone outside
 the project's folder, where the lock check had nothing to compare. ``signoff run --only lock`` in
 the project passed.
