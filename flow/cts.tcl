@@ -576,6 +576,104 @@ foreach entry $held_pins {
 }
 global_connect
 
+# Long leaves split
+# The tree builder's sink clustering does not hold its diameter limit on every net: in run core-18
+# four leaves of the word buffer's entry clocks (clock gates of 256 registers, clustered by 24)
+# spanned 66 to 78 um along x already after this stage, and one left 6 registers at 63.9 ps of
+# clock slew at TT in sign-off, against the specification's 60, after the ECO had taken its buffer
+# to SLVT. A leaf (a buffer that drives register clock pins only) whose registers' pins span more
+# than 40 um in x plus y is cut along its longer side into groups that span at most 24 um each.
+# The driver keeps the first group and a buffer of its own kind, fed from the driver's input net,
+# takes each other group, so every register keeps its depth in the tree. Each buffer stands on
+# the register of its group nearest the group's centre, off any macro; the legalization below
+# puts it on a site.
+set split_span_um 40.0
+set split_group_um 24.0
+set split_index 0
+set split_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || \
+      [string match ICG* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$width + $height <= $split_span_um} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set groups {}
+  set group {}
+  set start 0
+  foreach sink [lsort -integer -index $axis $sinks] {
+    set coordinate [lindex $sink $axis]
+    if {[llength $group] > 0 && double($coordinate - $start) / $dbu > $split_group_um} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set start $coordinate
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  set master [$driver getMaster]
+  set feed [[$driver findITerm A] getNet]
+  set first 1
+  foreach group $groups {
+    if {$first} {
+      set buffer $driver
+      set first 0
+    } else {
+      set buffer [odb::dbInst_create $block $master "clkbuf_split_$split_index"]
+      set split_net [odb::dbNet_create $block "clknet_split_$split_index"]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $split_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      incr split_index
+    }
+    set center_x [expr {double([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]) / [llength $group]}]
+    set center_y [expr {double([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]) / [llength $group]}]
+    set nearest [lindex [lsort -real -index 0 [lmap sink $group {list \
+      [expr {abs([lindex $sink 1] - $center_x) + abs([lindex $sink 2] - $center_y)}] [lindex $sink 0]}]] 0 1]
+    lassign [[$nearest getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  lappend split_leaves [format "%s: %d registers over %.1f x %.1f um in %d groups (%s)" [$driver getName] \
+    [llength $sinks] $width $height [llength $groups] [join [lmap group $groups {llength $group}] +]]
+}
+puts "Long leaves split: [llength $split_leaves], [expr {$split_index}] buffers added"
+foreach line $split_leaves {
+  puts "  $line"
+}
+
 # Leaf buffers beside their registers
 # The tree builder puts the buffers of a small tree, such as a clock gate's, at the points of its
 # H-tree, and a buffer there may stand across a macro from the registers that it drives. On
