@@ -228,6 +228,20 @@ set relay_north [list [expr {$west_column - $corner_clearance - 85.0}] [expr {$d
   [expr {$west_column - $corner_clearance}] [expr {$die_height - $core_margin - 0.5}]]
 hold_in_region relays_north $relay_north [list "g_slot\\\[1\\\].g_far.*"]
 
+# Router intake below slot 1's outbound relay
+# The router's outbound intake and skid registers take slot 0's tiles straight from its tile
+# repeaters in the north margin, and the tiles of slots 1 to 3 from their relays. Left to the
+# placer in run top-31 they stood at the height of the band (y 253 to 286 um), between the north
+# and the south relays, 360 um of wire round u_core0's north-west corner from slot 0's repeaters:
+# at global routing those 45 paths missed by up to 108.0 ps (1.34 ns of the 1.66 ns total), while
+# the relays' paths to them had 265 to 350 ps to spare. Here they stand between slot 1's relay and
+# slot 0's candidate region, about 110 um nearer slot 0's repeaters, and their input selects join
+# them.
+set intake_x1 [expr {$west_column - $west_reach - 5.0}]
+set intake_y1 [expr {[lindex $relay_north 1] - 3.0}]
+hold_in_region router_intake [list [expr {$intake_x1 - 47.0}] [expr {$intake_y1 - 38.0}] $intake_x1 $intake_y1] \
+  [list "u_router.u_outbound.intake_*" "u_router.u_outbound.spare_*"]
+
 # Keep-out for the thermal sensor and process monitor
 # No cells, macros or M1 to M5 shapes, supply grid included, enter the 24 um box.
 set keepout_x [expr {$die_width / 3.0 - $keepout_size / 2}]
