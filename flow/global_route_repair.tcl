@@ -193,9 +193,13 @@ proc repair_slew {} {
 # Load splitting stays off too: in top-14 it stopped on a held load (RSZ-3006), and the next try
 # ended in the router on GRT-0228 (an edge usage of 65535 against 3300, a count run below zero)
 # and a crash, so the stopped move had left the incremental routes behind.
+# In the second round the buffer removal stays off too: on top-32's full route of the first round
+# the setup step stopped at its first pass on GRT-0228 (an edge usage of 65535 against 3300 in the
+# incremental router), and the same session without buffer removal ran through (-199.9 ps before
+# the step, -199.3 ps after it). The first round keeps it; it ran there on top-31 and top-32.
 set setup_options {}
 if {$design eq "idf_top"} {
-  set setup_options {-sequence "unbuffer vt_swap sizeup buffer"}
+  set setup_options [expr {$repair_round == 2 ? {-sequence "vt_swap sizeup buffer"} : {-sequence "unbuffer vt_swap sizeup buffer"}}]
 }
 proc repair_setup {} {
   repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$::setup_options}
