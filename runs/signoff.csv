@@ -3,18 +3,18 @@ idf_core,bench_candidates_per_kcycle,128.88
 idf_core,bench_cycles,123202
 idf_core,bench_lanes,3
 idf_core,bench_words_per_candidate,10.97
-idf_core,cell_area_um2,14528.1
+idf_core,cell_area_um2,14579.6
 idf_core,core_area_um2,28393.9
 idf_core,die_area_um2,29143.2
 idf_core,excepted_endpoints,24
 idf_core,exceptions,6
-idf_core,hold_slack_ns,0.002282
+idf_core,hold_slack_ns,0.003334
 idf_core,period_ns,0.926
-idf_core,power_mw,57.3659
-idf_core,setup_slack_ns,0.005007
+idf_core,power_mw,57.5242
+idf_core,setup_slack_ns,0.005057
 idf_core,synth_cells,102957
 idf_core,timed_endpoints,57406
-idf_core,wire_length_um,513823
+idf_core,wire_length_um,514407
 idf_top,bench_candidates_per_kcycle,128.88
 idf_top,bench_cycles,123202
 idf_top,bench_lanes,3
