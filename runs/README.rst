@@ -530,6 +530,28 @@ something follows the table.
      - 0 on both full routes
      - not run
      - 45.9% placed
+   * - core-19
+     - idf_core
+     - 6867d5e, flow of 5abeb62 (long clock leaves split at the tree stage), ECO of 589f27d; continued from core-18's placement
+     - routed, ECO, final, GDS; whole sign-off run recorded at 0798668: SIGNOFF PASS, 27 checks
+     - 102,961 synthesized, 115,603 routed
+     - +5.1 (signoff); -3.5 after the tree's repair; -68.2 on the first global routes, -29.9 after repair; -10.3 before the ECO
+     - 0 (signoff); -3,754 after repair
+     - +3.3 (signoff); +5.4 FF after the tree's repair
+     - 0
+     - 0 router violations (1 h 03 min at 8 threads, 31.3 GB); signoff DRC pass
+     - 61.6% routed
+   * - top-32
+     - idf_top
+     - e583407 (top-31's netlist), floorplan of c6cf6de (router intake region), second repair round of 7924eaf; placement and tree on core-18's tree-stage views
+     - placement, clock tree, first global route, both repair stages
+     - 109,768 placed, 113,171 at the first global route
+     - -91.9 placed; -22.8 after the tree's repair; -67.0 on the first global routes; -300.8 after the first round's full route; -199.3 after the second round
+     - -9,011 placed; -996 after the tree's repair; -6,119 on the first global routes; -17,259 after the first round
+     - +5.0 FF after the tree's repair; -15.4 FF on the first global routes; +5.1 FF after repair
+     - 0 on both full routes
+     - not run
+     - 45.9% placed
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
 global route diagnostics), ``fifth_pass.rst`` (the candidate queue, core-8, top-12 routed and
@@ -542,5 +564,7 @@ registers, core-11, core-11b, top-22, top-23), ``eleventh_pass.rst`` (the partit
 leaves and core-12 signed off, the top's repair routes, the margins of top-24, top-21's markers),
 ``twelfth_pass.rst`` (the west slots' corners, the repair in two stages, the routing margin,
 top-25, top-25b routed), ``thirteenth_pass.rst`` (frames cut short, scan pins south, the ECO's
-hold corners, the partition's tile buffers, core-13 to core-18, top-27 to top-31) and
+hold corners, the partition's tile buffers, core-13 to core-18, top-27 to top-31),
+``fourteenth_pass.rst`` (the partition's long clock leaves, core-19 signed off, the router's intake,
+top-32) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -2,20 +2,24 @@ Status and known weaknesses
 ===========================
 
 The RTL of both levels changed in the thirteenth pass (frames cut short on either pixel stream,
-frame pairing, the partition's tile buffers), so no level is signed off on the current RTL.
-Core-18, the partition on the current sources, is routed and passes 26 of sign-off's checks, and
-misses clocks on 6 register clock pins of one word buffer leaf (63.9 ps at TT against 60). Top-31,
-the top on the current sources, reached its repair after global routing at -108.0 ps of setup and
-is not routed. Core-12 (SIGNOFF PASS) and top-25b (routed, sign-off's timing groups only) are of
-older RTL. Each open item stands in ``signoff/pending`` with its figure.
+frame pairing, the partition's tile buffers). The partition is signed off on the current RTL:
+core-19 (the tree stage of 5abeb62, which splits clock leaves longer than 40 um) is SIGNOFF PASS in
+its whole run recorded at 0798668. The top on the current RTL is not routed: top-32 (the router
+intake region of c6cf6de) reached -199.3 ps of setup after its repair at global routing, and
+top-31 -108.0 ps. Top-25b (routed, sign-off's timing groups only) is of older RTL. Each open item
+stands in ``signoff/pending`` with its figure.
 
 Runs and commits
 ----------------
 
 The figures of the README come from the runs named in its table, whose records are in this folder.
-Core-18 has the partition RTL of 6867d5e, the flow of 5a84a4e and the ECO of 589f27d, and its
-sign-off run was recorded at 589f27d. Top-31 has the top RTL of e583407 and the flow of 5a84a4e,
-and was placed on the views of a partition run of 49968c3 (``thirteenth_pass.rst``).
+Core-19 has the partition RTL of 6867d5e, the flow of 5abeb62 and the ECO of 589f27d, was continued
+from core-18's placement, and its sign-off run was recorded at 0798668 (``fourteenth_pass.rst``).
+Core-18 has the same RTL with the flow of 5a84a4e (sign-off recorded at 589f27d). Top-32 has the
+top RTL of e583407, the floorplan of c6cf6de and the second repair round of 7924eaf, and was placed
+and taken through the tree stage on core-18's tree-stage views (``fourteenth_pass.rst``). Top-31
+has the same RTL and the flow of 5a84a4e, and was placed on the views of a partition run of 49968c3
+(``thirteenth_pass.rst``).
 Core-12 has the partition RTL of c679190, budget version 2 (fb20720), the scan enable split of
 1f19e39 and 003838e, the ECO of 380e7af and the tree stage of 16158aa, and its sign-off run was
 recorded at 9a27582 (``eleventh_pass.rst``).
@@ -104,16 +108,21 @@ RTL change needs a reason from a report, a review or a failing test.
 Known weaknesses
 ----------------
 
-- One leaf of a word buffer entry's gated tree in core-18 serves 24 registers spread 78 um along
-  a row band, and its clock slew at TT is 63.9 ps even as SLVT. The tree builder clusters those
-  registers, which the placer spreads across the partition's width, into one leaf already in the
-  tree stage although its sink clusters are limited to 20 um, and neither the leaf move of the
-  tree stage nor the ECO can shorten the wire.
-- Top-31's worst path after its repair at global routing runs from slot 0's outbound repeater to
-  the router's intake with the capture clock about 120 ps before the launch, and its placement's
-  worst path stays inside slot 3's outbound relay, whose ready register the placer left about
-  310 ps of buffered wire from its data registers. The first repair round's full route laid the
-  writer's write data nets low again (-302.9 ps), and only the second round recovered them.
+- The tree builder's sink clusters do not hold their 20 um diameter on the word buffer's entry
+  clocks; the tree stage splits a leaf whose registers span more than 40 um afterwards (23 leaves
+  in core-19, largest 79.2 um). A split can leave a group of one register on its own buffer,
+  which then sees its clock early; the repair after the tree and sign-off's hold check are the
+  only checks of that (hold +3.3 ps on core-19).
+- Top-32's repair at global routing turns a first route of -67.0 ps into -199.3 ps: the first
+  round's slew step reads -255.2 ps, its setup step recovers to -190.9 ps only (top-31's reached
+  -46.4 ps from -242.8 ps), and its full route lays the writer's write data to the far banks low
+  again (-300.8 ps). The second round's setup step stopped on GRT-0228 with buffer removal in its
+  moves and changed little without it. Its worst paths are nets that the incremental routes laid
+  on the low layers (slot 1's configuration data into ``u_core1``, 223 and 160 ps on two wire
+  buffers). Why the first round's setup step did less on top-32 has not been read. Top-31's worst
+  path after repair, from slot 0's outbound repeater to the router's intake, is met on top-32's
+  tree database with placement parasitics. Its placement's worst path stays inside slot 3's
+  outbound relay (-91.9 ps on top-32).
 - Both levels are far over their planned size; the specified units need more than the plan's
   budget even without their arithmetic (``doc/spec.rst``, measured sizes). Three reductions
   were tried. The chained gather select adds 3,072 kept buffers at the top.

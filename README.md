@@ -10,72 +10,74 @@ estimate, which moves in 64 x 16-pixel tiles over the DMA fabric. `doc/spec.rst`
 specification, `doc/interface.rst` the port-level description and `doc/integration.rst` what the
 chip needs to place and connect the block.
 
-<img src="runs/idf_core18_routed.png" alt="Routed partition idf_core, run core-18" width="480">
+<img src="runs/idf_core19_routed.png" alt="Routed partition idf_core, run core-19" width="480">
 
-*Core-18, the partition on the current RTL, after its final stage (0 router violations). The
-newest routed top, top-25b, has older RTL (`runs/idf_top25b_routed.png`). Top-31, the top on the
-current sources, is placed (`runs/idf_top31_place.png`) and globally routed, not yet routed.*
+*Core-19, the partition on the current RTL, after its final stage (0 router violations, SIGNOFF
+PASS). The newest routed top, top-25b, has older RTL (`runs/idf_top25b_routed.png`). Top-32, the
+top on the current sources, is placed (`runs/idf_top32_place.png`) and globally routed, not yet
+routed.*
 
-Neither level is signed off on the current RTL. The partition `idf_core` (core-18) passes 26 of
-sign-off's checks and misses clocks on 6 register clock pins. The top `idf_top`, and so the
-design, is not signed off: top-31 reached its repair after global routing and has not been
+The partition `idf_core` is signed off on the current RTL: core-19's whole sign-off run, recorded
+at 0798668, is SIGNOFF PASS. The top `idf_top`, and so the design, is not signed off: top-32
+reached -199.3 ps of setup after its repair at global routing (top-31: -108.0 ps) and has not been
 routed. The history, the reasons behind each open item and the known weaknesses are in
 [runs/status.rst](runs/status.rst), and every run in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 The RTL of both levels changed after the last routed top, so the figures come from builds of two
-generations. Core-18 and top-31 have the current RTL: the partition RTL of 6867d5e and the top RTL
-of e583407. Core-18 has the flow of 5a84a4e and the ECO of 589f27d, and its whole sign-off run was
-recorded at 589f27d. Top-31 has the flow of 5a84a4e, was placed on the views of a partition run of
-49968c3's RTL stopped after its scan placement (the same outline and pins), and was continued from
-its tree stage on core-18's tree-stage views (`runs/thirteenth_pass.rst`). The older builds are
-core-12 (partition RTL of c679190, SIGNOFF PASS recorded at 9a27582), top-25b (top RTL of 1d4d93d,
-core-12's views, routed, sign-off's timing groups only) and top-17 (top RTL of eb8f02e, core-9's
-views, whole sign-off run recorded at 22818f5), with their records in `runs/eleventh_pass.rst`,
-`runs/twelfth_pass.rst` and `runs/eighth_pass.rst`. The Commit column names the commits behind
-each figure. The top's sign-off figures rest on the partition's abstract and timing views, and the
-IR figures on the typical-only SRAM models and their power estimates, so those are estimates.
+generations. Core-19 and top-32 have the current RTL: the partition RTL of 6867d5e and the top RTL
+of e583407. Core-19 has the flow of 5abeb62 (it was continued from core-18's placement, whose
+inputs are the same) and the ECO of 589f27d, and its whole sign-off run was recorded at 0798668.
+Top-32 has the floorplan of c6cf6de and the second repair round of 7924eaf, and was placed and
+taken through the tree stage on core-18's tree-stage views (the same outline and pins); top-31 is
+the same netlist with the flow of 5a84a4e (`runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst`).
+The older builds are top-25b (top RTL of 1d4d93d, core-12's views, routed, sign-off's timing
+groups only) and top-17 (top RTL of eb8f02e, core-9's views, whole sign-off run recorded at
+22818f5), with their records in `runs/twelfth_pass.rst` and `runs/eighth_pass.rst`. The Commit
+column names the commits behind each figure. The top's sign-off figures rest on the partition's
+abstract and timing views, and the IR figures on the typical-only SRAM models and their power
+estimates, so those are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition: +5.0 ps at SS (signoff, core-18); top on the current RTL: -108.0 ps after the repair at global routing (flow, top-31, not routed); older top: +5.2 ps at SS after the ECO (signoff timing groups on top-25b), -48.5 ps on top-17 (signoff whole run, missed), -236.5 ps in flat timing of top-17 with core-9 (missed) | core-18, top-31, top-25b, top-17 | 6867d5e, 589f27d; e583407 with the flow of 5a84a4e; 1d4d93d with 45717dc, bf40d68, c0267ab and the trial of 1aece31; eb8f02e and 17ea2c4 (recorded at 22818f5) |
-| Placement slack with scan | within about -46 ps | partition -28.0 ps (core-18); top -130.8 ps (top-31, missed; slot 3's outbound relay, about 310 ps of buffered wire between its ready register and its data registers), older tops -22.5 ps (top-15) to -77.8 ps (top-24) | core-18, top-31, top-15 to top-24 | 6867d5e; e583407; older as in `runs/README.rst` |
-| Sign-off of the partition | SIGNOFF PASS | core-18: SIGNOFF FAIL on clocks only, listed in pending (26 checks pass, 63.9 ps of clock slew at TT on 6 pins); core-12 on older RTL: SIGNOFF PASS, 28 checks | core-18, core-12 | 589f27d (recorded); 16158aa (recorded at 9a27582) |
+| Clock | 926 ps (1.08 GHz) | partition: +5.1 ps at SS (signoff, core-19); top on the current RTL: -199.3 ps after the repair at global routing (flow, top-32, not routed; -67.0 ps on its first global route), -108.0 ps on top-31; older top: +5.2 ps at SS after the ECO (signoff timing groups on top-25b), -48.5 ps on top-17 (signoff whole run, missed), -236.5 ps in flat timing of top-17 with core-9 (missed) | core-19, top-32, top-31, top-25b, top-17 | 6867d5e, 5abeb62, 0798668; e583407 with c6cf6de and 7924eaf; e583407 with the flow of 5a84a4e; 1d4d93d with 45717dc, bf40d68, c0267ab and the trial of 1aece31; eb8f02e and 17ea2c4 (recorded at 22818f5) |
+| Placement slack with scan | within about -46 ps | partition -28.0 ps (core-18, whose placement core-19 continued); top -91.9 ps (top-32, missed; slot 3's outbound relay, its ready register far from its data registers), -130.8 ps (top-31), older tops -22.5 ps (top-15) to -77.8 ps (top-24) | core-18, top-32, top-31, top-15 to top-24 | 6867d5e; e583407 with c6cf6de; e583407; older as in `runs/README.rst` |
+| Sign-off of the partition | SIGNOFF PASS | core-19: SIGNOFF PASS, 27 checks (core-18 before the leaf split: clocks failed, 63.9 ps of clock slew at TT on 6 pins) | core-19, core-18 | 0798668 (recorded); 589f27d (recorded) |
 | Sign-off of the top | SIGNOFF PASS | not run on the current RTL; whole run on top-17: SIGNOFF FAIL only on a stale pending row for DRC, open: slack, clocks, electrical, size, levels; 23 checks pass | top-17 (whole run at 22818f5) | eb8f02e and 17ea2c4 |
-| Hold | SS, TT, FF | partition: +2.3 ps worst over SS, TT and FF (signoff, core-18); top-31: -0.5 ps at FF after the repair at global routing (flow); top-25b: -4.0 ps at SS in shift and -2.0 ps at FF, one endpoint each (signoff timing groups, missed) | core-18, top-31, top-25b | 589f27d; e583407; 1d4d93d as above |
+| Hold | SS, TT, FF | partition: +3.3 ps worst over SS, TT and FF (signoff, core-19); top-32: +5.1 ps at FF after the repair at global routing (flow); top-25b: -4.0 ps at SS in shift and -2.0 ps at FF, one endpoint each (signoff timing groups, missed) | core-19, top-32, top-25b | 0798668; e583407 with 7924eaf; 1d4d93d as above |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels against the partition's budget v1 (top-17 with core-9, `runs/ports_budget_v1.rst`): the configuration inputs up to 323.5 ps over and the ready outputs up to 199.8 ps over, fixed in the top's RTL; budget v2 derived, flat timing on it not run (open) | top-17, core-12 | b25d772 (table); fb20720 (v2); e0391a5, 1d4d93d (top RTL) |
-| Scan chains | at most 1,200 flops, scan on the south edge | partition 12 of up to 1,177, shifted through in simulation on core-18's final netlist; top-31 11 of its own of up to 1,171 flops for 12,871 flops, all 119 scan pins on the south edge (floorplan check of the placed top); the partition chains were last shifted through the top on top-17's final netlist | core-18, top-31, top-17 | 589f27d; e583407 with f0decaa; eb8f02e |
-| SLVT share | at most 25% | partition 8.8% (own clock report on sign-off's extraction of core-18), top 1.6% (top-17) | core-18, top-17 | 589f27d; eb8f02e |
-| Clock slew | 60 ps at TT | partition 63.9 ps on 6 of 14,114 pins (signoff, core-18, missed: one word buffer leaf over 78 um); top 45.5 ps, port register skew 22.5 ps at SS (signoff timing groups on top-25b) | core-18, top-25b | 589f27d; 1d4d93d as above |
-| Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 61.4% of the core in cells after routing | core-18 | 6867d5e |
-| Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 44.9% at floorplan, 10.4 um between slots (floorplan check of top-31) | top-31 | e583407 with the flow of 5a84a4e |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff, core-18); top within its limit at the 888 bump points (top-17, an estimate on the typical-only SRAM models) | core-18, top-17 | 589f27d; eb8f02e |
+| Scan chains | at most 1,200 flops, scan on the south edge | partition 12 of up to 1,177, shifted through in simulation on core-19's final netlist; top-32 11 of its own of up to 1,171 flops for 12,871 flops, all 119 scan pins on the south edge (floorplan check of the placed top); the partition chains were last shifted through the top on top-17's final netlist | core-19, top-32, top-17 | 5abeb62; e583407 with f0decaa and c6cf6de; eb8f02e |
+| SLVT share | at most 25% | partition 10.0% (own clock report on sign-off's extraction of core-19), top 1.6% (top-17) | core-19, top-17 | 5abeb62; eb8f02e |
+| Clock slew | 60 ps at TT | partition 44.4 ps, 0 of 14,114 pins over (signoff, core-19); top 45.5 ps, port register skew 22.5 ps at SS (signoff timing groups on top-25b) | core-19, top-25b | 0798668; 1d4d93d as above |
+| Partition outline | near 3:2, 54% | 210.8 x 138.2 um die, 208.7 x 136.1 um core, 61.6% of the core in cells after routing | core-19 | 6867d5e, 5abeb62 |
+| Top outline | about 3:2, channels at most 12 um | 713.7 x 475.2 um die, 44.9% at floorplan, 10.4 um between slots (floorplan check of top-32) | top-32 | e583407 with the floorplan of c6cf6de |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.18% fed at its M6 pins (signoff, core-19); top within its limit at the 888 bump points (top-17, an estimate on the typical-only SRAM models) | core-19, top-17 | 0798668; eb8f02e |
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench | eb8f02e |
-| Throughput | 127.5 candidates per kcycle at three lanes (170 x 3/4) | 128.88 | bench, workload run (signoff's bench check in core-18's sign-off run) | 6867d5e |
-| Cells | about 120,000 in all | 102,961 per partition and 68,917 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows; 115,130 routed in the partition | core-18, top-31 | 6867d5e; e583407 |
-| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (CI on a clean clone of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-18's sign-off run) | CI, core-18 | 5a84a4e; 589f27d |
+| Throughput | 127.5 candidates per kcycle at three lanes (170 x 3/4) | 128.88 | bench, workload run (signoff's bench check in core-19's sign-off run) | 6867d5e |
+| Cells | about 120,000 in all | 102,961 per partition and 68,917 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows; 115,603 routed in the partition, 113,171 at the top's first global route | core-19, top-32 | 6867d5e; e583407 |
+| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (CI on a clean clone of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-19's sign-off run) | CI, core-19 | 5a84a4e; 0798668 |
 | Coverage | 90% of lines and branches | 99.64% of lines, 98.83% of branches | CI on a clean clone of 5a84a4e | 5a84a4e |
 
 ## Closed and open
 
 Closed on the current RTL:
 
-- 26 of the partition's sign-off checks in core-18's whole run, among them slack (setup +5.0 ps
-  at SS, hold +2.3 ps), electrical, size, DRC, LVS, equivalence, IR drop, the bench, gate
-  simulation, mutants and coverage, and the lock in the project's folder;
+- the partition's sign-off: core-19's whole run, recorded at 0798668, is SIGNOFF PASS with 27
+  checks (setup +5.1 ps at SS, hold +3.3 ps, clock slew 44.4 ps at TT, DRC, LVS, equivalence, IR
+  drop, the bench, gate simulation, mutants and coverage), and the lock passes in the project's
+  folder;
 - the floorplan checks of the final partition and the placed top, with every top scan pin on the
-  south edge, and the partition's scan shift and four-state reset simulations;
+  south edge, and the partition's scan shift and four-state reset simulations (core-19);
 - the bench's frame cuts on both pixel streams (`key_cut`, `new_cut`) and tiles at any inbound
   rate (`slow_tiles`), the throughput target at three lanes and the gather latency.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
-- `idf_core:clocks`: 63.9 ps of clock slew at TT on 6 pins of one word buffer leaf (core-18);
-  the ECO's Vt swaps cannot go further, and the leaf's cluster must be cut at the tree stage;
-- the top on the current RTL: top-31 is at -108.0 ps of setup after its repair at global routing
-  and has not been routed, so it has no sign-off run; the rows `idf_top:slack`,
-  `idf_top:electrical` and `idf_top:levels` give top-25b's figures on older RTL and views;
+- the top on the current RTL: top-32 is at -199.3 ps of setup after its repair at global routing
+  (-67.0 ps on its first route; top-31 -108.0 ps) and has not been routed, so it has no sign-off
+  run; the rows `idf_top:slack`, `idf_top:electrical` and `idf_top:levels` give top-25b's figures
+  on older RTL and views, with top-32's;
 - flat timing across both levels has not run on budget version 2, and the release run (`make
   signoff` from a clean clone) has not been made.
 
