@@ -130,6 +130,39 @@ top-32 is not routed: the worst paths are nets that the repair's incremental rou
 low layers (the configuration data of slot 1 into ``u_core1``, slot 1's inbound valid), not the
 intake.
 
+Top-32's global routes after the second round, read in an OpenROAD session of its own on the
+flow's SDC and global-route parasitics (not a flow stage), fail at 186 endpoints (TNS -6.93 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ps)
+   * - slot 1's configuration data registers to ``u_core1``'s ``cfg_data``
+     - 2
+     - -199.3
+   * - slot 1's inbound repeater, its valid register to its own registers
+     - 41
+     - -94.8
+   * - ``dma_out_ready`` to the output data registers
+     - 120
+     - -73.8
+   * - slot 0's inbound repeater, read pointer to ``u_core0``'s ``tile_in_data``
+     - 3
+     - -51.1
+   * - ``dma_in_data`` to the inbound port's registers
+     - 7
+     - -39.2
+   * - others (slot 3's configuration data, bank read data, slot 3's outbound relay)
+     - 13
+     - -12.5 and better
+
+The first round's setup step had already stopped on ``u_core1/cfg_data[0]`` (-188.1 ps, 2
+endpoints left), whereas top-31's ended on 35 endpoints at -46.2 ps. The ready path of
+``dma_out_ready`` runs through a hold buffer that the tree stage's repair put on its enable net
+(120 ps on a fanout of 8 at the tree stage), which top-31 did not have.
+
 Left open
 ---------
 
