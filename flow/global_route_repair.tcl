@@ -224,6 +224,28 @@ proc release_held {} {
   }
 }
 
+# The end of a step's incremental route at the top, on the repair layers
+set repair_min_layer M4
+proc end_repair_route {report} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $::repair_min_layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] <= 0} {
+    error "repair layer $::repair_min_layer is no routing layer"
+  }
+  set own_min [$block getMinRoutingLayer]
+  set repair_min [$tech_layer getRoutingLevel]
+  if {$repair_min <= $own_min || $repair_min > [$block getMaxRoutingLayer]} {
+    error "repair layer $::repair_min_layer lies outside the signal layers above level $own_min"
+  }
+  $block setMinRoutingLayer $repair_min
+  set failed [catch {global_route -end_incremental -congestion_report_file $report} message]
+  $block setMinRoutingLayer $own_min
+  if {$failed} {
+    error $message
+  }
+  puts "Incremental route on [$tech_layer getName] and above, signal layers back from level $own_min"
+}
+
 if {$design ne "idf_top"} {
   global_route -start_incremental
   repair_slew
@@ -238,9 +260,17 @@ if {$design ne "idf_top"} {
   # Repair rounds
   # global_route sets the router's resistance-aware mode from its own flags at every call, so the
   # incremental routes of a repair lay its new nets by the plain layer assignment (on top-23 the
-  # slew step's buffers round slot 2 went onto M2 and M3, and setup went from -149.7 to -436.1 ps).
+  # slew step's buffers round slot 2 went onto M2 and M3, and setup went from -149.7 to -436.1 ps;
+  # on top-33 the first round's slew step went from -58.0 to -229.5 ps, and its setup step, whose
+  # own timer had ended at -114.0 ps, read -187.0 ps once its nets were routed).
   # A resistance-aware incremental route stopped on GRT-0183 (heap underflow in the 3D maze
   # routing) at the slew step's first net, as in top-19.
+  # So each step's incremental route lays the nets that the step made or changed on M4 and above
+  # (M4 and M5 have 20 and 19 ohm per um against 46 and 36 on M2 and M3): the router takes a
+  # net's lowest layer from the block's setting when it adds the net, and the incremental route
+  # adds only those nets, while every other net keeps its route. The resizer's own estimate of a
+  # new net (32 ohm per um) then lies above what the route gives, not below it. The setting goes
+  # back to the block's own range after each incremental route.
   # The rounds route incrementally only. A full resistance-aware route after the first round, in
   # the flow until top-32, picks its nets by their slack when it starts, so the nets that the
   # first route had laid high, and that met timing because of it, went back to the low layers:
@@ -254,7 +284,7 @@ if {$design ne "idf_top"} {
     repair_$step
     detailed_placement -max_displacement $max_displacement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_$repair_round.rpt
+    end_repair_route $out_dir/reports/congestion_repair_${repair_round}_$step.rpt
     estimate_parasitics -global_routing
     puts "Round $repair_round $step: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
       hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
