@@ -986,6 +986,28 @@ if {$design eq "idf_top"} {
   estimate_parasitics -placement
 }
 
+# Regions released, at the top
+# The regions have served placement and the margins' trees. The legalizer keeps every cell that
+# joins no region out of them, so the repairs' buffers from here on would stand outside the
+# margins and channels: on top-34 the first repair round's slew step put 613 of its 2,399 buffers
+# more than 20 um off the box of their driver and loads (32 mm in all), most of them on the west
+# edge of u_core0 and u_core2, the nearest place that no region or macro held.
+if {$design eq "idf_top"} {
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group ne "NULL"} {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  if {[llength [$block getRegions]] > 0} {
+    error "regions left after the tree stage"
+  }
+}
+
 # Reports
 set report $out_dir/reports/cts.txt
 report_clock_skew > $report

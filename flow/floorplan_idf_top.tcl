@@ -147,7 +147,56 @@ proc absorb_fanin {group members frontier levels} {
   return $absorbed
 }
 
-proc hold_in_region {name box patterns {more_boxes {}}} {
+# The gates behind a region's flops join it, level by level, wherever every input of a gate is
+# driven from the region. The east slots' configuration registers have only QN, and top-34's
+# placer left the inverter behind each of them outside the channel region (the legalizer keeps
+# other cells out of a region): slot 3's path from config_data[19] ran 72 um down to the south
+# margin and back to u_core3/cfg_data[19] over 12 buffers there, -83.3 ps after the repair rounds.
+proc absorb_fanout {group members frontier levels} {
+  set absorbed 0
+  for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [dict exists $members [$gate getName]] || [[$gate getMaster] isBlock] || \
+              [is_register $gate] || [$gate getGroup] ne "NULL"} {
+            continue
+          }
+          set inside 1
+          foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            foreach source [[$input getNet] getITerms] {
+              if {[$source isOutputSignal] && ![dict exists $members [[$source getInst] getName]]} {
+                set inside 0
+              }
+            }
+            if {[llength [[$input getNet] getBTerms]] > 0} {
+              set inside 0
+            }
+          }
+          if {$inside} {
+            $group addInst $gate
+            dict set members [$gate getName] 1
+            lappend next $gate
+            incr absorbed
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $absorbed
+}
+
+proc hold_in_region {name box patterns {more_boxes {}} {fanout_levels 0}} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
   foreach each [concat [list $box] $more_boxes] {
@@ -172,7 +221,9 @@ proc hold_in_region {name box patterns {more_boxes {}}} {
     }
   }
   set gates [absorb_fanin $group $members $flops 6]
-  puts [format "Region %-12s %4d flops and %4d gates in %.1f %.1f %.1f %.1f" $name $count $gates {*}$box]
+  set behind [absorb_fanout $group $members $flops $fanout_levels]
+  puts [format "Region %-12s %4d flops, %4d gates before and %4d behind them in %.1f %.1f %.1f %.1f" \
+    $name $count $gates $behind {*}$box]
   if {$count == 0} {
     error "region $name holds no flop"
   }
@@ -237,7 +288,7 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
     # pin it needed hold buffers (top-33's tree stage put four HB2 cells on it, which the
     # legalizer moved out of the region, and the path then missed setup by 63.3 ps).
     hold_in_region config_slot$slot $channel_box [list "g_slot\\\[$slot\\\].config_valid*" \
-      "g_slot\\\[$slot\\\].config_address*" "g_slot\\\[$slot\\\].config_data*"] [list $margin_box]
+      "g_slot\\\[$slot\\\].config_address*" "g_slot\\\[$slot\\\].config_data*"] [list $margin_box] 1
   }
 }
 

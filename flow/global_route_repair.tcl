@@ -224,26 +224,35 @@ proc release_held {} {
   }
 }
 
-# The end of a step's incremental route at the top, on the repair layers
+# A step's incremental route at the top, on the repair layers
+# The block's lowest signal layer is raised before the incremental route starts and set back when
+# it ends. Raised only before the end, the setting reached part of the nets: on top-34 the
+# first round's slew step still laid 155 um of a new net on M2, and on core-21's first route a
+# forced slew repair laid its new nets on M2 to M6 that way, and on M4 to M6 alone with the
+# setting raised before the start.
 set repair_min_layer M4
-proc end_repair_route {report} {
+proc start_repair_route {} {
   set block [ord::get_db_block]
   set tech_layer [[ord::get_db_tech] findLayer $::repair_min_layer]
   if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] <= 0} {
     error "repair layer $::repair_min_layer is no routing layer"
   }
-  set own_min [$block getMinRoutingLayer]
+  set ::own_min_layer [$block getMinRoutingLayer]
   set repair_min [$tech_layer getRoutingLevel]
-  if {$repair_min <= $own_min || $repair_min > [$block getMaxRoutingLayer]} {
-    error "repair layer $::repair_min_layer lies outside the signal layers above level $own_min"
+  if {$repair_min <= $::own_min_layer || $repair_min > [$block getMaxRoutingLayer]} {
+    error "repair layer $::repair_min_layer lies outside the signal layers above level $::own_min_layer"
   }
   $block setMinRoutingLayer $repair_min
+  global_route -start_incremental
+}
+proc end_repair_route {report} {
+  set block [ord::get_db_block]
   set failed [catch {global_route -end_incremental -congestion_report_file $report} message]
-  $block setMinRoutingLayer $own_min
+  $block setMinRoutingLayer $::own_min_layer
   if {$failed} {
     error $message
   }
-  puts "Incremental route on [$tech_layer getName] and above, signal layers back from level $own_min"
+  puts "Incremental route on $::repair_min_layer and above, signal layers back from level $::own_min_layer"
 }
 
 if {$design ne "idf_top"} {
@@ -267,10 +276,9 @@ if {$design ne "idf_top"} {
   # routing) at the slew step's first net, as in top-19.
   # So each step's incremental route lays the nets that the step made or changed on M4 and above
   # (M4 and M5 have 20 and 19 ohm per um against 46 and 36 on M2 and M3): the router takes a
-  # net's lowest layer from the block's setting when it adds the net, and the incremental route
-  # adds only those nets, while every other net keeps its route. The resizer's own estimate of a
-  # new net (32 ohm per um) then lies above what the route gives, not below it. The setting goes
-  # back to the block's own range after each incremental route.
+  # net's lowest layer from the block's setting, and the incremental route routes only those
+  # nets, while every other net keeps its route. The setting goes back to the block's own range
+  # after each incremental route (start_repair_route and end_repair_route above).
   # The rounds route incrementally only. A full resistance-aware route after the first round, in
   # the flow until top-32, picks its nets by their slack when it starts, so the nets that the
   # first route had laid high, and that met timing because of it, went back to the low layers:
@@ -280,7 +288,7 @@ if {$design ne "idf_top"} {
   # stopped at its first move on GRT-0228 (an edge usage of 65535 against 3300). Each round is a
   # session of its own.
   foreach step {slew setup hold} {
-    global_route -start_incremental
+    start_repair_route
     repair_$step
     detailed_placement -max_displacement $max_displacement
     check_placement -verbose

@@ -16,6 +16,24 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The east slots' configuration regions serve global placement only
+# They hold the registers and the inverters behind them beside the partitions' cfg pins. Kept, they
+# would keep every later cell out of the slot channel, since the legalizer keeps other cells out of
+# a region: on top-34 the tree builder's leaf for slot 3's registers stood outside it (117 ps of
+# clock slew at their clock pins at SS) and the repairs' buffers on their paths stood in the south
+# margin.
+foreach region [expr {$design eq "idf_top" ? [$block getRegions] : {}}] {
+  if {[string match config_slot* [$region getName]]} {
+    set group [$block findGroup [$region getName]]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    puts "Region [$region getName] released after global placement"
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Repair at the slow corner
 estimate_parasitics -placement
 # test_mode is constant in both modes of the flow's SDC, so a repair would skip the nets that it
