@@ -16,8 +16,7 @@ YOSYS := yosys
 OPENROAD := openroad -threads $(NUM_THREADS) -no_init -exit
 
 # Detailed routing may take its own thread count, since it is the longest stage and the top's
-# takes over three hours at 6 threads (top-16: 1 h 12 min for its first of several passes). Its
-# result repeats at a fixed count, which its stamp holds.
+# takes over three hours at 6 threads. Its result repeats at a fixed count, which its stamp holds.
 ROUTE_THREADS ?= $(NUM_THREADS)
 THREADS_5_3_route = $(ROUTE_THREADS)
 OPENROAD_5_3_route = openroad -threads $(ROUTE_THREADS) -no_init -exit
@@ -28,8 +27,8 @@ CORE := build/idf_core
 TOP := build/idf_top
 
 # RTL file lists
-# design.json and designs/idf_core.json name the files once they exist. Until then every file
-# in rtl/ is read, the package first, and the elaborator keeps what the top needs.
+# design.json and designs/idf_core.json name the files where they exist. Otherwise every file in
+# rtl/ is read, the package first, and the elaborator keeps what the top needs.
 json_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 RTL_ALL := rtl/idf_pkg.sv $(filter-out rtl/idf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CORE_RTL ?= $(if $(wildcard designs/idf_core.json),$(call json_files,designs/idf_core.json),$(RTL_ALL))
@@ -270,8 +269,8 @@ power-sources: $(TOP)/reports/ir.txt
 # Sign-off: every level to GDS, signoff on the partition and then the top, then our own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CORNERS := slow fast typical
-# The clock reports read sign-off's extraction, since the flow's own read the top's insertion at
-# 484 ps at SS where sign-off's gave about 800 (top-12, midway between early and late).
+# The clock reports read sign-off's extraction, since the flow's own reads the top's clock
+# insertion far short of it.
 SPEF_NAME_slow := SS
 SPEF_NAME_fast := FF
 SPEF_NAME_typical := TT
@@ -316,7 +315,7 @@ $(eval $(call level_checks,$(TOP),idf_top,$(CORE)/reports/chains.txt,$(TOP_SCAN)
 # The flow part takes the partition through placement with its checks and synthesizes the top.
 # signoff then holds the bench and each level's constraints to the limits. The bench items, the
 # partition's flow, the top's synthesis and the hand-off checker's own test do not depend on each
-# other, so they run side by side: in series the mutants alone took 459 s of a 1,291 s run.
+# other, so they run side by side.
 ci-flow: core-check floorplan-check-test top-synth
 
 ci-rtl:

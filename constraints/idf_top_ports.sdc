@@ -24,8 +24,7 @@ set control_inputs [get_ports {rst_n test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 480 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# The layout flow leaves scan_en free and sets its delay by flow_scan_enable_delay,
-# since the enable only changes while the clock runs at the shift period.
+# Scan enable
 set scan_enable_delay [expr {[info exists flow_scan_enable_delay] ? $flow_scan_enable_delay : 480}]
 set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -15,9 +15,9 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 
 # Clock buffers
-# The top's tree spans 700 um and took about 870 ps at SS in RVT. The port budgets count from the
-# registers' mean late arrival, and under the 5% derates a capturing port register saw its clock
-# about 100 ps before that. LVT buffers took the mean to about 720 ps.
+# The top's tree spans 700 um and takes about 870 ps at SS in RVT. The port budgets count from the
+# registers' mean late arrival, and under the 5% derates a capturing port register sees its clock
+# about 100 ps before that, so the top's tree is built of LVT buffers, which cut its delay.
 set clock_vt [expr {$design eq "idf_top" ? "L" : "R"}]
 set clock_buffers [lmap name $clock_buffers {regsub {_R$} $name _$clock_vt}]
 
@@ -40,9 +40,9 @@ foreach inst [$block getInsts] {
 puts "Clock pins held off the tree: [llength $held_pins]"
 
 # Partition clock pins off the tree too
-# The tree builder gave the four partitions one unbuffered leaf net across the top (545 um of
-# wire to each pin on average in run top-8), which arrived 730 ps later on global routing than
-# on its estimate. Each partition is fed later by a buffered branch of its own.
+# The tree builder would give the four partitions one unbuffered leaf net across the top, which
+# arrives far later on the global routes than on its estimate. Each partition is fed later by a
+# buffered branch of its own.
 set held_slots {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "idf_core"} {
@@ -53,12 +53,12 @@ foreach inst [$block getInsts] {
 }
 
 # Margin registers off the tree
-# The tile repeaters stand in the margins behind the partitions, and the tree builder fed them
-# across the partitions: on sign-off's extraction of top-12 they were clocked up to 330 ps after
-# the band's registers. Each margin gets a tree of its own below.
+# The tile repeaters stand in the margins behind the partitions, and the tree builder would feed
+# them across the partitions, far later than the band's registers. Each margin gets a tree of its
+# own below.
 # The inbound relay's data registers for the east slots stand in the margins of slots 0 and 2
-# and join those margins' trees. On the register tree, slot 3's register was clocked 215 ps after
-# slot 3's margin on top-16's global routes.
+# and join those margins' trees, since the register tree clocks them well after the margins that
+# they feed.
 set margin_of [dict create relays_in1 tile_slot0 relays_in3 tile_slot2]
 set held_margins [dict create]
 set margin_regions {}
@@ -87,16 +87,16 @@ foreach region [$block getRegions] {
 puts "Margin registers held off the tree: [join [lmap {name sinks} $held_margins {list $name [llength $sinks]}]]"
 
 # Leaf clusters span at most 20 um, less than a 256x64 macro's 16.7 um width plus the flops on
-# either side: in run core-4 a 40 um cluster took 9 flops across a macro, and its wire over the
-# macro gave them 88 ps of clock slew at TT against the specification's 60.
+# either side, so that no cluster takes flops across a macro, whose wire over it would give them
+# more clock slew at TT than the specification's 60 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$clock_vt -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -dont_use_dummy_load
 
 # Buffer at the clock port
-# The tree's roots stand near the middle of their sinks, so the port would drive a long wire.
-# In run core-5 that wire gave the partition's clock pin 17.5 fF in sign-off's extraction, and the
-# top drove it with a 450 ps slew. A buffer beside the port takes the wire.
+# The tree's roots stand near the middle of their sinks, so the port would drive a long wire, which
+# loads the partition's clock pin and slows the top's clock edge there. A buffer beside the port
+# takes the wire.
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
@@ -125,10 +125,9 @@ puts [format "Clock port buffer at %.1f %.1f um" [expr {double($port_x) / $dbu}]
 # view's min and max clock tree paths). The branch starts at the output of the register tree's
 # buffer whose arrival, plus the branch's delay, comes nearest that time. The far slots lie up to
 # 750 um from the clock port, so a branch takes a buffer every 90 um at most, which the tree's
-# layers (M4 to M7) carry within the clock slew limit. On sign-off's extraction of top-17 a branch
-# stage took 27 ps plus 0.0042 ps for each um squared of its segment (26.9 ps for 21 um, 57 ps for
-# 88 um), where the earlier model of 30 ps a buffer and 0.4 ps a um had slot 3's margin 168 ps late
-# and slot 1's partition pin 41 ps late. An early tap may take more buffers than the distance needs.
+# layers (M4 to M7) carry within the clock slew limit. A branch stage is taken as 27 ps plus
+# 0.0042 ps for each um squared of its segment, as read on sign-off's extraction (26.9 ps for
+# 21 um, 57 ps for 88 um). An early tap may take more buffers than the distance needs.
 if {[llength $held_slots] > 0} {
   set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
   set stage_ps 27.0
@@ -179,8 +178,8 @@ if {[llength $held_slots] > 0} {
   }
 
   # The registers' mean arrival, the partition pins' target and the taps with their arrivals
-  # The tree is legalized first, since that moved its buffers by up to 87 um and its arrivals by
-  # about 70 ps in the runs before.
+  # The tree is legalized first, since legalization can move its buffers by up to 87 um and their
+  # arrivals by about 70 ps.
   proc measure_tree {} {
     global max_displacement mean_arrival target taps port_taps port_buffer block insertion_min insertion_max
     global root_delays
@@ -222,12 +221,10 @@ if {[llength $held_slots] > 0} {
 
     # Branches start at the port buffer or at the end of the register tree's root delay (below)
     # where they can. The register tree's upper buffers read 80 to 93 ps later on sign-off's
-    # extraction of top-17 than here, because the repair after the tree buffers the long root net
-    # to them. A branch that shares the root delay with the registers shares its corners too: from
-    # the port buffer, slot 2's margin tree of 24 BUFx12 stages met the mean at SS but reached a
-    # register of slot 3's far relay at 427.5 ps at FF, against 549.7 ps for its register tree
-    # neighbour, whose path runs more through wire (a hold miss of 58 ps that the repair after the
-    # tree met with four HB2 cells, leaving -79.6 ps of setup at SS).
+    # extraction than here, because the repair after the tree buffers the long root net to them.
+    # A branch that shares the root delay with the registers shares its corners too. A long chain
+    # of buffers from the port buffer alone gains more at FF than the register tree, whose paths
+    # run more through wire, and its registers then miss hold against their neighbours.
     set port_taps {}
     foreach tap $taps {
       set name [[lindex $tap 0] getName]
@@ -262,13 +259,12 @@ if {[llength $held_slots] > 0} {
 
   # Delay at the register tree's root
   # The north partitions' pins lie about 500 um from the clock port at the south edge, and a
-  # branch of BUFx12 stages from the port buffer reaches them at 365 and 388 ps at the earliest,
-  # against a target of 235.5 ps (top-18: register mean 632.1 ps, partition insertion 350.0 to
-  # 443.3 ps), so their registers were clocked 130 to 150 ps after the top's. The port budgets
-  # count from the registers' mean arrival (at_mean_arrival), so the register tree can start later
-  # instead: delay buffers between the port buffer and the register tree's root bring the mean
-  # to the latest partition's pin plus the partition's insertion. The margin trees and the other
-  # partitions' branches then aim at the later mean.
+  # branch of BUFx12 stages from the port buffer reaches them well after their target, so their
+  # registers would be clocked after the top's. The port budgets count from the registers' mean
+  # arrival (at_mean_arrival), so the register tree starts later instead. Delay buffers between
+  # the port buffer and the register tree's root bring the mean to the latest partition's pin
+  # plus the partition's insertion. The margin trees and the other partitions' branches then aim
+  # at the later mean.
   set root_delays 0
   measure_tree
   set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
@@ -508,9 +504,9 @@ dict for {region sinks} $held_margins {
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf buffer of the register tree, so that it is clocked with the registers. A pin
-# hung straight on a leaf net came out 75 ps late and slowed that leaf's registers too. A
-# BUFx12 drives the 25 fF clock pin in about 50 ps at the slow corner, like a leaf buffer.
+# nearest leaf buffer of the register tree, so that it is clocked with the registers. A pin hung
+# straight on a leaf net is clocked late and slows that leaf's registers too. A BUFx12 drives the
+# 25 fF clock pin in about 50 ps at the slow corner, like a leaf buffer.
 set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -577,16 +573,13 @@ foreach entry $held_pins {
 global_connect
 
 # Long leaves split
-# The tree builder's sink clustering does not hold its diameter limit on every net: in run core-18
-# four leaves of the word buffer's entry clocks (clock gates of 256 registers, clustered by 24)
-# spanned 66 to 78 um along x already after this stage, and one left 6 registers at 63.9 ps of
-# clock slew at TT in sign-off, against the specification's 60, after the ECO had taken its buffer
-# to SLVT. A leaf (a buffer that drives register clock pins only) whose registers' pins span more
-# than 40 um in x plus y is cut along its longer side into groups that span at most 24 um each.
-# The driver keeps the first group and a buffer of its own kind, fed from the driver's input net,
-# takes each other group, so every register keeps its depth in the tree. Each buffer stands on
-# the register of its group nearest the group's centre, off any macro; the legalization below
-# puts it on a site.
+# The tree builder's sink clustering does not hold its diameter limit on every net, and a long
+# leaf gives its far registers more clock slew at TT than the specification's 60 ps. A leaf (a
+# buffer that drives register clock pins only) whose registers' pins span more than 40 um in x
+# plus y is cut along its longer side into groups that span at most 24 um each. The driver keeps
+# the first group and a buffer of its own kind, fed from the driver's input net, takes each other
+# group, so every register keeps its depth in the tree. Each buffer stands on the register of its
+# group nearest the group's centre, and the legalization below puts it on a site.
 set split_span_um 40.0
 set split_group_um 24.0
 set split_index 0
@@ -676,15 +669,12 @@ foreach line $split_leaves {
 
 # Leaf buffers beside their registers
 # The tree builder puts the buffers of a small tree, such as a clock gate's, at the points of its
-# H-tree, and a buffer there may stand across a macro from the registers that it drives. On
-# core-11 the leaves of one fusion stage gate stood 23 to 29 um from their registers' centre, west
-# of the 256x64 macro u_tile.u_depth1 with the registers east of it, and the wire round the macro
-# gave 7 registers 64.2 ps of clock slew at TT against the specification's 60 (sign-off run of
-# core-11b); 11 of the 650 leaves stood more than 20 um from their registers. A leaf buffer of the
-# tree builder (its name is clkbuf_ and two numbers) that stands more than 10 um from the centre of
-# its registers moves to that centre, unless the centre lies on a macro; its input net, whose
-# loads are buffers only, takes the distance on the tree's layers. The legalization below puts it
-# on a site.
+# H-tree, and a buffer there may stand across a macro from the registers that it drives, whose
+# wire round the macro then gives them more clock slew at TT than the specification's 60 ps. A
+# leaf buffer of the tree builder (its name is clkbuf_ and two numbers) that stands more than
+# 10 um from the centre of its registers moves to that centre, unless the centre lies on a macro.
+# Its input net, whose loads are buffers only, takes the distance on the tree's layers. The
+# legalization below puts it on a site.
 set leaf_move_um 10.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -759,13 +749,12 @@ estimate_parasitics -placement
 
 # Port registers at the mean arrival
 # The port budgets count from the registers' mean arrival, so a leaf buffer that clocks a port
-# register more than 15 ps before it gets a delay buffer ahead of it for each 30 ps. In the RVT
-# tree, 49 of the 60 port leaves were that early. Port registers more than 30 ps after the mean
-# move to a leaf buffer of their own, fed from the net that feeds a nearby leaf whose registers
-# are clocked nearest the mean (on sign-off's extraction of top-12, the reset's first retiming
-# register was 162 ps late). The reset, the scan enable and the test mode reach every register
-# through logic, so they are not traced as paths: the reset's port registers are the registers
-# whose data pin the reset net reaches through buffers alone.
+# register more than 15 ps before it gets a delay buffer ahead of it for each 30 ps. Port
+# registers more than 30 ps after the mean move to a leaf buffer of their own, fed from the net
+# that feeds a nearby leaf whose registers are clocked nearest the mean. The reset, the scan
+# enable and the test mode reach every register through logic, so they are not traced as paths.
+# The reset's port registers are the registers whose data pin the reset net reaches through
+# buffers alone.
 if {$design eq "idf_top"} {
   set register_arrivals [dict create]
   set db_arrivals [dict create]
@@ -854,7 +843,7 @@ if {$design eq "idf_top"} {
   # Late port registers onto leaves of their own
   # The late port registers of one leaf move together to a new leaf buffer at their centre. Its
   # arrival is taken as that of the leaf whose input net feeds it, plus 0.4 ps per um from that
-  # leaf to the centre (the branch model above).
+  # leaf to the centre.
   set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
   set late_groups [dict create]
   foreach inst $port_registers {
@@ -988,10 +977,8 @@ if {$design eq "idf_top"} {
 
 # Regions released, at the top
 # The regions have served placement and the margins' trees. The legalizer keeps every cell that
-# joins no region out of them, so the repairs' buffers from here on would stand outside the
-# margins and channels: on top-34 the first repair round's slew step put 613 of its 2,399 buffers
-# more than 20 um off the box of their driver and loads (32 mm in all), most of them on the west
-# edge of u_core0 and u_core2, the nearest place that no region or macro held.
+# joins no region out of them, so with the regions kept, the repairs' buffers from here on would
+# stand outside the margins and channels, far from their drivers and loads.
 if {$design eq "idf_top"} {
   foreach region [$block getRegions] {
     set group [$block findGroup [$region getName]]

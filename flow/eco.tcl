@@ -1,8 +1,8 @@
 # Engineering change on the routed database, judged on sign-off's extraction of it
 # Only Vt is swapped. The cells of the three flavours share their layout, so the routing stays as
-# it is. Rebuffering a routed net stopped on its incremental global route (RSZ-0074), and the
-# incremental detailed route after new delay cells stopped again and again on pins that had lost
-# their access points (DRT-1231), also on nets the change had not touched.
+# it is. Rebuffering a routed net stops on its incremental global route (RSZ-0074), and new delay
+# cells leave pins without access points for the incremental detailed route (DRT-1231), also on
+# nets that the change did not touch.
 source [file dirname [info script]]/platform.tcl
 
 set design $::env(DESIGN)
@@ -18,9 +18,7 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/layers_$design.tcl
 set_dont_use $dont_use_cells
 
-# Parasitics
-# The flow's own extraction read core-4 75 ps better than sign-off, whose SPEF gave its figure
-# exactly in sta, so the change is judged on sign-off's extraction of this database.
+# Sign-off's extraction at both corners
 foreach {corner name} {slow SS fast FF} {
   set spef $spef_dir/$name.spef
   if {![file isfile $spef]} {
@@ -51,17 +49,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Clock slew
-# Sign-off holds the slew at every register clock pin at the typical corner to 60 ps. A clock
-# gate's small tree can spread one leaf's sinks far (core-8: a BUFx8 leaf of a word buffer entry
-# drove 24 registers up to 59 um away, 61.8 ps at TT and 78.4 ps at SS on sign-off's extraction).
-# The driver of each clock pin over 56 ps at the slow corner goes to the next faster flavour,
-# before the data paths are judged against the new clock arrivals. A slew at TT never exceeds the
-# one at SS, so this covers the 60 ps limit with 4 ps to spare also on a leaf whose slew is set by
-# its wire, where the two corners nearly agree (core-11: a BUFx12 leaf over 29 um of a fusion stage
-# gate read 64.2 ps at TT, and the earlier threshold of 66 ps at SS had left it).
-# One flavour was not always enough: on core-18 a BUFx8 leaf of a word buffer entry over 25
-# registers still read 66.5 ps at TT as LVT, so the step repeats on the new slews until no driver
-# is over or none has a faster flavour left.
+# Sign-off holds the slew at every register clock pin at the typical corner to 60 ps, and a clock
+# gate's small tree can spread one leaf's sinks far. The driver of each clock pin over 56 ps at
+# the slow corner goes to the next faster flavour, before the data paths are judged against the
+# new clock arrivals. A slew at TT never exceeds the one at SS, so this covers the 60 ps limit
+# with 4 ps to spare also on a leaf whose slew is set by its wire, where the two corners nearly
+# agree. One flavour may not be enough, so the step repeats on the new slews while a driver is
+# over and has a faster flavour left.
 set clock_swaps 0
 set clock_drivers [dict create]
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -97,8 +91,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts "Clock slew: [dict size $clock_drivers] drivers of clock pins over 56 ps at the slow corner, $clock_swaps moved to a faster flavour"
 
 # Setup
-# The Vt swap takes a plain buffer for a faster delay cell (HB2xp67 to BUFx2 on top-12), which
-# would change a cell's footprint on the routed database, so the delay cells are held meanwhile.
+# The Vt swap may take a plain buffer for a faster delay cell (HB2xp67 to BUFx2), which would
+# change a cell's footprint on the routed database, so the delay cells are held meanwhile.
 set delay_insts {}
 foreach inst [$block getInsts] {
   if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
@@ -113,8 +107,7 @@ foreach inst $delay_insts {
 
 # Slew
 # The driver of every pin over its slew limit goes to SLVT, whose stronger output mends a net that
-# is only slightly overloaded (core-5: an SDFHx1 into the configuration fanout, 333 ps against
-# 320, read 233 ps as SLVT). The hold step below takes back what that costs hold.
+# is only slightly overloaded. The hold step below takes back what that costs hold.
 report_check_types -max_slew -violators > $out_dir/reports/eco_slew.txt
 set handle [open $out_dir/reports/eco_slew.txt]
 set slew_pins [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} [read $handle]]
@@ -144,8 +137,8 @@ puts "Slew: [llength [dict keys $drivers]] drivers of [expr {[llength $slew_pins
 # Each combinational cell on a path that misses hold at the slow or the fast corner goes to RVT,
 # the slowest flavour, unless that costs a setup path its slack. Clock-tree cells and flops keep
 # theirs. The flow's SDC leaves scan_en free, so the paths of both modes are seen here. The slow
-# corner matters too, since the slew and setup steps speed paths up and a scan path into a
-# partition missed hold at SS alone (top-25b, -4.0 ps).
+# corner matters too, since the slew and setup steps speed paths up, and a scan path into a
+# partition can miss hold at SS alone.
 set hold_margin 5
 set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set hold_swaps 0
@@ -248,9 +241,8 @@ if {[llength [$block getInsts]] != [dict size $masters_before]} {
 puts "Cells swapped to another Vt: $swaps"
 write_stage_reports $out_dir eco_after
 
-# The swaps go onto the routed database in a session of its own. Here the timer and the global
-# router take the wires of every swapped cell's nets away (140 open nets in the GDS of core-5's
-# first ECO).
+# The swaps go onto the routed database in a session of its own, because here the timer and the
+# global router take the wires of every swapped cell's nets away.
 set handle [open $out_dir/reports/eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

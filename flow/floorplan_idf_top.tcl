@@ -13,21 +13,18 @@ lassign [master_size fakeram7_256x256] bank_width bank_height
 lassign [master_size fakeram_256x64] buffer_width buffer_height
 
 # Outline
-# Height: two slot rows with margins for the tile buses, and the middle band for the banks with a
-# routing gap above and below them. A margin carries the tile buses of both slots of its row
-# (262 signals each) and the wiring of the margin registers: at the first global route of top-23,
-# with 21.6 um margins, 581 to 654 nets crossed the margins past the west slots, about 80% of
-# their derated tracks, and 460 nets elsewhere took detours of 150 to 470 um, most of them round
-# slot 2 and slot 0 between the west region and the margins. The margins are therefore 25.9 um,
-# the next step of the rows' 4.32 um grid, and the band gaps give up what they gain. About 2,300
-# nets cross the band between bank pairs (the four 256-bit select chains, the writer's data, the
-# candidate buses of the east slots and the south slots' tile relays). Over a bank only M6 runs
-# across (about 10 tracks a micron after derating), and a gap gives about 40 (M2, M4 and M6), so
-# two 31.4 um gaps leave the crossing at about two thirds of its tracks. In run top-6, whose gaps
-# were 16 um, global routing overflowed over the middle banks. The band also has to be tall enough that the
-# keep-out, centred at 0.4 of the height, clears the south row by 2 um. Width: 3:2, unless the
-# slot rows, the east margin and a west region holding the top's cells at 50% with the line
-# buffers and one bank pair need more.
+# The height takes two slot rows with margins for the tile buses, and the middle band for the
+# banks with a routing gap above and below them. A margin carries the tile buses of both slots of
+# its row (262 signals each) and the wiring of the margin registers, and narrower margins crowd
+# the tracks past the west slots and send nets on long detours round them. The margins are
+# therefore 25.9 um on the rows' 4.32 um grid, and the band gaps give up what they gain. About
+# 2,300 nets cross the band between bank pairs (the four 256-bit select chains, the writer's
+# data, the candidate buses of the east slots and the south slots' tile relays). Over a bank only
+# M6 runs across (about 10 tracks a micron after derating), and a gap gives about 40 (M2, M4 and
+# M6), so two 31.4 um gaps leave the crossing at about two thirds of its tracks. The band also has
+# to be tall enough that the keep-out, centred at 0.4 of the height, clears the south row by 2 um.
+# The width is 3:2, unless the slot rows, the east margin and a west region holding the top's
+# cells at 50% with the line buffers and one bank pair need more.
 set edge_margin 24.0
 set slot_channel 10.368
 set keepout_size 24.0
@@ -97,8 +94,8 @@ proc is_register {inst} {
 }
 
 # The logic cone in front of a region's flops joins the region, level by level, wherever every
-# load of a gate is already in it. In run top-7 the placer left a relay's data select beside the
-# far end of its input wire, so the relay's own select signal crossed the top twice.
+# load of a gate is already in it. Left to the placer, a relay's data select may stand at the far
+# end of its input wire, and the relay's own select signal then crosses the top twice.
 proc absorb_fanin {group members frontier levels} {
   set absorbed 0
   for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
@@ -148,10 +145,9 @@ proc absorb_fanin {group members frontier levels} {
 }
 
 # The gates behind a region's flops join it, level by level, wherever every input of a gate is
-# driven from the region. The east slots' configuration registers have only QN, and top-34's
-# placer left the inverter behind each of them outside the channel region (the legalizer keeps
-# other cells out of a region): slot 3's path from config_data[19] ran 72 um down to the south
-# margin and back to u_core3/cfg_data[19] over 12 buffers there, -83.3 ps after the repair rounds.
+# driven from the region. The east slots' configuration registers have only QN, and the legalizer
+# keeps the inverter behind each of them out of the region unless it joins, which sends the path
+# to the partition's cfg_data pin on a long detour.
 proc absorb_fanout {group members frontier levels} {
   set absorbed 0
   for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
@@ -251,9 +247,9 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
     "g_slot\\\[$slot\\\].g_far.u_tile_out_relay.in_valid*"]
 
   # Candidate and configuration pins
-  # The east slots' west pins face the slot channel. A region there (top-22) held their candidate
-  # stage 250 um from the selector's queue, whose enables the stage's ready drives, and slot 1
-  # missed by 16.4 ns over 256 endpoints at placement, so those stages are left to the placer.
+  # The east slots' west pins face the slot channel. A region there would hold their candidate
+  # stage far from the selector's queue, whose enables the stage's ready drives, so those stages
+  # are left to the placer.
   if {$x < $east_column} {
     lassign [pin_box $inst cand_*] pin_x0 pin_y0 pin_x1 pin_y1
     lassign [pin_box $inst cfg_*] cfg_x0 cfg_y0 cfg_x1 cfg_y1
@@ -266,14 +262,12 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
       "g_slot\\\[$slot\\\].config_*"]
   } else {
     # The east slots' configuration registers stand in the channel beside their cfg pins, clear
-    # of the tap halos. Left to the placer in top-32 they stood far from u_core1, and after the
-    # repair at global routing config_data to u_core1's cfg_data missed by 199.3 ps over two
-    # wire buffers of 223 and 160 ps, where the partition's budget leaves the top 466 ps. The
-    # wire now lies on the way in, a register-to-register path of a whole cycle.
-    # Global placement takes the area of every fixed cell of the die (584 um2 of taps and end caps
-    # in top-33) off each region's area, and a region of the channel beside the pins alone (118
-    # um2) then read as negative utilization and its overflow stayed at 1.21. The region is the
-    # channel over the slot's height and a box of the margin at its outer end.
+    # of the tap halos. The long wire then lies before the registers, on a register-to-register
+    # path of a whole cycle, and not after them, where the partition's budget leaves the top 466 ps.
+    # Global placement takes the area of every fixed cell of the die (584 um2 of taps and end
+    # caps) off each region's area, so a region of the channel beside the pins alone reads as
+    # negative utilization. The region is the channel over the slot's height and a box of the
+    # margin at its outer end.
     set channel_x0 [expr {$x - $slot_channel + 2.2}]
     set channel_x1 [expr {$x - 2.2}]
     set channel_box [list $channel_x0 [expr {$y + 0.5}] $channel_x1 [expr {$y + $slot_height - 0.5}]]
@@ -284,9 +278,8 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
       set margin_box [list [expr {$channel_x0 - 18.0}] [expr {$y - $tile_depth}] \
         [expr {$channel_x1 + 18.0}] [expr {$y - 0.5}]]
     }
-    # The ack register stays out: its input comes from the partition's cfg_ack, and beside the
-    # pin it needed hold buffers (top-33's tree stage put four HB2 cells on it, which the
-    # legalizer moved out of the region, and the path then missed setup by 63.3 ps).
+    # The ack register stays out, because its input comes from the partition's cfg_ack and beside
+    # the pin it needs hold buffers, which the legalizer moves out of the region.
     hold_in_region config_slot$slot $channel_box [list "g_slot\\\[$slot\\\].config_valid*" \
       "g_slot\\\[$slot\\\].config_address*" "g_slot\\\[$slot\\\].config_data*"] [list $margin_box] 1
   }
@@ -296,11 +289,9 @@ foreach {name x y orientation} $slots slot {0 1 2 3} {
 # Slot 1's outbound relay sits by the router in the north-east corner of the west region. The
 # shared inbound relay and the relays of the south slots sit between the first two bank pairs,
 # which splits their wires to the router and to the far slots about evenly.
-# Relay regions and pins keep corner_clearance back from the west slots' outer corners, round which
-# every net between a margin and the west region turns: in top-21 and top-24 the relay regions
-# ended 5 um west and 2 um east of u_core0's north-west corner, 276 of slot 1's outbound relay
-# flops and 43 of its inbound data registers stood within 25 um of it, and the detailed route's
-# markers lay there (see layers_idf_top.tcl).
+# Relay regions and pins keep corner_clearance back from the west slots' outer corners, round
+# which every net between a margin and the west region turns, since relay flops there crowd the
+# detailed route at those corners (layers_idf_top.tcl).
 set corner_clearance 25.0
 set relay_north [list [expr {$west_column - $corner_clearance - 85.0}] [expr {$die_height - $edge_margin - 20.0}] \
   [expr {$west_column - $corner_clearance}] [expr {$die_height - $core_margin - 0.5}]]
@@ -309,12 +300,10 @@ hold_in_region relays_north $relay_north [list "g_slot\\\[1\\\].g_far.*"]
 # Router intake below slot 1's outbound relay
 # The router's outbound intake and skid registers take slot 0's tiles straight from its tile
 # repeaters in the north margin, and the tiles of slots 1 to 3 from their relays. Left to the
-# placer in run top-31 they stood at the height of the band (y 253 to 286 um), between the north
-# and the south relays, 360 um of wire round u_core0's north-west corner from slot 0's repeaters:
-# at global routing those 45 paths missed by up to 108.0 ps (1.34 ns of the 1.66 ns total), while
-# the relays' paths to them had 265 to 350 ps to spare. Here they stand between slot 1's relay and
-# slot 0's candidate region, about 110 um nearer slot 0's repeaters, and their input selects join
-# them.
+# placer they stand at the height of the band, a long way round u_core0's north-west corner from
+# slot 0's repeaters, and those paths miss setup while the relays' paths to them have time to
+# spare. Here they stand between slot 1's relay and slot 0's candidate region, about 110 um nearer
+# slot 0's repeaters, and their input selects join them.
 set intake_x1 [expr {$west_column - $west_reach - 5.0}]
 set intake_y1 [expr {[lindex $relay_north 1] - 3.0}]
 hold_in_region router_intake [list [expr {$intake_x1 - 47.0}] [expr {$intake_y1 - 38.0}] $intake_x1 $intake_y1] \
@@ -358,8 +347,8 @@ foreach row [$block getRows] {
 # Banks
 # Four mirrored pairs in the band, pins facing a channel that holds the pair's gather logic.
 # One pair stands west of the keep-out and three east of it. A channel takes the two banks' data
-# pins and the four slots' select taps, and at 12 um the global route's worst overflow lay in
-# the channels where the slots' select chains meet, so it is 30 um wide.
+# pins and the four slots' select taps, where the slots' select chains meet and the global route
+# is most congested, so it is 30 um wide.
 set bank_channel 30.0
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set band_low [expr {$south_row + $slot_height}]
@@ -396,11 +385,9 @@ hold_in_region relays_middle $relay_middle [list u_tile_in_relay.* \
 
 # Data registers of the shared inbound relay for the east slots
 # Each stands in the margin of its row's west slot, west of that slot's tile region, which
-# splits the way from the shared relay to the east slot's tile repeaters (about 520 um, which
-# one register in the middle strip reached at -98.4 ps in run top-15) into two cycles. The
-# region spans the margin from the slot's west edge: global placement subtracts the area of
-# every fixed cell of the die (584 um2 of taps and end caps in run top-16) from each region's area, and a
-# 38 um strip then read as 109% full.
+# splits the way from the shared relay to the east slot's tile repeaters (about 520 um) into two
+# cycles. The region spans the margin from the slot's west edge, since a narrow strip reads as
+# overfull once global placement takes the fixed cells' area off it.
 lassign [pin_box [$block findInst u_core0] tile_*] pin_x0 pin_y0 pin_x1 pin_y1
 set relay_in_x0 [expr {$west_column + $corner_clearance / 2}]
 set relay_in_x1 [expr {$pin_x0 - $tile_reach - 2.0}]
@@ -476,8 +463,8 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
   -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 
 # Tie cells
-# Synthesis leaves one tie cell for every constant, which here fed pins of all four slots across
-# the die. Each load gets its own tie, placed beside it.
+# Synthesis leaves one tie cell for every constant, which would feed pins of all four slots
+# across the die. Each load gets its own tie, placed beside it.
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -15,17 +15,14 @@ source $platform_dir/setRC.tcl
 source [file dirname [info script]]/layers_$design.tcl
 set_dont_use $dont_use_cells
 
-# At the top the router laid long nets on M2 and M3 (46 and 36 ohm per um), and on top-9 setup read
-# -973 ps before repair. With its resistance-aware layer assignment it read -203 ps, in 32 minutes
-# of routing instead of 13.
-# The top's routes also see the clock with a setup margin (route_margin.tcl).
+# The top routes with the resistance-aware layer assignment, since the plain one lays long nets
+# on M2 and M3 (46 and 36 ohm per um). Its routes also see the clock with a setup margin
+# (route_margin.tcl).
 if {$design eq "idf_top"} {
 
   # Slew repair before routing, on the placement estimate
-  # test_mode is constant in both modes, so the repairs skip it, and in top-11 its unbuffered net
-  # from the south edge to six loads across slot 2 read 1,530 ps of slew on the global routes.
-  # Long wires are split at 250 um here, since the stage's own repair may not buffer the nets
-  # across the macros (below).
+  # test_mode's case is lifted, as in placement. Long wires are split at 250 um, so that the nets
+  # across the macros reach the router already buffered.
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 15 -max_wire_length 250

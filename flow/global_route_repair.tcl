@@ -4,8 +4,8 @@ source [file dirname [info script]]/platform.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 
-# The top repairs in two rounds, each a stage of its own (see the rounds below): REPAIR_ROUND 1
-# reads 5_2_1_grt and writes 5_2_2_grt, round 2 reads that and writes 5_2_grt.
+# Repair round at the top
+# Round 1 reads 5_2_1_grt and writes 5_2_2_grt, and round 2 reads that and writes 5_2_grt.
 set repair_round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 0}]
 set repair_in [expr {$repair_round == 2 ? "5_2_2_grt" : "5_2_1_grt"}]
 set repair_out [expr {$repair_round == 1 ? "5_2_2_grt" : "5_2_grt"}]
@@ -28,19 +28,11 @@ estimate_parasitics -global_routing
 # Nets across the macros
 # A partition's abstract blocks M1 to M6 and a bank leaves only M6 across it, so a net from one
 # side of a macro to the other crosses it on one layer or runs round it. The incremental route of
-# such a net after a repair stopped the stage with GRT-0183 (heap underflow in the router's 3D
-# maze routing) in top-10, top-11 and four diagnostic routes, each time on a net that
-# repair_design had just made between a buffer above slot 2 and one in the tile repeaters below
-# it, and in top-12, with the partitions' nets held, on a bank's write data net whose driver it
-# had resized, across bank 4; in top-19 it stopped so at the first move of a repair in the
-# session of the first route, whose router runs resistance-aware. Holding the nets whose pins span
-# a macro, and the cells on them, kept the incremental route off them, but it held 7,042 such nets,
-# 15,655 cells and 17,653 more nets on those cells in top-17, whose routed nets across the
-# partitions then ran 250 to 330 um with 40 to 90 um on M2 (sign-off: 322 of its 565 pins over the
-# slew limit lay on such nets). A repair of top-17's global routes in a session of its own with
-# nothing held passed without GRT-0183: 1,696 buffers on 1,077 nets for 1,222 slew misses, setup
-# -25.5 ps and hold +4.5 ps at FF after the repair against -53.2 and -8.8 ps with the nets held.
-# So nothing is held; hold_spanning 1 brings the older way back.
+# such a net after a repair can stop with GRT-0183 (heap underflow in the router's 3D maze
+# routing). Holding these nets and their cells keeps the route off them, but it also keeps the
+# repair off them, and their long routes then run partly on M2 and miss the slew limit. A repair
+# in a session of its own routes them without GRT-0183, so nothing is held, and hold_spanning 1
+# holds them again.
 set held_nets {}
 set held_insts {}
 set hold_spanning 0
@@ -104,9 +96,8 @@ if {$design eq "idf_top" && $hold_spanning} {
   }
 
   # Nets on the held cells
-  # The resizer cannot put a buffer before a held load (RSZ-3006). In top-14 the slew step stopped
-  # 40 times on such loads, and the router's incremental state was then broken (GRT-0228 in the
-  # setup step, and a crash on the retry), so every net on a held cell is held too.
+  # The resizer cannot put a buffer before a held load (RSZ-3006), and a stopped move leaves the
+  # router's incremental state broken (GRT-0228), so every net on a held cell is held too.
   set spanning [llength $held_nets]
   foreach inst $held_insts {
     foreach iterm [$inst getITerms] {
@@ -120,11 +111,11 @@ if {$design eq "idf_top" && $hold_spanning} {
   puts "Held across the macros: $spanning nets and [llength $held_insts] cells on them, [expr {[llength $held_nets] - $spanning}] more nets on those cells"
 }
 
-# A repair step, retried at the top when the resizer stops on a held net or cell
+# A repair step, started again at the top when the resizer stops on a held net or cell
 # The resizer stops where a move needs a held net or cell (RSZ-3006 on a buffer before a net's
 # loads, ODB-0370 on disconnecting a held cell's pin, RSZ-3009 on a hold buffer for a net whose
-# loads are all held) instead of passing over it. That net, or the
-# nets of that cell, then join the held ones and the step starts again; what it had done stays.
+# loads are all held) instead of passing over it. That net, or the nets of that cell, are then
+# held too, and the step starts again from what it has done.
 proc hold_net {net} {
   if {$net ne "NULL" && ![$net isDoNotTouch] && ![$net isSpecial]} {
     $net setDoNotTouch 1
@@ -174,9 +165,8 @@ proc repair_step {script} {
 }
 
 # Repair steps
-# Slew is repaired to 25% under the limit, because sign-off's extraction of the routed partition
-# read up to 360 ps on scan enable pins that this estimate had left under 320 ps (core-6), and
-# 329 ps on pins that a margin of 15% had left under 272 ps (core-8).
+# Slew is repaired to 25% under the limit, because sign-off's extraction of the routed design
+# reads more slew than this estimate, by more than a margin of 15% covers.
 # test_mode's case is lifted for the slew repair, as in the placement and tree stages.
 proc repair_slew {} {
   unset_case_analysis [get_ports test_mode]
@@ -184,19 +174,13 @@ proc repair_slew {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# A setup margin of 20 ps: in run core-4 sign-off's extracted setup on the routed database came
-# out 10.6 ps short on two mapper endpoints that the flow had passed.
-# At the top, pin swaps and gate clones stay off: both reconnect pins of held cells and nets, on
-# which the resizer stopped with ODB-0370 and ODB-0373 (diagnostic repair of top-12's routes). With
-# nothing held, the default sequence read the same setup on top-17's routes (-25.5 ps, TNS -101.3
-# ps against -98.5), so the shorter one stays.
-# Load splitting stays off too: in top-14 it stopped on a held load (RSZ-3006), and the next try
-# ended in the router on GRT-0228 (an edge usage of 65535 against 3300, a count run below zero)
-# and a crash, so the stopped move had left the incremental routes behind.
-# In the second round the buffer removal stays off too: on top-32's full route of the first round
-# the setup step stopped at its first pass on GRT-0228 (an edge usage of 65535 against 3300 in the
-# incremental router), and the same session without buffer removal ran through (-199.9 ps before
-# the step, -199.3 ps after it). The first round keeps it; it ran there on top-31 and top-32.
+# Setup is repaired to a margin of 20 ps, since sign-off's extraction of the routed database can
+# read a path over 10 ps worse than this estimate.
+# At the top the setup step runs a short sequence. Pin swaps and gate clones reconnect pins of
+# held cells and nets, where the resizer stops (ODB-0370, ODB-0373), and gain nothing on setup
+# with nothing held. Load splitting stops on a held load (RSZ-3006) and leaves the incremental
+# routes broken (GRT-0228). The second round also leaves out buffer removal, which there stops
+# the incremental router on GRT-0228 (an edge usage of 65535 against 3300).
 set setup_options {}
 if {$design eq "idf_top"} {
   set setup_options [expr {$repair_round == 2 ? {-sequence "vt_swap sizeup buffer"} : {-sequence "unbuffer vt_swap sizeup buffer"}}]
@@ -205,8 +189,8 @@ proc repair_setup {} {
   repair_step {repair_timing -setup -setup_margin 20 -max_passes 100 -skip_last_gasp {*}$::setup_options}
 }
 
-# At the top a hold buffer keeps the setup step's margin on its path: top-31's hold step took
-# setup from -46.4 to -72.0 ps.
+# At the top a hold buffer keeps the setup step's margin on its path, since the hold step would
+# otherwise cost setup.
 set hold_setup_margin [expr {$design eq "idf_top" ? 20 : 0}]
 proc repair_hold {} {
   unset_dont_use $::hold_cells
@@ -226,10 +210,8 @@ proc release_held {} {
 
 # A step's incremental route at the top, on the repair layers
 # The block's lowest signal layer is raised before the incremental route starts and set back when
-# it ends. Raised only before the end, the setting reached part of the nets: on top-34 the
-# first round's slew step still laid 155 um of a new net on M2, and on core-21's first route a
-# forced slew repair laid its new nets on M2 to M6 that way, and on M4 to M6 alone with the
-# setting raised before the start.
+# it ends. A setting raised only before the end reaches part of the nets, and new nets are still
+# laid on M2.
 set repair_min_layer M4
 proc start_repair_route {} {
   set block [ord::get_db_block]
@@ -267,26 +249,18 @@ if {$design ne "idf_top"} {
   estimate_parasitics -global_routing
 } else {
   # Repair rounds
-  # global_route sets the router's resistance-aware mode from its own flags at every call, so the
-  # incremental routes of a repair lay its new nets by the plain layer assignment (on top-23 the
-  # slew step's buffers round slot 2 went onto M2 and M3, and setup went from -149.7 to -436.1 ps;
-  # on top-33 the first round's slew step went from -58.0 to -229.5 ps, and its setup step, whose
-  # own timer had ended at -114.0 ps, read -187.0 ps once its nets were routed).
-  # A resistance-aware incremental route stopped on GRT-0183 (heap underflow in the 3D maze
-  # routing) at the slew step's first net, as in top-19.
+  # global_route sets the router's resistance-aware mode from its own flags at every call, so an
+  # incremental route lays a repair's new nets by the plain layer assignment, on M2 and M3, whose
+  # resistance costs the repaired paths their gain. A resistance-aware incremental route stops on
+  # GRT-0183 (heap underflow in the 3D maze routing) at the slew step's first net.
   # So each step's incremental route lays the nets that the step made or changed on M4 and above
-  # (M4 and M5 have 20 and 19 ohm per um against 46 and 36 on M2 and M3): the router takes a
-  # net's lowest layer from the block's setting, and the incremental route routes only those
-  # nets, while every other net keeps its route. The setting goes back to the block's own range
-  # after each incremental route (start_repair_route and end_repair_route above).
-  # The rounds route incrementally only. A full resistance-aware route after the first round, in
-  # the flow until top-32, picks its nets by their slack when it starts, so the nets that the
-  # first route had laid high, and that met timing because of it, went back to the low layers:
-  # top-31 went from -72.0 to -302.9 ps and top-32 from -190.9 to -300.8 ps (bank 0's write data
-  # to banks 6 and 7), more than the second round won back (-108.0 and -199.3 ps).
-  # Each step ends its own incremental route: with the three steps in one, top-23's setup step
-  # stopped at its first move on GRT-0228 (an edge usage of 65535 against 3300). Each round is a
-  # session of its own.
+  # (M4 and M5 have 20 and 19 ohm per um against 46 and 36 on M2 and M3). The router takes a net's
+  # lowest layer from the block's setting, and the incremental route routes only those nets, so
+  # every other net keeps its route.
+  # The rounds route incrementally only, since a full resistance-aware route takes the nets that
+  # met timing on the upper layers back to the low ones (route_margin.tcl).
+  # Each step ends its own incremental route, because the next step's moves stop on GRT-0228 in a
+  # shared one (an edge usage of 65535 against 3300). Each round is a session of its own.
   foreach step {slew setup hold} {
     start_repair_route
     repair_$step

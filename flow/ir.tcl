@@ -56,9 +56,9 @@ if {$design eq "idf_top"} {
 }
 
 # Sources and limit
-# The partition is fed over its M6 pins. The top is fed at the bumps, as signoff is given them in
-# power.sources: one point on each crossing of the net's M8 and M9 straps under one of its pads.
-# The same points go to reports/power_sources.toml for the signoff configuration.
+# The partition is fed over its M6 pins. The top is fed at the bumps' feed points (bumps.tcl), as
+# signoff is given them in power.sources. The same points go to reports/power_sources.toml for the
+# signoff configuration.
 set supply 0.70
 if {$design eq "idf_core"} {
   set limit_pct 1.0

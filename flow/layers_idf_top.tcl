@@ -5,14 +5,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # The west slots' outer corners
 # Every net between the north margin and the west region turns round u_core0's north-west corner,
-# and the south margin's nets round u_core2's south-west corner. A detailed route of top-21's global
-# routes (five iterations) left 860 of its 938 markers within 10 um of u_core0's north-west corner,
-# 537 of them in one 5 um square beside it (M2 to M5 shorts, end-of-line keep-out, cut spacing),
-# and 71 at u_core2's south-west corner; the global route had passed 977 nets through the 12 x 12
-# um beside that corner. Half the capacity of M2 to M5 there spreads the turns over the margin.
-# The boxes keep corner_clear from the slots: the router wraps an edge of no capacity in a box's
-# first or last row of tiles to 65,535 tracks (GRT-0113 and GRT-0114), and boxes that began at the
-# slots' edges so gave about 18 edges a layer over u_core0 and u_core2 that capacity.
+# and the south margin's nets round u_core2's south-west corner. Crowded there, the turns leave
+# the detailed route with M2 to M5 shorts, end-of-line keep-out and cut spacing faults, so half
+# the capacity of M2 to M5 beside each corner spreads them over the margin.
+# The boxes keep corner_clear from the slots, since a box whose first or last row of tiles lies
+# over a slot has its edges of no capacity wrapped to 65,535 tracks (GRT-0113, GRT-0114).
 set corner_reach 10.0
 set corner_clear 1.5
 set corner_block [ord::get_db_block]

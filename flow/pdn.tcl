@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 if {$design eq "idf_core"} {
   # Partition grid, with the M6 straps as the supply pins that the top joins from M7
   # M5 straps every 1.8 um and M6 every 2.7 um hold the static drop near 0.8% at about 80 mW,
-  # against the partition's 1.0% share. The platform's 5.4 um pitches gave 1.6% to 1.9%.
+  # against the partition's 1.0% share. The platform's 5.4 um pitches give 1.6% to 1.9%.
   define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -63,7 +63,7 @@ if {$design eq "idf_core"} {
   }
 
   # M5 and M6 straps every 2.7 um, as in the partition, because the top's own logic draws about
-  # 100 mW. At 5.4 um the west region dropped 2.3%.
+  # 100 mW. At 5.4 um the west region drops 2.3%.
   define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -16,12 +16,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The east slots' configuration regions serve global placement only
-# They hold the registers and the inverters behind them beside the partitions' cfg pins. Kept, they
-# would keep every later cell out of the slot channel, since the legalizer keeps other cells out of
-# a region: on top-34 the tree builder's leaf for slot 3's registers stood outside it (117 ps of
-# clock slew at their clock pins at SS) and the repairs' buffers on their paths stood in the south
-# margin.
+# Configuration regions released
+# The east slots' configuration regions hold the registers and the inverters behind them beside
+# the partitions' cfg pins for global placement only. Released, they let the tree's leaf buffers
+# and the repairs' buffers for those registers into the slot channel.
 foreach region [expr {$design eq "idf_top" ? [$block getRegions] : {}}] {
   if {[string match config_slot* [$region getName]]} {
     set group [$block findGroup [$region getName]]
@@ -37,17 +35,16 @@ foreach region [expr {$design eq "idf_top" ? [$block getRegions] : {}}] {
 # Repair at the slow corner
 estimate_parasitics -placement
 # test_mode is constant in both modes of the flow's SDC, so a repair would skip the nets that it
-# gates, and sign-off times them in the shift mode: in run core-8 a NAND2x1 of the reset bypass
-# drove 200 um to six loads at 541 ps of slew at SS. Its case is lifted for the slew repair.
+# gates, although sign-off times them in the shift mode. Its case is lifted for the slew repair.
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan enable leaves
-# The repair leaves the scan enable's leaf nets with up to 72 loads in a cluster of 13 x 14 um,
-# whose detailed routes read 326 ps of slew at FF in run core-9 where the estimate had 147 ps (84 um
-# of M2 and M3 among dense flops). Each leaf is split by location into groups of at most 24 scan
-# enable pins, each behind its own buffer at the group's centre.
+# The repair leaves the scan enable's leaf nets with up to 72 loads in a small cluster, whose
+# detailed routes on M2 and M3 among dense flops read far more slew than the estimate. Each leaf
+# is split by location into groups of at most 24 scan enable pins, each behind its own buffer at
+# the group's centre.
 set scan_enable_loads 24
 set scan_enable_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
@@ -146,7 +143,7 @@ global_connect
 estimate_parasitics -placement
 
 # Stop on what makes the database useless downstream
-# Until scan is stitched, the partitions' scan outputs are tied off and the top's scan_out ports
+# Before scan is stitched, the partitions' scan outputs are tied off and the top's scan_out ports
 # have no path, so those ports alone are let through, and only while no scan flop exists.
 set scan_flops 0
 foreach inst [$block getInsts] {

@@ -68,13 +68,13 @@ foreach tag $vt_tags {
 }
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 # Delay cells for hold repair
-# The larger ones add over 100 ps at the slow corner, which broke setup where a hold path shares
+# The larger ones add over 100 ps at the slow corner, which breaks setup where a hold path shares
 # its start with a long one.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Legalization reach in um
 # Repair buffers long top nets along their route, also over a partition, whose middle lies 68 um
-# from its edge. The default reach of 500 sites and 100 rows (27 um) left one unplaced.
+# from its edge. The default reach of 500 sites and 100 rows (27 um) can leave one unplaced.
 set max_displacement {110 110}
 
 set tie_high {TIEHIx1_ASAP7_75t_R H}

@@ -1,11 +1,8 @@
 # Resistance-aware global routing with a setup margin on the timer
 # The router's resistance-aware layer assignment considers only nets whose setup slack is
 # negative when it starts (and takes the worst 15 to 30% of those to the upper layers), so a net
-# that a repair has just brought to a small positive slack goes back to the plain assignment. On
-# top-25 the full route after the first repair round read -339.5 ps at SS (a configuration net
-# laid 400 um on M2 to M4 after its repair had passed it). The same route from the same database
-# with the clock's setup uncertainty raised by 100 ps for the route alone read +20.7 ps, TNS 0,
-# and hold -0.5 ps at FF. So the top's full routes see the clock with that margin, and the
+# that a repair has just brought to a small positive slack goes back to the plain assignment.
+# The top's full routes therefore see the clock's setup uncertainty raised by 100 ps, and the
 # constraint's own uncertainty comes back after them.
 set route_setup_margin 100
 
@@ -31,8 +28,7 @@ proc route_resistance_aware {args} {
 }
 
 # The router's region adjustments wrap an edge of no capacity in a box's first or last row or
-# column to 65,535 tracks (top-24 with the corner boxes of 45717dc, which began at the slots'
-# edges), and it only warns of it, with -verbose.
+# column to 65,535 tracks, and it only warns of it, with -verbose. The stage stops on that warning.
 proc check_route_capacity {text} {
   set wrapped [regexp -all -line {^\[WARNING GRT-011[34]\]} $text]
   if {$wrapped > 0} {

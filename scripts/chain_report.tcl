@@ -211,7 +211,7 @@ foreach chain $chains {
       break
     }
     if {$kind eq "block"} {
-      # Through a hardened block: its own report gives the length
+      # Through a hardened block, whose own report gives the length
       set inst [$object getInst]
       set pin [[$object getMTerm] getName]
       regexp {\[([0-9]+)\]} $pin -> inner

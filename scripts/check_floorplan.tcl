@@ -264,7 +264,7 @@ proc macro_on_grid {inst} {
   return 1
 }
 
-# Pairs: the left macro mirrored so that its pins face the right one's across the channel
+# Pairs, the left macro mirrored so that its pins face the right one's across the channel
 proc check_pairs {name macros} {
   set problems {}
   foreach {left right} $macros {
@@ -378,7 +378,7 @@ if {$design eq "idf_core"} {
     "[llength $buffers] line buffers, [llength $outside] east of the west region [lrange $outside 0 3]"
   check_pairs line_buffer $buffers
 
-  # Keep-out: 24 um box centred at a third of the width and 0.4 of the height
+  # Keep-out, a 24 um box centred at a third of the width and 0.4 of the height
   set size [expr {round(24.0 * $dbu)}]
   set keepout_x [expr {round([$die dx] / 3.0) - $size / 2}]
   set keepout_y [expr {round(0.4 * [$die dy]) - $size / 2}]

@@ -194,8 +194,8 @@ def same_block(assembled, block, path):
     diff.on_layer_in_a_only = lambda layer: spare_layers.append((assembled, layer))
     diff.on_layer_in_b_only = lambda layer: spare_layers.append((block, layer))
     diff.compare(assembled.cell(BLOCK), block.cell(BLOCK), db.LayoutDiff.SmartCellMapping)
-    # The top uses layers that the partition does not, which the comparison reports; they must be
-    # empty inside the partition's cell.
+    # The top uses layers that the partition does not, which the comparison reports, and they must
+    # be empty inside the partition's cell.
     for layout, layer in spare_layers:
         index = layout.find_layer(layer)
         if index is not None and not layout.cell(BLOCK).bbox(index).empty():

@@ -10,8 +10,8 @@ from pathlib import Path
 
 from scan_shift_sim import fail, run, top_ports, write_models
 
-# scan_out is left out: once the chains are stitched it shows the last flop of its chain, which
-# holds data and has no reset.
+# scan_out is left out, because once the chains are stitched it shows the last flop of its chain,
+# which holds data and has no reset.
 CONTROL_PATTERNS = "*_valid *_ready *_last *_sof *_eol *_end cfg_ack"
 
 MEMORY_MODEL = """\
