@@ -52,8 +52,9 @@ run that covers it. A check that has not run on the design yet is marked as such
    * - R5
      - One scan chain per partition broke the 1,200-flop limit.
      - serious
-     - 12 chains in a partition and 58 at the top, from the trial synthesis flop count.
-     - chain report and scan shift simulation (written, not yet run on a stitched level)
+     - 12 chains in a partition and 11 of the top's own, 59 in all, from the synthesized flop
+       counts (specification, Clocks, reset and test).
+     - chain report and scan shift simulation (top-17's 59 chains, core-19's 12)
    * - R6
      - Two candidates of one tile word, fused one after the other, restored the old value of the
        first pixel.
@@ -91,8 +92,8 @@ run that covers it. A check that has not run on the design yet is marked as such
    * - R11
      - The north strip past slot 0 carried 524 tile signals on about 586 tracks.
      - serious
-     - North and south margins of about 20 um.
-     - the top's global-route congestion map and overflow figure
+     - North and south margins of 25.9 um (specification, Outlines and channels).
+     - the top's global-route congestion map and overflow figure (top-24)
    * - C1
      - With the keyframe or the configuration late, the writer overwrote rows 0 to 23 with rows
        48 to 71 before band 0 was released.
@@ -133,13 +134,11 @@ Surviving mutants
 -----------------
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level.
-The top's draw on the RTL of eb8f02e leaves 26 of 30 and 19 of 20 caught with the current bench
-(18 of 20 before the ``frames`` change), and the partition's draw in core-9's sign-off left 28 of
-30 and 15 of 20. The survivors of both draws were traced by hand and by
-monitors bound to a copy of the RTL outside the bench, and the table gives each finding. Where
-legal traffic can expose a survivor, a case now does, and the mutated copy was seen to fail that
-run. The new catches were seen on hand-mutated copies and on sign-off's partition mutant netlist,
-and the scores of a new draw are in the next sign-off run.
+The top's draw on the current RTL (CI of 5a84a4e) catches 26 of 30 and 19 of 20, and the
+partition's draw in core-19's sign-off 29 of 30 and 15 of 20. The survivors were traced by hand
+and by monitors bound to a copy of the RTL outside the bench, and the table gives each finding.
+Where legal traffic can expose a survivor, a case does, and the mutated copy was seen to fail
+that run, on hand-mutated copies or on sign-off's partition mutant netlist.
 
 .. list-table::
    :header-rows: 1

@@ -6,12 +6,12 @@ rectangle that contains four placed copies of the partition ``idf_core`` (``u_co
 ``u_core3``), the top's own logic with its eight 256x256 banks and four 256x64 line buffers, and
 the chip's supply grid on M8 and M9 over its whole area. It has one clock (``clk``), one
 synchronous reset (``rst_n``), the two pixel streams from the image signal processor, the two DMA
-streams and the scan ports. The ports and their protocols are in ``interface.rst``.
+streams and the scan ports. The ports and their protocols are given in Interfaces.
 
-The block is not signed off (``runs/status.rst`` and ``signoff/pending``). Figures measured on a
-layout name the run that made them, with the run names of ``runs/README.rst``. A figure marked
-(est.) is an estimate, because it rests on the SRAM macros' typical-only models or, at the top, on
-the partition's abstract and timing model instead of its layout.
+The block is not signed off (Status and known weaknesses in ``runs/``, and ``signoff/pending``).
+Figures measured on a layout name the run that made them, with the run names of the run table in
+``runs/``. A figure marked (est.) is an estimate, because it rests on the SRAM macros' typical-only
+models or, at the top, on the partition's abstract and timing model instead of its layout.
 
 Views
 -----
@@ -119,7 +119,7 @@ measured from the die's lower left corner.
      - M5
      - ``dma_in_*``, ``dma_out_*``
      - 262
-     - x 0 to 255.5, above the router's corner
+     - x 0 to 232.5, above the router's corner
    * - south
      - M5
      - ``scan_in[11:0]``, ``scan_out[11:0]`` (``u_core0``)
@@ -187,106 +187,31 @@ script at the partition's 210.816 x 138.240 um outline, in the partition's own c
 Keep-out
 ~~~~~~~~
 
-The chip's thermal sensor and process monitor take a 24 x 24 um box centred at a third of the
-width and 0.4 of the height, which at this outline is x 225.9 to 249.9 um and y 178.1 to 202.1 um.
-No cell, macro or M1 to M5 shape of the block enters it, the supply grid included. The rows are
-split around it, the placer has a hard blockage there, and every layer from M1 to M5 has an
-obstruction over it. M6 and M7 signal wires and the M6 to M9 straps may pass over it. The west
-bank pair stands 6 um west of the box, and the three east pairs are spread evenly from 6 um east
-of it to the east margin. On top-17's final database the floorplan check found no routed shape on
-M1 to M5 in the box over 84,279 nets. The check's wire item has not yet been seen to fail on a bad
-input.
+The chip's thermal sensor and process monitor take a 24 x 24 um box centred at a third of the width
+and 0.4 of the height, which at this outline is x 225.9 to 249.9 um and y 178.1 to 202.1 um. No
+cell, macro or M1 to M5 shape of the block enters it, the supply grid included. The rows are split
+around it, the placer has a hard blockage there, and every layer from M1 to M5 has an obstruction
+over it. M6 and M7 signal wires and the M6 to M9 straps may pass over it. On top-17's final database
+the floorplan check found no routed shape on M1 to M5 in the box over 84,279 nets. The check's wire
+item has not yet been seen to fail on a bad input.
 
 Clock
 -----
 
 There is one clock. The chip drives ``clk`` at the south pin at 926 ps (1.08 GHz) in operation and
 at 10 ns during scan shift. Inside, a BUFx12 beside the pin (``clkbuf_port``) drives a chain of
-delay buffers at the root of the register tree (``clkbuf_root_delay_*``, from adaa085), then the
-register tree itself, one buffered branch to each partition's ``clk`` pin, and one tree for each
-slot margin, which holds the tile registers behind the partitions. Each SRAM clock pin hangs on
-the register tree behind a buffer of its own. The top's clock buffers are LVT, and the partition's
-RVT.
+delay buffers at the root of the register tree (``clkbuf_root_delay_*``), then the register tree
+itself, one buffered branch to each partition's ``clk`` pin, and one tree for each slot margin,
+which holds the tile registers behind the partitions. Each SRAM clock pin hangs on the register
+tree behind a buffer of its own. The top's clock buffers are LVT, and the partition's RVT. The
+specification (Clock insertion and skew) derives the branches and the root delay, and gives the
+measured insertion and skew.
 
 The port budgets below count from the mean clock arrival at the top's registers
 (``at_mean_arrival clk`` in ``constraints/idf_top_ports.sdc``), not from the ``clk`` pin. The
 chip must therefore clock the registers that face the block's ports at that mean, so its own tree
-must reach ``clk`` early by the top's insertion delay. The insertion is not yet settled.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top register tree
-     - SS (ps)
-     - TT (ps)
-     - Run
-   * - mean arrival on sign-off's extraction
-     - 646.7 (est.)
-     - 495.6 (est.), spread 192.8
-     - top-17
-   * - mean arrival, tree stage estimate
-     - 632.1
-     -
-     - top-17, top-18
-   * - mean arrival with the root delay, tree stage estimate
-     - 774.0
-     -
-     - top-21 (not routed)
-
-The root delay makes the top's insertion about 140 ps longer at SS than top-17's, so the first
-routed top with it will move the figure that the chip balances against. Every register on a port
-path must lie within 46.3 ps (5% of the period) of the mean at every corner. Top-17 misses this on
-21 of its 675 port registers at SS (57.1 ps, est.) and 11 at TT (49.0 ps, est.), all on the margin
-trees, and the miss stands in ``signoff/pending``.
-
-Partition clock pins
-~~~~~~~~~~~~~~~~~~~~
-
-The partition's budgets count from the mean arrival at its own registers (``at_mean_arrival``
-in ``constraints/idf_core_budget_v2.sdc``) and the top's from the mean at the top's registers, so
-a port between the two levels gets the delay that its budget says only when the two means
-coincide. The top therefore feeds each partition pin early by the partition's insertion. The
-tree stage (``flow/cts.tcl``) reads that insertion from the partition's slow timing view as the
-mean of its ``min_clock_tree_path`` and ``max_clock_tree_path``, and aims each pin at the top
-register mean less that figure. A branch is a chain of BUFx12 stages at most 90 um apart, costed
-at 27 ps plus 0.0042 ps for each um squared of its segment (fitted to top-17's extraction). It
-starts at the port buffer or at the end of the root delay wherever its straight run across passes
-no partition, and at another buffer of the tree otherwise. The north pins lie about 500 um from
-``clk``, and a branch cannot reach them in less than about 335 ps. The stage therefore adds delay
-buffers at the register tree's root until the latest partition pin's earliest arrival is within 10
-ps of its target.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value (ps)
-     - Run
-   * - partition insertion, slow view (min to max)
-     - 350.0 to 443.3
-     - core-9, as read by top-18
-   * - partition register arrival at TT (mean, spread)
-     - 297.4, 60.7
-     - core-9
-   * - pin target, tree stage
-     - 235.5
-     - top-18
-   * - pins ``u_core0`` to ``u_core3``, tree stage estimate
-     - 365.3, 387.9, 236.5, 243.3
-     - top-18
-   * - pins on sign-off's extraction at SS (target 235.5)
-     - 407.2, 381.4, 210.4, 206.1 (est.)
-     - top-17
-   * - pin target with the root delay, tree stage
-     - 377.3
-     - top-21
-   * - pins with the root delay, tree stage estimate
-     - 373.2, 384.9, 378.2, 382.8
-     - top-21 (not routed)
-
-In top-17 the north partitions' registers were clocked 100 to 150 ps after the top's, and flat
-timing of top-17 with core-9 put ``u_core0``'s and ``u_core1``'s registers at 791 and 766 ps at SS
-against the top's mean of 647 ps. No tree with the root delay has been routed and extracted yet.
+must reach ``clk`` early by the top's insertion delay. That insertion is not settled, because no
+top with the root delay has been routed and extracted, and the specification gives its estimates.
 
 Port budgets
 ------------
@@ -330,18 +255,18 @@ input must be at least as strong and its load at each output no larger.
      - false path
      - 2,500
 
-The pixel budget is for a neighbouring image signal processor and the DMA budget for a fabric
-across the die. In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis, and the scan ports are false paths, because no scan flop takes its scan input and the
-scan outputs are read only while shifting. The layout flow gives ``scan_en`` and the scan ports a delay of
-2,500 - (10,000 - 926) = -6,574 ps instead, which is their shift budget moved onto the 926 ps
-clock, so that the enable's tree to about 8,600 pins keeps the 7.5 ns that it has in shift and
-repair still sees the scan ports' hold.
+The pixel budget is for a neighbouring image signal processor and the DMA budget for a fabric across
+the die. In the functional mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and
+the scan ports are false paths, because no scan flop takes its scan input and the scan outputs are
+read only while shifting. The layout flow gives ``scan_en`` and the scan ports a delay of 2,500 -
+(10,000 - 926) = -6,574 ps instead, which is their shift budget moved onto the 926 ps clock, so that
+the enable's tree to about 8,600 pins keeps the 7.5 ns that it has in shift and repair still sees
+the scan ports' hold.
 
-In top-17's whole sign-off run (22818f5) 3 of the 192 output ports missed setup at SS, the worst
-``scan_out[11]``, driven from ``u_core0``, at -15.5 ps (est.). That run predates the functional
-false paths on the scan ports (fb20720). The records give no slack of the input ports apart from
-the other endpoints.
+In top-17's whole sign-off run (22818f5) every output port met setup at SS except 3 scan outputs,
+which that run still timed on the functional budget that is now a false path (the worst
+``scan_out[11]``, driven from ``u_core0``, at -15.5 ps, est.). The run records give no slack of
+the input ports apart from the other endpoints.
 
 Power
 -----
@@ -386,81 +311,34 @@ centre line lies 5.184 um off it, as the grid stage reports.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The limit is 3% of the supply on each rail. The drops of the two levels add, so the limit is
-shared out: the top takes 2.0% from the bumps to its cells and to the partitions' M6 pins, and a
-partition 1.0% from its M6 pins to its cells. The analysis runs at 0.70 V, which makes the shares
-14 mV and 7 mV. The SRAM models give no power, so every bank counts 8 mW and every 256x64 macro 3
-mW, and every figure below rests on those.
+The drop limit is shared out between the block's two levels, and the specification (Supply drop)
+derives the shares and gives the measured drops. The SRAM models give no power, so the power
+figures below rest on the macro power that the specification assumes there.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Share
-     - Measured
+     - Power
      - Run
-   * - partition, fed at its M6 pins
-     - 1.0%
-     - 0.18% (est.)
-     - core-6
-   * - top, fed at the 888 bump points of each net
-     - 2.0%
-     - within the share, sign-off's drop check passes (est.)
-     - top-17
-   * - partition power
-     -
-     - 57.7 mW (est.)
-     - core-11b
-   * - top power in sign-off's power check
-     -
+   * - partition
+     - 57.5 mW (est.)
+     - core-19
+   * - top, in sign-off's power check
      - 376.3 mW (est.)
      - top-17
 
-The top's drop figure itself is not kept in the run records, only the check's verdict. The flow's
-own drop estimate uses unannotated activity and is not used for these figures.
+The flow's own drop estimate uses unannotated activity and is not used for these figures.
 
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``, and the chip must hold it low for at least 8
-cycles (``RESET_MIN_CYCLES`` in ``rtl/idf_pkg.sv``). The same reset must go to the block's stream
+The chip must hold ``rst_n`` low for at least the minimum length that Interfaces gives (Clock and
+reset, ``RESET_MIN_CYCLES`` in ``rtl/idf_pkg.sv``). The same reset must go to the block's stream
 peers, the image signal processor and the DMA fabric, because after a reset the block expects a
-packet header as the next beat on ``dma_in`` and a frame start on both pixel streams. While the
-logic behind a port is in reset, its ready and valid outputs are 0.
-
-The reset is retimed inside the block by ``idf_reset_sync`` wrappers. Every register that holds
-state has a synchronous reset, so one cycle at the last retiming register clears everything behind
-it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Cycles from the pin
-     - Resets
-   * - ``u_reset.stage[1]``
-     - 1
-     - the copies below
-   * - ``u_reset.stage[2]`` to ``u_reset.stage[5]``
-     - 2
-     - slots 0 to 3: their candidate and inbound tile port stages, the outbound tile repeater,
-       the configuration registers and the partition's ``rst_n``
-   * - ``u_reset.stage[6]``
-     - 2
-     - the west region: pixel and DMA ports, selector, router, the shared inbound relay and
-       the outbound relays of slots 1 to 3
-   * - ``u_reset.stage[7]``
-     - 2
-     - the band memory (writer and gather)
-   * - ``u_core<s>/u_reset`` (one register)
-     - 3
-     - the whole partition
-
-The partition therefore leaves reset one cycle after the top. The 8 cycles cover the 3 of the
-retiming pipeline and leave the rest for the peers, whose own retiming is not known to the block.
-The testbench applies every reset at this length except one of ``reset_in`` and two random ones of
-``reset_out``, and the four-state reset check holds ``rst_n`` low for 8 cycles. With ``test_mode``
-at 1 the retiming is bypassed and ``rst_n`` acts straight from the pin.
+packet header as the next beat on ``dma_in`` and a frame start on both pixel streams. The
+specification (Clocks, reset and test) derives the minimum length and gives the retiming inside
+the block, with the cycles from the pin to each register.
 
 Scan and test
 -------------
@@ -498,90 +376,60 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - Run
    * - 0 to 11
      - ``u_core0``
-     - north
-     - 1,176 (14,110 flops a partition)
-     - core-9
+     - south
+     - 1,177
+     - core-19
    * - 12 to 23
      - ``u_core1``
-     - north
+     - south
      - as above
-     - core-9
+     - core-19
    * - 24 to 35
      - ``u_core2``
      - south
      - as above
-     - core-9
+     - core-19
    * - 36 to 47
      - ``u_core3``
      - south
      - as above
-     - core-9
+     - core-19
    * - 48 to 58
      - the top's own
      - south
-     - 1,151 (12,661 flops)
-     - top-17
+     - 1,171 (12,871 flops), placed
+     - top-33
 
-Every chain is within the specification's 1,200 flops. With the slots' own configuration registers
-and port stages the top's own logic holds 12,819 flops (about 1,165 a chain), and no chain report
-of a top with them exists yet. Whether a chain inverts is given by its parity column in the chain
+Every chain is within the specification's 1,200 flops. The specification (Clocks, reset and
+test) derives the chain counts. Whether a chain inverts is given by its parity column in the chain
 report (``build/<level>/reports/chains.txt``), which the tester needs to predict the scan outputs.
-``u_reset.stage[1]`` samples ``rst_n`` and must never be the last flop of a chain.
 
-The shift simulation (``scripts/scan_shift_sim.py``) holds ``scan_en``, ``test_mode`` and
-``rst_n`` at 1, shifts a random pattern through every chain at once and compares each output with
-its input a chain length earlier, inverted where the chain's parity says so. On top-17's final
-netlists it passed through all 59 chains in 1,303 shift cycles. Shift is the only scan operation
-simulated. The repository produces no capture patterns, so capture with ``test_mode`` at 1 is not
-simulated here.
+The shift simulation (``scripts/scan_shift_sim.py``) holds ``scan_en``, ``test_mode`` and ``rst_n``
+at 1, shifts a random pattern through every chain at once and compares each output with its input a
+chain length earlier, inverted where the chain's parity says so. On top-17's final netlists it
+passed through all 59 chains in 1,303 shift cycles, and on core-19's through its 12 chains. Shift is
+the only scan operation simulated. The repository produces no capture patterns, so capture with
+``test_mode`` at 1 is not simulated here.
 
 Partition budgets
 -----------------
 
-One constraint set holds in all four slots, and its port budgets are the part of the 898 ps (926
-ps less 28 ps of setup uncertainty) that the top may spend outside the partition's pins. The chip
-sees none of these ports, but they show how the top meets the partition. Version 1
+One constraint set holds in all four slots, and its port budgets are the part of the 898 ps (926 ps
+less 28 ps of setup uncertainty) that the top may spend outside the partition's pins. The chip sees
+none of these ports, but they show how the top meets the partition. Version 1
 (``constraints/idf_core_budget_v1.sdc``) came from the floorplan, and version 2
-(``constraints/idf_core_budget_v2.sdc``, fb20720) from flat timing of both routed levels on
-version 1. The reason for every figure is in the specification (Partition port budgets).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port group
-     - Version 1 (ps)
-     - Version 2 (ps)
-   * - gather, tile, candidate and configuration inputs
-     - 460
-     - 460
-   * - gather, tile and west outputs
-     - 430
-     - 430
-   * - ``rst_n``, ``test_mode``, ``scan_en``
-     - 580
-     - 580
-   * - ``scan_in``, ``scan_out``
-     - 660
-     - 660, shift only (false in the functional mode)
-   * - input drive
-     - BUFx4
-     - BUFx4 through 20 fF, at most 85 ps of transition
-   * - output load
-     - 5 fF
-     - 15 fF
-
-Version 2 keeps version 1's delays, and the top's overruns were mended in the top's RTL instead
-(each slot's own configuration registers, and port stages beside every slot on the candidate and
-inbound tile streams, e0391a5 and 1d4d93d). The partition's timing views from version 2 carry 85
-ps as each input pin's ``max_transition`` and 15 fF as each output pin's ``max_capacitance``, so
-that the top's repair and its sign-off are held to the same boundary.
+(``constraints/idf_core_budget_v2.sdc``, fb20720), which the flow and sign-off read, from flat
+timing of both routed levels on version 1. The specification (Partition port budgets) gives both
+versions with the reason for every figure. Version 2 keeps version 1's delays, and the top's RTL
+answers the overruns below (each slot's own configuration registers, and port stages beside every
+slot on the candidate and inbound tile streams).
 
 Before the rebudget
 ~~~~~~~~~~~~~~~~~~~
 
 Flat timing of top-17 (after its ECO) with core-9 on version 1, in the functional mode on
-sign-off's extraction of both levels, gave the table in ``runs/ports_budget_v1.rst``. The worst
-slot of each group:
+sign-off's extraction of both levels, gave the run record Port table on budget version 1 in
+``runs/``. The worst slot of each group:
 
 .. list-table::
    :header-rows: 1
@@ -699,10 +547,10 @@ design.
 After the rebudget
 ~~~~~~~~~~~~~~~~~~
 
-This table does not exist yet, because flat timing on version 2 has not been run. The run that
-fills it is the first top routed on version 2 partition views, with core-11b or a later partition
-run beside it, once sign-off has extracted both. Top-23 would have been the first, but its repair
-after global routing stopped and it has no saved routes. On that run ``make signoff`` runs
+Flat timing on version 2 has not been run, so this table does not exist. No top on the current
+RTL has been routed (top-33 stands at global routing), and the last routed top, top-25b, ran on
+core-12's version 2 views but has had no flat run. The table comes from the first routed top on
+version 2 views with its partition run, once sign-off has extracted both. ``make signoff`` runs
 ``scripts/flat_timing.tcl``, which reads version 2 by default and writes
 ``build/flat/func/slow/ports.txt`` and ``build/flat/func/fast/ports.txt``, and the table is
 generated from them by ``scripts/port_table.py``::

@@ -4,7 +4,7 @@ Interfaces
 This page gives what is seen at the ports of ``idf_top`` and ``idf_core``: the signals, the
 packet and token formats, the configuration registers, and the outcome wherever two requests can
 meet on one address or resource. The arithmetic behind the outputs is in the specification
-(``spec.rst``), and ``model/idf_model.py`` computes it bit for bit.
+(Inverse-depth filter engine, Arithmetic), and ``model/idf_model.py`` computes it bit for bit.
 
 Every port of both levels is registered at the pin. Streams use valid/ready: a beat moves in a
 cycle where both are 1 at the rising edge of ``clk``. A valid beat is held, unchanged, until it
@@ -225,9 +225,10 @@ A missing eol on beat 32 of a keyframe row counts no error, because the selector
 its own count. After a keyframe's last beat, the next beat on ``pix_key`` must be a sof.
 
 The two streams pair frame by frame since reset: the n-th keyframe is searched in the n-th new
-frame. The selector accepts the sof beat of keyframe n only when a committed configuration waits
-for it and the writer has started new frame n. The writer takes the sof of new frame n+1 like
-any other beat, but if keyframe n has not started yet, ``pix_new`` then waits until it starts. The selector takes at most one keyframe beat every two cycles.
+frame. The selector accepts the sof beat of keyframe n only when a committed configuration waits for
+it and the writer has started new frame n. The writer takes the sof of new frame n+1 like any other
+beat, but if keyframe n has not started yet, ``pix_new`` then waits until it starts. The selector
+takes at most one keyframe beat every two cycles.
 
 Each pixel port has a register of two beats at the pin, so the pins run ahead of the units behind
 them. ``pix_key`` takes the sof and the beat after it while the selector waits for a
@@ -515,11 +516,12 @@ Requests that meet
        pending write to a following read of the same word.
    * - Fusion and the mapper's prior read on one tile buffer
      - Fusion wins, and the mapper reads in a later cycle.
-   * - A slot without candidates in two windows running, two windows ahead of its inbound tiles
-     - The buffer of the window's parity may still hold the tile of the window before last. Each
-       buffer counts its fills, and tile k is fill k / 2 of buffer k mod 2, so the mapper's prior
-       read and fusion's window-end token wait until the buffer holds the tile of their own window
-       (k mod 4).
+   * - A slot without candidates in a window, ahead of its inbound tiles
+     - The mapper holds each window-end token until the tile of that window is in, so a slot runs
+       at most one window ahead of its tiles. The buffer of the next window's parity may then
+       still hold the tile of the window before last. Each buffer counts its fills, and tile k is
+       fill k / 2 of buffer k mod 2, so the mapper's prior read and fusion's window-end token wait
+       until the buffer holds the tile of their own window (k mod 4).
    * - Results of one window reaching fusion in another order than their candidates
      - The order is free. A pixel is a candidate at most once per frame, so the tile is the same
        in any order.

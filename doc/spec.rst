@@ -11,7 +11,7 @@ searches that segment in three lanes (``LANES``), computes the variance of the m
 the result into the pixel's Gaussian estimate. The estimates live in tiles of 64 x 16 pixels that
 come from memory and go back to it over the DMA fabric.
 
-The ports, packet formats and configuration registers are in ``interface.rst``. This page gives the
+The ports, packet formats and configuration registers are given in Interfaces. This page gives the
 processing order, the units and their arithmetic, and the sizes and budgets that follow from them.
 ``model/idf_model.py`` is the executable form of the arithmetic below and generates the expected
 outputs of the testbench.
@@ -51,7 +51,7 @@ mod 48), and the writer fills the next 16 rows while the band is searched. A ban
 costs no time while the new-frame stream keeps up.
 
 Five rules couple the streams. Apart from the close of a keyframe cut short, which waits for the
-tiles of the windows that it closes (``interface.rst``, Pixel streams), no other wait depends on
+tiles of the windows that it closes (Interfaces, Pixel streams), no other wait depends on
 them.
 
 1. The writer writes a row only when every band that needs the row that it replaces has finished,
@@ -363,14 +363,13 @@ checks in the bench.
    * - 2 to 3
      - queue head through the grant into the bank inputs
      - one cycle, no exception
-     - the writer's request into the arbiters and bank inputs missed by 107.3 ps at placement
-       before the writer's requests became registers by bank (114973b)
-     - top-14
+     - not reported apart
+     -
    * - 3 to 4
      - bank read through the select chain into the return register
      - one cycle, no exception
-     - -53.2 ps from bank 1 on the global routes with the nets across the macros held; the
-       routed design's worst path lies elsewhere (-48.5 ps, est.)
+     - -53.2 ps from bank 1 on the global routes with the nets across the macros held (est.);
+       the routed design's worst path lies elsewhere (-48.5 ps, est.)
      - top-17
    * - 4 to 5
      - return register to the return repeater
@@ -394,7 +393,7 @@ delay, so that the registers on both sides of every partition port see the same 
 SRAM clock pins hang on the register tree.
 
 Port budgets count from the mean clock arrival at the level's registers, so the port registers
-sit on balanced leaves of the tree, within 5% of the period of that mean.
+sit on balanced leaves of the tree near that mean.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,14 +403,19 @@ mean arrival, and every clock pin must see at most 60 ps of slew at TT.
 
 The top's tree feeds a partition's ``clk`` pin at the top's register mean less the partition's
 insertion, which is the mean of the shortest and longest clock tree paths in the partition's slow
-timing view. In top-18's tree stage, for example, the register mean was 632.1 ps and the
-partition's insertion 350.0 to 443.3 ps, so the pins were aimed at 632.1 - 396.65 = 235.5 ps. A
-BUFx12 branch stage takes 27 ps plus 0.0042 ps for each um squared of its segment, so the 500 um
-from the clock port to a north partition take at least about 335 ps at any stage count (six
-stages of 83 um take 6 x 56 = 337 ps). The north pins cannot meet 235.5 ps, and the tree stage
-delays the register tree's root instead, by one BUFx12 for every 27 ps that the latest pin is
-late, until that pin's earliest arrival is within 10 ps of its target. In top-21 this moved the
-register mean to 774.0 ps and the pin target to 377.3 ps.
+timing view. In top-18's tree stage, for example, the register mean was 632.1 ps and the partition's
+insertion 350.0 to 443.3 ps, so the pins were aimed at 632.1 - 396.65 = 235.5 ps. A branch is a
+chain of BUFx12 stages at most 90 um apart. It starts at the port buffer or at the end of the root
+delay wherever its straight run across passes no partition, and at another buffer of the tree
+otherwise. A stage takes 27 ps plus 0.0042 ps for each um squared of its segment (fitted to top-17's
+extraction), so the 500 um from the clock port to a north partition take at least about 335 ps at
+any stage count (six stages of 83 um take 6 x 56 = 337 ps). The north pins cannot meet 235.5 ps.
+Without a root delay, flat timing of top-17 with core-9 put ``u_core0``'s and ``u_core1``'s
+registers at 791 and 766 ps at SS against the top's mean of 647 ps. The tree stage therefore delays
+the register tree's root by one BUFx12 for every 27 ps that the latest pin is late, until that pin's
+earliest arrival is within 10 ps of its target. In top-21 this moved the register mean to 774.0 ps
+and the pin target to 377.3 ps, so the top's insertion is about 140 ps longer at SS than top-17's.
+No top with the root delay has been routed and extracted.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +428,7 @@ register mean to 774.0 ps and the pin target to 377.3 ps.
    * - top register mean
      -
      - 632.1
-     - 646.7 at SS, 495.6 at TT (est.)
+     - 646.7 at SS, 495.6 at TT with a spread of 192.8 (est.)
      - top-17
    * - top register mean with the root delay
      -
@@ -436,6 +440,11 @@ register mean to 774.0 ps and the pin target to 377.3 ps.
      - 338.1, 422.0, 247.4, 230.0
      - 407.2, 381.4, 210.4, 206.1 at SS (est.)
      - top-17
+   * - partition pins with the fitted branch model
+     - 235.5
+     - 365.3, 387.9, 236.5, 243.3
+     - not routed
+     - top-18
    * - partition pins with the root delay
      - 377.3
      - 373.2, 384.9, 378.2, 382.8
@@ -449,24 +458,24 @@ register mean to 774.0 ps and the pin target to 377.3 ps.
    * - port registers off the mean
      - 46.3
      -
-     - 57.1 at SS and 49.0 at TT over 21 and 11 of 675 (est.)
-     - top-17
+     - 22.5 at SS (est.)
+     - top-25b
    * - clock pin slew at TT
      - 60
      -
-     - 64.2 (7 of 14,110 pins); 81.0 (1 of 12,661, est.)
-     - core-11b; top-17
+     - 44.4, no pin over 60; 45.5 (est.)
+     - core-19; top-25b
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-One constraint set serves all four slots. A port's budget is its outside delay, the part of the
-898 ps (926 ps less 28 ps of setup uncertainty) that the top may spend, and the partition has the
-rest. Version 1 (``constraints/idf_core_budget_v1.sdc``) came from the floorplan, with a BUFx4
-about 25 um from every input and 5 fF on every output. Version 2
-(``constraints/idf_core_budget_v2.sdc``) comes from flat timing of both routed levels on version 1
-(runs top-17 and core-9, ``runs/ports_budget_v1.rst``), where the worst slot sets each group. The
-partition's registers there arrived about 130 ps after the top's mean, which the top's tree must
+One constraint set serves all four slots. A port's budget is its outside delay, the part of the 898
+ps (926 ps less 28 ps of setup uncertainty) that the top may spend, and the partition has the rest.
+Version 1 (``constraints/idf_core_budget_v1.sdc``) came from the floorplan, with a BUFx4 about 25 um
+from every input and 5 fF on every output. Version 2 (``constraints/idf_core_budget_v2.sdc``), which
+the flow and sign-off read, comes from flat timing of both routed levels on version 1 (runs top-17
+and core-9, in the run record Port table on budget version 1), where the worst slot sets each group.
+The partition's registers there arrived about 130 ps after the top's mean, which the top's tree must
 correct, so the table counts only each side's own delay.
 
 .. list-table::
@@ -493,7 +502,7 @@ correct, so the table counts only each side's own delay.
      - 430
      - 430
      - data 400.8 ps (``u_core1``); ``tile_in_ready`` at 629.8 ps and ``tile_out_valid`` at 485.9
-       ps drove wide enables at the top, which now capture them beside the slot
+       ps drove wide enables at the top, which captures both in registers beside the slot
    * - candidate inputs
      - 460
      - 460
@@ -502,8 +511,8 @@ correct, so the table counts only each side's own delay.
      - 460
      - 460
      - 783.5 ps at ``u_core3`` came from one register that synthesis shared between slots, and
-       each slot now has its own beside its west pins (``cfg_valid``, already one a slot, read
-       250.5 ps)
+       each slot has its own beside its ``cfg_*`` pins (``cfg_valid``, one a slot in that run too,
+       read 250.5 ps)
    * - west outputs
      - 430
      - 430
@@ -523,7 +532,7 @@ correct, so the table counts only each side's own delay.
      - BUFx4
      - BUFx4 and 20 fF, at most 85 ps
      - the flat run found 91 fF and 690 ps of top wire on ``u_core1/cfg_data[2]``, so the top must
-       now stay within a stated transition at every input pin (85 ps at SS is what a BUFx4 gives
+       stay within a stated transition at every input pin (85 ps at SS is what a BUFx4 gives
        through 20 fF, about 100 um of top wire)
    * - output load (fF)
      - 5
@@ -538,13 +547,12 @@ which holds ``scan_en`` low and finds the netlist equal to the RTL, where no reg
 ``scan_in``. The one to ``scan_out`` rests on the interface, which lets the scan outputs be read
 only while shifting.
 
-``rst_n`` is active low and synchronous to ``clk``. The top retimes it through two registers and
-each partition through one more. Every register that holds state has a synchronous reset, so one
-cycle of reset at the last retiming register clears the whole engine, and no handshake needs more
-(every ready is a register that reset clears, and the stream peers are reset with the same pin).
-The minimum length at the pin is 8 cycles: 3 cycles for the retiming pipeline to carry the
-assertion to every partition register, and the rest as margin for the peers, whose own retiming
-is not known here.
+The top retimes ``rst_n`` through two registers and each partition through one more. Every register
+that holds state has a synchronous reset, so one cycle of reset at the last retiming register clears
+the whole engine, and no handshake needs more (every ready is a register that reset clears, and the
+stream peers are reset with the same pin). The minimum length at the pin is 8 cycles: 3 cycles for
+the retiming pipeline to carry the assertion to every partition register, and the rest as margin for
+the peers, whose own retiming is not known here.
 
 The top's second retiming register is built as six copies, because a single register cannot
 reach every corner of the 713 x 475 um top within a cycle (in the placement of run top-14 its
@@ -556,17 +564,25 @@ synthesized netlist must keep all six apart.
    :header-rows: 1
 
    * - Register
+     - Cycles from the pin
      - Resets
    * - ``u_reset.stage[1]``
+     - 1
      - the copies below (first stage, takes ``rst_n``)
    * - ``u_reset.stage[2]`` to ``u_reset.stage[5]``
-     - slot 0 to slot 3: the candidate and tile repeaters, the configuration registers and the
-       partition's ``rst_n``
+     - 2
+     - slot 0 to slot 3: their candidate and inbound tile port stages, the outbound tile
+       repeater, the configuration registers and the partition's ``rst_n``
    * - ``u_reset.stage[6]``
+     - 2
      - the west region: pixel and DMA ports, selector, router, the shared inbound relay and the
        outbound relays of slots 1 to 3
    * - ``u_reset.stage[7]``
+     - 2
      - the band memory (writer and gather)
+   * - ``u_core<s>/u_reset`` (one register)
+     - 3
+     - the whole partition
 
 Only ``u_reset.stage[1]`` samples the pin, so it is the one register that a scan chain must not
 end on.
@@ -575,19 +591,11 @@ Clock gates, SRAMs and the reset retiming stand behind wrappers in the RTL (``id
 around ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``, ``idf_sram_256x256``, ``idf_sram_256x64``,
 ``idf_reset_sync``). Scan is inserted by the flow: an odb script swaps flops for ``SDFHx1`` (the
 chains invert, and no scan flop has an asynchronous reset) and stitches them by placement, at most
-1,200 flops a chain. The scan ports are declared in the RTL of both levels. The trial synthesis
-gave 13,365 flops in a partition and 10,843 in the top's own logic, so a partition has 12 chains
-(1,114 flops each) and the top 58: 4 x 12 partition chains and 10 of its own (1,085 each). The
-register stage in the selector's dispatch (80 flops) took the top's own logic to 12,071 flops
-(synthesis of run top-14), over 10 x 1,200, so the top has 11 chains of its own and 59 in all.
-The writer's request registers by bank, the registers that split the selector's threshold and
-direction work over two cycles, the reset copies, the inbound relay's valid registers and the
-router's intake register bring it to 12,274 flops (synthesis of run top-15). A data register of
-the inbound relay for each slot (387 more) brings it to 12,661 (synthesis of run top-16). The
-slots' own configuration registers and the port stages' pointers (158 more) bring it to 12,819,
-about 1,165 flops a chain. In ``test_mode`` the reset retiming is bypassed. The chain reports
-measured 12 chains of up to 1,176 flops in a partition (14,110 flops, core-8 and core-9) and 11
-of up to 1,151 in the top's own logic (12,661 flops, top-17).
+1,200 flops a chain. The scan ports are declared in the RTL of both levels. A partition holds
+14,110 flops (synthesis of core-8), so it has 12 chains of about 1,176 flops. The top's own logic
+holds 12,871 flops (synthesis of e583407, run top-31), over 10 x 1,200, so it has 11 chains of
+about 1,170 flops, and the top has 4 x 12 + 11 = 59 in all. In ``test_mode`` the reset retiming
+is bypassed. The measured chain lengths are in Chip integration (Scan and test).
 
 Floorplan
 ---------
@@ -598,26 +606,20 @@ channel. The lanes sit along the south edge by the gather pins, and the mapper i
 candidate pins. Signals and the supply use M1 to M6, and the supply pins are M6 straps.
 
 The top is a rectangle of about 3:2. Slots 0 and 1 form the north row (R0) and slots 2 and 3 the
-south row (MX), so that every slot's gather pins face the middle band. The channel between the
-slots of a row is at most 12 um. The rows sit about 20 um from the north and south edges, because
-the tile buses of slots 1 and 3 (262 signals each) run along those margins past slots 0 and 2,
-where the top can route only vertically on M7 over a partition. The middle band holds the eight
-banks as four mirrored pairs with the gather logic in each pair's channel. About 2,300 nets cross
-the band between pairs (the four slots' 256-bit select buses, the writer's data, the candidate
-buses of the east slots and the south slots' tile relays), and over a bank only M6 runs across, so
-the band leaves a 36 um routing gap above and below the banks. The keep-out for the
-chip's thermal sensor and process monitor is a 24 x 24 um box centred at (W/3, 0.4 H) in the lower
-part of the middle band, with one bank pair west of it and three east. No cell, macro or M1 to M5
-shape enters it, the grid included. The west region holds the pixel input registers, the selector
-with its line buffers, the writer by the band, and the DMA router at the north-west corner by the
-DMA pins. Top signals use M2 to M7. M8 and M9 carry the chip's supply grid, with VDD and VSS bumps
-each on a 50 um pitch, interleaved. Of the 3% drop limit the top takes 2.0% and the partition 1.0%.
-SRAM power is taken as 8 mW for a 256x256 and 3 mW for a 256x64.
-
-The VDD bumps stand on a 50 um grid whose first bump is 25 um in from the die's lower-left corner,
-and the VSS grid is offset by 25 um in x and in y. Each bump has a 16 um pad. Under them the top's
-grid has 2 um M8 and M9 straps every 6 um, VSS and VDD in turn, M7 strap pairs every 10.8 um on the
-slots' centre lines, and M5 and M6 straps every 2.7 um as in the partition.
+south row (MX), so that every slot's gather pins face the middle band. The channel between the slots
+of a row is at most 12 um. The north and south margins carry the tile buses of slots 1 and 3 (262
+signals each) past slots 0 and 2, where the top can route only vertically on M7 over a partition.
+The middle band holds the eight banks as four mirrored pairs with the gather logic in each pair's
+channel. About 2,300 nets cross the band between pairs (the four slots' 256-bit select buses, the
+writer's data, the candidate buses of the east slots and the south slots' tile relays), and over a
+bank only M6 runs across, so the band leaves a routing gap above and below the banks. Outlines and
+channels below derives the width of each margin, gap and channel. The keep-out for the chip's
+thermal sensor and process monitor is a 24 x 24 um box centred at (W/3, 0.4 H) in the lower part of
+the middle band, with one bank pair west of it and three east. No cell, macro or M1 to M5 shape
+enters it, the grid included. The west region holds the pixel input registers, the selector with its
+line buffers, the writer by the band, and the DMA router at the north-west corner by the DMA pins.
+Top signals use M2 to M7, and M8 and M9 carry the chip's supply grid (Supply drop below, and Chip
+integration, Power, for the straps and bumps).
 
 Each slot has its own configuration registers and two port stages beside its pins, one on the
 candidate stream and one on the inbound tile stream. A port stage (``idf_port_stage``) holds two
@@ -667,12 +669,29 @@ Placement regions hold these registers by name.
    * - ``relays_north``, ``relays_south2``, ``relays_south3``
      - outbound relays of slots 1 to 3
      - by the router, and west of slot 2
+   * - ``router_intake``
+     - the router's outbound intake and skid registers with their input selects
+     - 47 x 38 um below slot 1's outbound relay, west of slot 0's candidate region
+   * - ``config_slot1``, ``config_slot3``
+     - configuration valid, address and data registers, and the inverters behind them
+     - the slot channel over the slot's height, 2.2 um clear of either slot, and a box of the
+       margin at the channel's outer end
 
-The east slots' candidate stages and configuration registers have no region. Their west pins face
-the slot channel, and a region there (run top-22) held the candidate stage about 250 um from the
-selector's queue, whose enables the stage's ready drives, so that slot 1 missed setup by 16.4 ns
-in all over 256 endpoints at placement. The placer leaves them between the two. The inbound data
-registers for slots 1 and 3 stand about halfway from the shared relay to those slots' tile pins.
+The east slots' candidate stages have no region. Their west pins face the slot channel, and a
+region there (run top-22) held the candidate stage about 250 um from the selector's queue, whose
+enables the stage's ready drives, so that slot 1 missed setup by 16.4 ns in all over 256 endpoints
+at placement. The placer leaves them between the two. The east slots' configuration registers do
+stand in the channel beside their ``cfg_*`` pins, so that their long wire lies on the whole cycle
+before them and not on the partition's input budget after them. Each slot's ``config_ack``
+register stays out of the region, because beside the ``cfg_ack`` pin its input needs hold
+buffers, which the legalizer moves out of a region. The inbound data registers for slots 1 and 3
+stand about halfway from the shared relay to those slots' tile pins.
+
+The configuration regions are released after global placement, so that the tree's leaf buffers
+and the repairs' buffers for those registers may enter the slot channel. Every other region is
+released at the end of the tree stage, once the margin trees are built, because the legalizer
+keeps every cell that joins no region out of a region, and the later repairs' buffers would
+otherwise stand far from their drivers and loads.
 
 The router ends every outbound wire in a register before it decides anything. Its round robin
 grant reads each slot's valid one cycle late, from a register that holds the valids that were
@@ -681,10 +700,10 @@ output stage. A slot's ready is set only when the intake will be free for the be
 in, so the intake needs no spare register. An inbound beat passes two registers between the
 router and a slot. An outbound beat passes two (slot 0) or three (slots 1 to 3) before the output
 stage. The intake adds one cycle to every packet (258 instead of 257), which the outbound stream,
-busy about 9% of a frame, easily absorbs.
-
-The outlines and the chain counts are recomputed from the trial synthesis. ``runs/`` records each
-figure with the run that made it.
+busy about 9% of a frame, easily absorbs. Slot 0's tiles reach the intake from the slot's
+repeaters in the north margin without a relay, so the intake stands in its own region about
+110 um nearer them than the placer would put it, clear of the way round ``u_core0``'s north-west
+corner.
 
 Outlines and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -742,8 +761,7 @@ Figures without a run are the scripts' own arithmetic at the outlines of core-9 
        tracks a micron once derated (840 over the 84 um bank), and a gap gives about 40 a
        micron on M2, M4 and M6 (1,260 for 31.4 um), so the band offers about 3,360 tracks and the
        crossing takes about two thirds of them. With 16 um gaps (top-6) global routing
-       overflowed over the middle banks, and the 36 um gaps of top-16 to top-23 gave up 4.3 um
-       each to the margins
+       overflowed over the middle banks
      - 31.3 um below and 31.5 um above the banks, after the row grid
      - top-24 (no overflow at the first global route)
    * - bank pair channel
@@ -783,8 +801,8 @@ and 4 x 3 = 12 mW in each partition, which are estimates, so every drop figure i
    * - partition
      - M5 every 1.8 um and M6 every 2.7 um (the platform's 5.4 um pitches gave 1.6% to 1.9%)
      - 1.0%
-     - 0.18% at 55.4 mW, fed at the M6 pins (est.)
-     - core-6
+     - 0.18% at 57.5 mW, fed at the M6 pins (est.)
+     - core-19
    * - top
      - M5 and M6 every 2.7 um (5.4 um gave 2.3% in the west region), M7 pairs every 10.8 um,
        M8 and M9 2 um straps every 6 um, bumps every 50 um
@@ -823,34 +841,36 @@ Measured sizes
 The trial synthesis at three lanes (run core-3 in ``runs/``) gave 100,004 cells and 13,365 flops
 for a partition, about four times the estimate. The search unit takes about half of it: each lane
 squares five 13-bit differences every cycle and holds a two-row pixel window, and the shared word
-buffer, of six entries then, is 1,536 flops. The mapper runs one candidate every 16 cycles on one 45 x 16 multiply-adder,
-and variance and fusion one match every 16 cycles on shift-and-add multipliers. ``LANES`` is 3,
-the value in 3 to 6 that is nearest the planned size.
+buffer takes 256 flops an entry (1,536 at the trial's six entries, seven in the design). The
+mapper runs one candidate every 16 cycles on one 45 x 16 multiply-adder, and variance and fusion
+one match every 16 cycles on shift-and-add multipliers. ``LANES`` is 3, the value in 3 to 6 that
+is nearest the planned size.
 
-The estimate cannot be reached with the units at their specified size. Each unit synthesized
-alone (``scripts/size_unit_table.sh``) gives the search unit 56,589 cells (the score unit of one
-lane, with its five squarers, 6,389), the tile unit with fusion 21,102, the mapper 17,217 and the
+The estimate cannot be reached with the units at their specified size. Each unit synthesized alone
+(``scripts/size_unit_table.sh``) gives the search unit 56,589 cells (the score unit of one lane,
+with its five squarers, 6,389), the tile unit with fusion 21,102, the mapper 17,217 and the
 configuration copies 6,188. The flops alone, with one load-enable cell for each of the 9,912 that
 hold their value, come to about 23,300 cells. The three score units (19,200) and the mapper bring
-that to about 60,000 before the word buffer, the gather client and fusion are counted, so even
-the 52,000 limit is out of reach without cutting function. Three reductions were tried: four lanes
-to three with narrower lane windows (144,805 to 102,271 cells), the booking queue in the search
-unit, and clock gates in place of the load-enable cells of wide registers (100,008 to 94,839, not
-taken). The last one was set aside because every gate takes its clock about 200 ps ahead of the
-registers once the tree is built, and the first such gate in the fusion unit already missed its
-enable by 104 ps. At the top the required flops (gather return registers and repeaters, the
-selector window and queues, candidate repeaters and port registers) are 6,236 and the 8:1 return
-select another 3,072 cells, so its 30,000 plan is also out of reach.
+that to about 60,000 before the word buffer, the gather client and fusion are counted, so even the
+52,000 limit is out of reach without cutting function. The design uses two reductions: three lanes
+with narrower lane windows instead of four (144,805 cells at core-1, 102,271 at core-2) and the
+booking queue in the search unit (core-3). Clock gates in place of the load-enable cells of wide
+registers would give 94,839 cells instead of 100,008, but they are not used, because every gate
+takes its clock about 200 ps ahead of the registers once the tree is built, and the fusion unit's
+first stage gate missed its enable by 104 ps (core-4). At the top the required flops (gather return
+registers and repeaters, the selector window and queues, candidate repeaters and port registers) are
+6,236 and the 8:1 return select another 3,072 cells, so its 30,000 plan is also out of reach.
 
-The partition outline follows from the synthesized area at 54%: 205.6 x 138.2 um. The top (run
-top-1) is 642.8 x 427.7 um with 58,608 cells of its own, so the whole engine is about 460,000
-placed cells. These figures are from placement, before scan, clock trees and routing.
+At the trial the partition outline at 54% came to 205.6 x 138.2 um (core-3) and the top to 642.8
+x 427.7 um with 58,608 cells of its own (top-1), about 460,000 placed cells for the engine before
+scan, clock trees and routing. The current outlines are in Outlines and channels. A routed
+partition now holds 115,603 cells (102,961 synthesized, core-19) and the top's own logic 111,714
+placed cells (68,917 synthesized, top-33).
 
-The sustained workload of the testbench is four bands at 18% candidate density, every candidate
-with direction code 0 and a 64-step segment at about 4.3 degrees along +x, with no prior. It
-needs 10.97 distinct gather words a candidate before sharing. At three lanes it completes 128.88
-candidates per 1,000 cycles, which meets the target. This
-needs the queue of five candidates at each partition's candidate port and the seventh word buffer
-entry. Without them the lanes searched 62% of the cycles and waited 20% for a candidate and 15%
-for gather words.
+The sustained workload of the testbench is four bands at 18% candidate density, every candidate with
+direction code 0 and a 64-step segment at about 4.3 degrees along +x, with no prior. It needs 10.97
+distinct gather words a candidate before sharing. At three lanes it completes 128.88 candidates per
+1,000 cycles, which meets the target. This needs the queue of five candidates at each partition's
+candidate port and the seventh word buffer entry. Without them the lanes searched 62% of the cycles
+and waited 20% for a candidate and 15% for gather words.
 

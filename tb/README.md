@@ -184,14 +184,13 @@ frame 2, which this run never reaches.
 
 ## Frame pairing
 
-The n-th keyframe since reset is searched in the n-th new frame. The selector starts keyframe f
-only once the writer has started new frame f, and the writer starts new frame f+1 only once the
-selector has started keyframe f. Every run checks both rules at the pins. Until pix_new has taken
-the sof of new frame f, pix_key may take only the sof of keyframe f and one beat more, which wait
-in its pin register. Until pix_key has taken the sof of keyframe f, pix_new may take only the sof
-of new frame f+1 and two beats more, because the writer holds the sof and the pin register the
-other two. A sof reaches its unit a few cycles after the pin takes it, so these checks can miss a
-start that comes that early, but they never fail on a correct design.
+Rules 4 and 5 of the processing order (specification, Processing order) pair the n-th keyframe since
+reset with the n-th new frame. Every run checks both rules at the pins. Until pix_new has taken the
+sof of new frame f, pix_key may take only the sof of keyframe f and one beat more, which wait in its
+pin register. Until pix_key has taken the sof of keyframe f, pix_new may take only the sof of new
+frame f+1 and two beats more, because the writer holds the sof and the pin register the other two. A
+sof reaches its unit a few cycles after the pin takes it, so these checks can miss a start that
+comes that early, but they never fail on a correct design.
 
 With whole frames at full rate neither rule ever waits, because each stream is far behind the
 other's next sof. Two runs therefore hold one stream at a sof.
