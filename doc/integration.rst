@@ -398,7 +398,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - the top's own
      - south
      - 1,171 (12,871 flops), placed
-     - top-33
+     - top-36
 
 Every chain is within the specification's 1,200 flops. The specification (Clocks, reset and
 test) derives the chain counts. Whether a chain inverts is given by its parity column in the chain
@@ -548,7 +548,7 @@ After the rebudget
 ~~~~~~~~~~~~~~~~~~
 
 Flat timing on version 2 has not been run, so this table does not exist. No top on the current
-RTL has been routed (top-33 stands at global routing), and the last routed top, top-25b, ran on
+RTL has been routed (top-36 is globally routed and repaired, and its detailed route has not finished), and the last routed top, top-25b, ran on
 core-12's version 2 views but has had no flat run. The table comes from the first routed top on
 version 2 views with its partition run, once sign-off has extracted both. ``make signoff`` runs
 ``scripts/flat_timing.tcl``, which reads version 2 by default and writes

@@ -864,8 +864,8 @@ registers and repeaters, the selector window and queues, candidate repeaters and
 At the trial the partition outline at 54% came to 205.6 x 138.2 um (core-3) and the top to 642.8
 x 427.7 um with 58,608 cells of its own (top-1), about 460,000 placed cells for the engine before
 scan, clock trees and routing. The current outlines are in Outlines and channels. A routed
-partition now holds 115,603 cells (102,961 synthesized, core-19) and the top's own logic 111,714
-placed cells (68,917 synthesized, top-33).
+partition now holds 115,603 cells (102,961 synthesized, core-19) and the top's own logic 111,958
+placed cells (68,917 synthesized, top-36).
 
 The sustained workload of the testbench is four bands at 18% candidate density, every candidate with
 direction code 0 and a 64-step segment at about 4.3 degrees along +x, with no prior. It needs 10.97

@@ -574,6 +574,61 @@ something follows the table.
      - 0 on the first global route
      - not run
      - 46.0% placed
+   * - core-21
+     - idf_core
+     - 6867d5e, built from synthesis in a clean clone of a929d34 (the partition's flow of 5abeb62, ECO of 589f27d)
+     - placement, clock tree, global route and repair, detailed route, ECO, final, views; whole sign-off run from a clean clone of fc35b99
+     - 114,907 at the tree stage, as core-19
+     - +5.1 (signoff); -28.0 placed; -3.5 after the tree's repair; -68.2 on the first global routes; -29.9 after their repair; -10.3 before the ECO (each as core-19)
+     - 0 (signoff); -38,394 on the first global routes
+     - +3.3 (signoff); +5.4 FF after the tree's repair; +4.3 FF after repair at global routing
+     - 0
+     - 0 router violations (56 min at 8 threads, 31.8 GB); SIGNOFF PASS, 28 checks, its 16 recorded figures equal to core-19's
+     - 61.6% routed
+   * - top-34
+     - idf_top
+     - e583407, flow of a929d34 to the first global route (ack registers out of the configuration region), repair rounds of fc35b99 (repair layer raised before each incremental route ends); placement and tree on core-21's tree-stage views, 6 threads
+     - placement, clock tree, first global route, both repair rounds at global routing
+     - 111,676 placed, 115,246 at the first global route, 118,822 after repair
+     - -46.1 placed; -108.0 after the tree's repair; -37.8 on the first global routes; -196.9 after the first round's slew step, -118.0 after its setup step; -83.2 after the second round
+     - -2,900 placed; -4,420 after the tree's repair; -1,050 on the first global routes; -2,810 after the first round; -1,380 after the second
+     - +3.4 FF after the tree's repair; -23.6 FF on the first global routes; +5.3 FF after repair
+     - 0 on the first global route
+     - not run
+     - not recorded
+   * - top-35
+     - idf_top
+     - e583407, flow of 831798e (configuration regions with the gates behind their registers, regions released after use, repair layers set before each incremental route starts); placement and tree on core-21's tree-stage views, 12 threads
+     - placement, clock tree; lost with its build folder during the first global route
+     - 111,958 placed, 114,238 after the tree's repair
+     - -45.7 placed; +2.5 after the tree's repair
+     - -768 placed; 0 after the tree's repair
+     - +4.8 FF after the tree's repair
+     - not reached
+     - not run
+     - 46.0% placed
+   * - core-22
+     - idf_core
+     - 6867d5e, built from synthesis in a clean clone of 831798e (the partition's flow as core-21's)
+     - placement, clock tree, global route and repair, detailed route, ECO, final, views
+     - 110,697 placed, 114,907 at the tree stage, as core-21
+     - -28.0 placed; -3.5 after the tree's repair; -68.2 on the first global routes (each as core-21); -29.9 after their repair; -15.7 before and +5.1 after the ECO on sign-off's extraction (as core-20, where core-21 read -10.3 and +5.1)
+     - -3,799 placed; -38,394 on the first global routes
+     - +5.4 FF after the tree's repair; +4.3 FF after repair at global routing; +4.5 FF after the ECO
+     - 0
+     - 0 router violations (2 h 20 min at 8 threads beside top-36's stages, 31.9 GB)
+     - 61.3% at the tree stage
+   * - top-36
+     - idf_top
+     - top-35 built again (e583407, flow of 831798e) on core-22's tree-stage views, 12 threads
+     - placement, clock tree, first global route, both repair rounds at global routing; detailed route started and stopped unfinished
+     - 111,958 placed, 115,057 at the first global route, 117,071 after repair
+     - -45.7 placed; +2.5 after the tree's repair; -22.7 on the first global routes; -38.8 after the first round's slew step, +2.9 after its setup step; +16.2 after the second round (flow)
+     - -768 placed; 0 after the tree's repair; -620 on the first global routes; 0 after each repair round
+     - +4.8 FF after the tree's repair; -16.3 FF on the first global routes; +5.1 FF after repair
+     - 0 on the first global route and its repair routes
+     - not finished (stopped in the detailed route's optimization iterations)
+     - 46.3% after repair
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``
 (core-4, top-2, top-3), ``second_pass.rst`` (core-5, top-4 to top-6), ``third_pass.rst`` (core-6, top-7 to top-11), ``fourth_pass.rst`` (core-7, top-12 and the
@@ -590,5 +645,6 @@ top-25, top-25b routed), ``thirteenth_pass.rst`` (frames cut short, scan pins so
 hold corners, the partition's tile buffers, core-13 to core-18, top-27 to top-31),
 ``fourteenth_pass.rst`` (the partition's long clock leaves, core-19 signed off, the router's intake,
 top-32), ``fifteenth_pass.rst`` (core-20 rebuilt, the east slots' configuration registers, the
-repair rounds without a full route, top-33) and
+repair rounds without a full route, top-33), ``sixteenth_pass.rst`` (core-21 rebuilt and signed off,
+the repair layers, the regions released, top-34 to top-36, core-22) and
 ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -3,18 +3,22 @@ Status and known weaknesses
 
 The RTL of both levels changed in the thirteenth pass (frames cut short on either pixel stream,
 frame pairing, the partition's tile buffers). The partition is signed off on the current RTL:
-core-19 (the tree stage of 5abeb62, which splits clock leaves longer than 40 um) is SIGNOFF PASS in
-its whole run recorded at 0798668, and core-20, built again from synthesis, repeats it through global
-routing (its detailed route differs, and it has no sign-off run). The top on the current RTL is not routed: top-33 (the east slots' configuration region,
-hold repair with setup margin, repair rounds without a full route, d22d1b4) read -58.0 ps of setup
-on its first global route (-162.6 ps of setup (TNS -6.28 ns) and +5.3 ps of hold at FF after its second repair round); top-32 had reached -199.3 ps after its repair rounds.
-Top-25b (routed, sign-off's timing groups only) is of older RTL and lacks all five mends of the
-thirteenth pass. Each open item stands in ``signoff/pending`` with its figure.
+core-19 is SIGNOFF PASS in its whole run recorded at 0798668, and core-21, the same inputs built
+again from synthesis, is SIGNOFF PASS with the same recorded figures. The top on the current RTL
+is not yet routed: top-36 (the flow of 831798e, on core-22's views) meets setup by +16.2 ps at SS
+and hold by +5.1 ps at FF on its global routes after the two repair rounds, the first top on the current RTL to do so,
+and its detailed route, ECO and sign-off run are still to come. Top-25b (routed, sign-off's timing
+groups only) is of older RTL and lacks all five mends of the thirteenth pass. Each open item stands
+in ``signoff/pending`` with its figure.
 
 Runs and commits
 ----------------
 
 The figures of the README come from the runs named in its table, whose records are in this folder.
+Core-21 and core-22 are core-19 built again from synthesis, in clean clones of a929d34 and
+831798e, and top-36 is top-35 built again, with the top RTL of e583407, the flow of 831798e and
+core-22's tree-stage views (``sixteenth_pass.rst``). Top-34 has the same RTL, the flow of a929d34
+with the repair rounds of fc35b99, and core-21's tree-stage views.
 Core-20 is core-19 built again from synthesis at eae826b, and top-33 has the flow of d22d1b4 and
 core-20's tree-stage views (``fifteenth_pass.rst``).
 Core-19 has the partition RTL of 6867d5e, the flow of 5abeb62 and the ECO of 589f27d, was continued
@@ -179,6 +183,14 @@ Known weaknesses
   plain: on top-25b its slew step buffered 334 nets and took setup from +20.7 to -49.4 ps (-40.5 ps
   after its setup step). The first route's margin (also 1aece31) took top-26's first route to
   -26.9 ps (top-25 without it: -46.2 ps); its repair stages have not run.
+- From fc35b99 and 831798e each repair step at global routing raises the block's lowest signal
+  layer to M4 before its incremental route starts and sets it back when the route ends, and the
+  top's regions are released after use. On top-36 the first round's slew step cost 16.1 ps
+  (top-34: 159.1 ps) and the rounds ended at +16.2 ps with TNS 0 and +5.1 ps of hold at FF on the
+  flow's estimate. The slew step's wire buffers on nets that cross a partition still stand at the
+  partition's west edge, up to 96 um off their nets (322 of 1,997 new cells more than 20 um off),
+  because the partition's abstract offers them no site; their slew has not been judged on a
+  routed and extracted top.
 - The global router's region adjustments wrap an edge of no capacity in a box's first or last row
   or column to 65,535 tracks (GRT-0113 and GRT-0114, printed only with ``-verbose``); the first
   corner boxes (45717dc) did so over the partitions, and bf40d68 keeps them 1.5 um from the slots.
