@@ -621,13 +621,13 @@ something follows the table.
    * - top-36
      - idf_top
      - top-35 built again (e583407, flow of 831798e) on core-22's tree-stage views, 12 threads
-     - placement, clock tree, first global route, both repair rounds at global routing; detailed route started and stopped unfinished
+     - placement, clock tree, first global route, both repair rounds at global routing; detailed route started and stopped in its first optimization pass
      - 111,958 placed, 115,057 at the first global route, 117,071 after repair
      - -45.7 placed; +2.5 after the tree's repair; -22.7 on the first global routes; -38.8 after the first round's slew step, +2.9 after its setup step; +16.2 after the second round (flow)
      - -768 placed; 0 after the tree's repair; -620 on the first global routes; 0 after each repair round
      - +4.8 FF after the tree's repair; -16.3 FF on the first global routes; +5.1 FF after repair
      - 0 on the first global route and its repair routes
-     - not finished (stopped in the detailed route's optimization iterations)
+     - not finished (31,527 violations at half of the detailed route's first optimization pass, when it was stopped)
      - 46.3% after repair
 
 Records: ``core_trial.rst`` (core-1 to core-3), ``top_trial.rst`` (top-1), ``first_pass.rst``

@@ -127,7 +127,13 @@ ps of hold at FF after their repair). Core-22's detailed route (0 violations, 2 
 threads beside top-36's stages, 31.9 GB) is not core-21's but core-20's: on sign-off's extraction
 its ECO starts from -15.7 ps against core-21's -10.3 ps and ends at +5.1 ps of setup at SS and
 +4.5 ps of hold at FF (138 Vt swaps). Its final views are the ones that top-36's ECO and sign-off
-read. Core-22 has had no sign-off run of its own. Top-36 repeats top-35 to the last figure through the tree stage.
+read. Its whole sign-off run (``signoff run signoff/idf_core.toml -D core_build=... --record -j
+14``, from a clean clone of d0cae45) was started after top-36's detailed route was stopped, and
+had passed 16 checks when the build session ended (lock, size, placement, structure, design, grid,
+bench 15 of 15, crossings, equiv, coverage, macros, lvs, electrical, parasitics, slack 36 of 36
+items, corners; rebuilt, frozen and antenna not applicable). DRC, routing, clocks, power, IR,
+gate simulation, mutants, the constraint checks and the record had not reported, so core-22 has no
+verdict. Top-36 repeats top-35 to the last figure through the tree stage.
 
 The floorplan check on top-36's placed database passes all 30 items: the 119 scan pins on the
 south edge, 11 chains of up to 1,171 flops, all 12,871 scan flops on a chain, channels of
@@ -184,8 +190,10 @@ and listed below.
 The database after the second round (``5_2_grt``) meets setup by +16.2 ps at SS and hold by
 +5.1 ps at FF on the flow's own timing, with 0 overflow, so top-36 went on to detailed routing.
 Its detailed route (the flow's stage, at 14 threads) was started once core-22's detailed route
-had ended, since the two do not fit in memory side by side. The route was stopped unfinished when
-the build session ended, in its optimization iterations (6,349 violations at 10% of the first), so top-36 has no routed database, no ECO and no sign-off run.
+had ended, since the two do not fit in memory side by side. Beside core-22's final stages it
+reached half of its first optimization pass in 38 minutes (31,527 violations at 50%), too slow to
+end within the build session, so it was stopped to make room for core-22's sign-off run. Top-36
+has no routed database, no ECO and no sign-off run.
 
 Left open
 ---------
@@ -193,8 +201,9 @@ Left open
 - Top-36's detailed route, its ECO with the hold step at SS and FF, its final stage and GDS, the
   floorplan check on its final database, its whole sign-off run and flat timing across both levels
   on budget version 2, with the per-port table beside ``ports_budget_v1.rst``.
-- A sign-off run of core-22, whose final views the top's ECO and sign-off read (its inputs are
-  core-21's, which is SIGNOFF PASS, but its detailed route is core-20's).
+- A whole sign-off run of core-22 to its verdict, whose final views the top's ECO and sign-off
+  read (its inputs are core-21's, which is SIGNOFF PASS, but its detailed route is core-20's); the
+  run that was started passed its first 16 checks and did not finish.
 - The repair's wire buffers on nets that cross a partition stand at the partition's west edge, up
   to 96 um off their nets, because the abstract offers no site over the partition. Their slew has
   not been judged on a routed, extracted top.

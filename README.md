@@ -18,13 +18,15 @@ The last finished top layout, top-25b, has older RTL (`runs/idf_top25b_routed.pn
 
 The partition `idf_core` is signed off on the current RTL. Core-19's whole sign-off run, recorded
 at 0798668, is SIGNOFF PASS, and core-21, the same inputs built again from synthesis, is SIGNOFF
-PASS in a whole run from a clean clone of fc35b99 with the same 16 recorded figures. Core-22 is
-the same build once more (831798e), and its views are the ones that the top uses.
+PASS in a whole run from a clean clone of fc35b99 with the same 16 recorded figures. Core-22, the
+same inputs built once more (831798e), has core-20's detailed route rather than core-21's (+5.1 ps
+of setup and +4.5 ps of hold at FF after its ECO, flow), and its views are the ones that the top
+uses; its sign-off run passed its first 16 checks and did not finish.
 
 The top `idf_top`, and so the design, is not signed off. Top-36, the top on the current RTL with the flow of 831798e, is placed with every
 scan pin on the south edge (the floorplan check passes all 30 items on the placed database) and
 meets setup by +16.2 ps at SS and hold by +5.1 ps at FF on the flow's own global-route estimate
-after its two repair rounds, with 0 overflow. Its detailed route was started and stopped unfinished, so it has no ECO,
+after its two repair rounds, with 0 overflow. Its detailed route was started and stopped in its first pass, so it has no ECO,
 sign-off run or flat timing yet. The last finished top
 layout is top-25b (top RTL of 1d4d93d, floorplan and ECO of c0267ab and earlier, core-12's views),
 and it lacks all five mends made since: the keyframe cut short (4470b7e, e583407), the new frame
@@ -82,7 +84,7 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top on the current RTL: top-36 meets timing on its global routes (flow estimate) and
   has not been detail-routed, taken through its ECO with the hold step at SS and FF, or signed off
   (rows `idf_top:slack`, `idf_top:electrical` and `idf_top:levels`); core-22, whose final views
-  the top's ECO and sign-off read, has the inputs of core-21 and no sign-off run of its own;
+  the top's ECO and sign-off read, has the inputs of core-21 and no sign-off verdict of its own;
 - the repair's buffers on nets that cross a partition stand at the partition's west edge, up to 96
   um off their nets (322 of top-36's first round's 1,997 new cells stand more than 20 um off), and
   sign-off has not yet judged their slew;
