@@ -231,6 +231,14 @@ that run, on hand-mutated copies or on sign-off's partition mutant netlist.
        token leaves the segment register only when every lane is idle, so the register holds a
        segment or the token of the same window, with the same tile bit.
      - none possible under legal traffic
+   * - bit 0 of the five zero bits below y in the mapper's row pass for q2 set to 1 (phase 2,
+       reported at the top's ports, not from a draw)
+     - The row term H21 v + H22 then comes out floor(H21/32) units of 2^-20 too large. No case
+       had H21 below 0 or at 32 or more, so the term was exact in every run. recip keeps the top
+       15 bits of q2, so only the minimum-depth compare shows an error of one unit. ``diagonal``
+       now has H21 at -2^-20 and a minimum depth that rejects row 15 alone; with the mutant row 14
+       is rejected too, and the run failed with 55 errors on a hand-mutated copy.
+     - ``diagonal``
    * - ``FRAME_SWAP`` case match stuck at 0 in the mapper's ``frame_state`` (partition draw)
      - The mapper then returns to idle after the swap and never sends the frame-start segment. The
        swap and ``cfg_ack`` come from the swap state, which is kept. The segment itself only passes

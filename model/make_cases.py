@@ -666,12 +666,17 @@ def case_steep():
 
 
 def case_diagonal():
+    # H21 is -2^-20, so A_2 = 1 - v 2^-20 and q2 is exact to its last bit in every row. The minimum
+    # depth sits between the q2 of rows 14 and 15, so row 15 alone is rejected and counts 64
+    # clipped steps for each of its candidates. A q2 one lower in every row would reject rows 14
+    # and 15, and one higher would reject none.
     frames = [{"key_scene": scene(0xD1A60, region_shift=3, density=6000, edge_width=20, edge_density=12000),
                "warp": shift_warp(-8, -8, seed=0x74),
                "prior": prior(1, 0xABC5, mean_base=8192, fraction=8, variance_base=100, variance_mask=1023)}]
     motion = (-4.0, -4.0)
     configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
-                                far_epipole(*motion), gradient_min=6000)]
+                                far_epipole(*motion), gradient_min=6000, depth_min_z=(1 << 20) - 14,
+                                homography_raw={7: -1})]
     bands = 1
     return {"name": "diagonal", "bands": bands, "frames": frames, "configs": configs,
             "script": build_script(frames, bands), "injections": []}

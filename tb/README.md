@@ -20,7 +20,7 @@ hand-worked examples of the arithmetic.
 | `+test=frames` | frames | two whole frames with different poses, status packets, short and long tiles and configurations, unknown packet types, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, a frame-start token that waits for a full slot queue at each frame change, then the first band of a third frame whose top is dark for slot 3, all with `test_mode` held high |
 | `+test=adjacent` | adjacent | runs of neighbouring candidates with equal segments, so results of one tile word reach fusion together |
 | `+test=steep` | steep | dense segments at about 88 degrees with no prior, all on one new-frame column, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
-| `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner |
+| `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner, with H21 at -2^-20 and a minimum depth that rejects the band's last row alone (see Exact projection depth) |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
 | `+test=slow_tiles` | slow_tiles | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0, with the tiles of band 1 windows 0 to 3 offered one beat in 24 cycles, so that the slots wait in window 4 of band 1 while those tiles come in |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
@@ -142,6 +142,23 @@ The case rests on timing. For the parity-only partition, at one beat in 12 cycle
 still reaches window 9 before its tile of window 5, and at one beat in 8 cycles none does, so a
 slower band 0 can remove the condition without any run failing. At full rate the tiles come long
 before the slots need them and the run takes about 27,000 cycles instead of 116,600.
+
+## Exact projection depth
+
+The mapper forms A_2 = H20 u + H21 v + H22 in two multiplier passes: H21 v + H22 once per keyframe
+row, and H20 u added for each pixel. Each product is scaled by 256 and cut back to 20 fraction
+bits. The projection hides an error of a few units of 2^-20 in q2: recip keeps its top 15 bits,
+and the sampler weights positions in sixteenths of a pixel. Only the minimum-depth compare reads
+q2 to its last bit.
+
+In `diagonal` H20 and E2 are 0 and H21 is -2^-20 (register value -1), so q2 = 1 - v 2^-20 in row
+v. The minimum depth is 1 - 14 x 2^-20, so row 15 alone is rejected, and each of its candidates
+counts 64 clipped steps in its tile's header. A row term one unit low rejects row 14 as well, and
+one unit high rejects no row. A mapper whose row pass sets bit 0 of the 5 zero bits below y in the
+multiplier's operand (`idf_mapper.sv`, phase 2) makes the row term floor(H21/32) units too large,
+which is one unit low for any H21 from -32 to -1. On a copy of the RTL with that change, outside
+the repository, the bench built as `signoff` builds it failed `+test=diagonal` with 55 errors,
+in tile headers (clipped counts) and in beats of row 14 pixels.
 
 ## Frames cut short
 
