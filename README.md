@@ -64,8 +64,8 @@ models and their power estimates, so those are estimates.
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench | eb8f02e |
 | Throughput | 127.5 candidates per kcycle at three lanes (170 x 3/4) | 128.88 | bench (workload run) | 6867d5e |
 | Cells | about 120,000 in all | 102,961 per partition and 68,917 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows; 115,603 routed in the partition, 117,071 after repair at global routing at the top | core-22, core-19, top-36 | 6867d5e; e583407 |
-| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (CI on a clean clone of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-19's sign-off run) | CI, core-19 | 5a84a4e; 0798668 |
-| Coverage | 90% of lines and branches | 99.64% of lines, 98.83% of branches | CI on a clean clone of 5a84a4e | 5a84a4e |
+| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (`signoff --only lock,design,bench,mutants,coverage` on the tree of d468b0f, the same five survivors as the CI of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-19's sign-off run) | signoff's RTL groups, core-19 | d468b0f; 0798668 |
+| Coverage | 90% of lines and branches | 99.64% of lines, 98.83% of branches | signoff's RTL groups on the tree of d468b0f | d468b0f |
 
 ## Closed and open
 
@@ -76,8 +76,9 @@ Closed on the current RTL:
 - the floorplan checks of the final partition and of the placed top, with every top scan pin on the
   south edge, and the partition's scan shift and four-state reset simulations (core-19);
 - the bench's frame cuts on both pixel streams (`key_cut`, `new_cut`) and tiles at any inbound rate
-  (`slow_tiles`), each of which fails without its mend, the throughput target at three lanes and
-  the gather latency.
+  (`slow_tiles`), each of which fails without its mend, q2's row term checked to its last bit at
+  the minimum-depth compare (`diagonal`, seen to fail on a mapper whose row pass is one unit off),
+  the throughput target at three lanes and the gather latency.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
