@@ -240,6 +240,21 @@ that run, on hand-mutated copies or on sign-off's partition mutant netlist.
        now has H21 at -2^-20 and a minimum depth that rejects row 15 alone; with the mutant row 14
        is rejected too, and the run failed with 55 errors on a hand-mutated copy.
      - ``diagonal``
+   * - bit 0 of the five zero bits below y in the mapper's row pass for q0 set to 1 (phase 5,
+       reported at the top's ports, not from a draw)
+     - The row term H01 v + H02 then comes out floor(H01/32) units of 2^-20 too large. Every case
+       had H01 at 0, so the term was exact. An error of one unit moves X by 1/4096 of its last bit,
+       so only a q0 that lies on a sixteenth of a pixel shows it. ``diagonal`` now has H01 at -1/16,
+       where every sample of a candidate without prior variance lies on a sixteenth, and the
+       mutant fails it (``runs/seventeenth_pass.rst``).
+     - ``diagonal``
+   * - bit 0 of the five zero bits below x in the mapper's pixel pass for q2 set to 1 (phase 2,
+       reported at the top's ports, not from a draw)
+     - The pixel term H20 u then comes out floor(H20/32) units of 2^-20 too large. Every case had
+       H20 at 0 or 1. With q2 near 1, recip drops the last 4 or 5 bits of q2. Frame 2 of ``key_cut``
+       now scales its pose by 1/32 with H20 at -2^-20, so that recip reads q2 to its last bit, and
+       the mutant fails it (``runs/seventeenth_pass.rst``).
+     - ``key_cut``
    * - ``FRAME_SWAP`` case match stuck at 0 in the mapper's ``frame_state`` (partition draw)
      - The mapper then returns to idle after the swap and never sends the frame-start segment. The
        swap and ``cfg_ack`` come from the swap state, which is kept. The segment itself only passes

@@ -670,13 +670,20 @@ def case_diagonal():
     # depth sits between the q2 of rows 14 and 15, so row 15 alone is rejected and counts 64
     # clipped steps for each of its candidates. A q2 one lower in every row would reject rows 14
     # and 15, and one higher would reject none.
+    #
+    # H01 is -2^-4 (-1/16 pixel a row). With q2 between 1 - 32 2^-20 and 1, the projection gives
+    # X = q0 >> 12 in 1/256 pixel exactly. A candidate without prior variance searches
+    # from depth 1/4 to 4, where E0 d is a whole multiple of 1/16 pixel, so q0 is a multiple of
+    # 2^16 and both ends of its segment, and every sample of its 45 degree walk, lie exactly on a
+    # sixteenth of a pixel, where the sampler's weights change. A q0 one unit lower moves every
+    # sample to the previous sixteenth.
     frames = [{"key_scene": scene(0xD1A60, region_shift=3, density=6000, edge_width=20, edge_density=12000),
                "warp": shift_warp(-8, -8, seed=0x74),
                "prior": prior(1, 0xABC5, mean_base=8192, fraction=8, variance_base=100, variance_mask=1023)}]
     motion = (-4.0, -4.0)
     configs = [config_registers([1, 0, 0, 0, 1, 0, 0, 0, 1], [motion[0], motion[1], 0], (0.25, 4.0),
                                 far_epipole(*motion), gradient_min=6000, depth_min_z=(1 << 20) - 14,
-                                homography_raw={7: -1})]
+                                homography_raw={1: -(1 << 16), 7: -1})]
     bands = 1
     return {"name": "diagonal", "bands": bands, "frames": frames, "configs": configs,
             "script": build_script(frames, bands), "injections": []}
@@ -773,8 +780,16 @@ def case_key_cut():
     # after a beat that completes a group of candidates in slot 2, and the next beat would have
     # completed another. Frame 2 runs two bands. Every configuration is committed long before its
     # sof, so that each sof waits only for the selector to end the frame before.
+    #
+    # Frame 2's homography and translation are scaled by 1/32, and H20 is -2^-20, so q2 = 2^-5 -
+    # u 2^-20 lies between 2^14 and 2^15 units. recip then takes all of q2's bits into its
+    # mantissa, one unit of q2 moves its quotient by about one, and X and Y by several 1/256 pixel
+    # on the right of the frame, so q2's pixel term reaches the samples to its last bit.
     frames = [cut_scene(0xC08, (8, -10), 0xC170), cut_scene(0xC07, (20, 6), 0xC171), cut_scene(0xC09, (-12, 8), 0xC172)]
-    configs = [cut_config((4, -5), 1500), cut_config((10, 3), 1500), cut_config((-6, 4), 2500)]
+    scale = 1 / 32
+    configs = [cut_config((4, -5), 1500), cut_config((10, 3), 1500),
+               config_registers([scale, 0, 0, 0, scale, 0, 0, 0, scale], [-6 * scale, 4 * scale, 0], (0.25, 4.0),
+                                far_epipole(-6, 4), gradient_min=2500, homography_raw={6: -1})]
     bands = [m.BANDS, m.BANDS, 2]
     inserts = {(0, 0, 0, 3): [config_entry(1)], (0, 49, 4, 3): [config_entry(2)]}
     injections = [(INJECT_KEY_CUT, 0, 1), (INJECT_KEY_CUT, 1, key_beat(49, 2, 11, 24))]

@@ -646,5 +646,5 @@ hold corners, the partition's tile buffers, core-13 to core-18, top-27 to top-31
 ``fourteenth_pass.rst`` (the partition's long clock leaves, core-19 signed off, the router's intake,
 top-32), ``fifteenth_pass.rst`` (core-20 rebuilt, the east slots' configuration registers, the
 repair rounds without a full route, top-33), ``sixteenth_pass.rst`` (core-21 rebuilt and signed off,
-the repair layers, the regions released, top-34 to top-36, core-22) and
-``yosys_reading.rst`` (a mismatch between two readings of the RTL).
+the repair layers, the regions released, top-34 to top-36, core-22), ``seventeenth_pass.rst``
+(the mapper's operand faults tested, core-23 and top-37 rebuilt) and ``yosys_reading.rst`` (a mismatch between two readings of the RTL).

@@ -244,23 +244,17 @@ Known weaknesses
   ``start_after`` mutant fails ``frames``, both seen on mutated copies. Several catches rest on
   few events (a reset window, slot 3's gather queue at four entries three times a band, one
   pixel's walk in lane 1), which a change of timing can lose without any run failing.
-- The mapper's multiplier passes scale x and y by 32 with five zero bits below them. Set to one,
-  such a bit adds floor(H/32) units of 2^-20 to a projection term, where H is the coefficient of
-  that pass. For H21 (row pass of q2) ``diagonal`` shows it (``tb/README.md``, Exact projection
-  depth). For H20 (pixel pass of q2) and H01 (row pass of q0) no case has a coefficient that
-  makes the term nonzero, and for H10 (pixel pass of q1) only ``steep`` has one (1/64): a probe
-  of the model over all twelve cases, with each fault written into the model and not the RTL,
-  changed no tile for H20 or H01 and one tile of ``steep`` for H10. With q2 near 1, an error in
-  q0 or q1 of under 2^12 units moves X or Y by under 1/256 pixel, so a case can only show those
-  faults through a large H01 or H10.
+- Of the mapper's multiplier operand faults (a 1 below x or y in a pass's operand), the one for
+  H10 is seen in ``steep`` alone, by 5 errors, since ``steep`` is the only case with H10 outside 0
+  to 31 units (``seventeenth_pass.rst``).
 - The RTL assertions are switched off by the testbench until the first reset has reached every
   register, because a random start state reads them before reset.
 - Icarus cannot parse some of the RTL, so the four-state reset check runs on netlists only.
 - The bench's twelve runs simulate 2.73 million cycles (``frames``, ``key_cut`` and ``new_cut``
-  take 0.75, 0.64 and 0.72 million of them). In sign-off's bench check on the tree of the commit
-  that gave ``diagonal`` its exact projection depth, run beside three processes of the model, the
-  runs' own reports add up to 134 s, and the check noted 122 s for all runs against its limit of
-  40 s for all runs together, which it notes as slowing gatesim and mutants.
+  take 0.75, 0.64 and 0.72 million of them). In sign-off's bench check on the tree that gave
+  ``diagonal`` its H01 and ``key_cut`` its scaled frame 2 (``seventeenth_pass.rst``), run beside
+  the partition's flow, the check noted 127 s for all runs against its limit of 40 s for all runs
+  together, which it notes as slowing gatesim and mutants.
 - The placement stage splits every scan enable leaf of more than 24 pins by location (1f19e39),
   which mended core-9's 72-pin leaf (326 ps at FF) at no setup cost. Its first buffers carried the
   names of their nets (core-11, renamed in place); core-12 was placed again with the names of

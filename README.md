@@ -76,8 +76,9 @@ Closed on the current RTL:
 - the floorplan checks of the final partition and of the placed top, with every top scan pin on the
   south edge, and the partition's scan shift and four-state reset simulations (core-19);
 - the bench's frame cuts on both pixel streams (`key_cut`, `new_cut`) and tiles at any inbound rate
-  (`slow_tiles`), each of which fails without its mend, q2's row term checked to its last bit at
-  the minimum-depth compare (`diagonal`, seen to fail on a mapper whose row pass is one unit off),
+  (`slow_tiles`), each of which fails without its mend, the terms of H21 and H01 (`diagonal`) and
+  of H20 (frame 2 of `key_cut`) checked to their last bit, each seen to fail on a mapper whose
+  pass is one unit off,
   the throughput target at three lanes and the gather latency.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:

@@ -20,13 +20,13 @@ hand-worked examples of the arithmetic.
 | `+test=frames` | frames | two whole frames with different poses, status packets, short and long tiles and configurations, unknown packet types, framing errors, configurations mid-frame, a keyframe held before band 34 of frame 1, a frame-start token that waits for a full slot queue at each frame change, then the first band of a third frame whose top is dark for slot 3, all with `test_mode` held high |
 | `+test=adjacent` | adjacent | runs of neighbouring candidates with equal segments, so results of one tile word reach fusion together |
 | `+test=steep` | steep | dense segments at about 88 degrees with no prior, all on one new-frame column, which load every bank from all slots at once while the writer fills the ring, with every searched candidate accepted |
-| `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner, with H21 at -2^-20 and a minimum depth that rejects the band's last row alone (see Exact projection depth) |
+| `+test=diagonal` | diagonal | 45 degree segments towards the top-left image corner, with H21 at -2^-20 and a minimum depth that rejects the band's last row alone, and H01 at -1/16 so that the segments of candidates without prior variance sample on sixteenths of a pixel (see Exact projection depth) |
 | `+test=extremes` | extremes | epipole inside band 0, so alpha, X, the variance floor and the depth saturate |
 | `+test=slow_tiles` | slow_tiles | two bands with candidates in window 4 only and segments along -x, so that each slot's first reads of band 1 repeat words of its last reads of band 0, with the tiles of band 1 windows 0 to 3 offered one beat in 24 cycles, so that the slots wait in window 4 of band 1 while those tiles come in |
 | `+test=stalls` | stalls | keyframe and first configuration held after reset, then long idle periods on every stream and long `dma_out` backpressure |
 | `+test=reset_in` | reconfig | reset at the header, middle and last beat of inbound tiles, and in each of six cycles after a configuration beat, on the keyframe and pose of `adjacent` with low noise and a higher gradient threshold, where a lane-1 match has its ratio test between two close minima |
 | `+test=reset_out +verilator+rand+reset+2` | short | random start state, reset twice while slot 0 fetches the words of its first candidate, at the header, middle and last beat of outbound tiles, then four times at random cycles with heavier idle and backpressure |
-| `+test=key_cut` | key_cut | keyframe 0 cut right after its sof and keyframe 1 in band 49 by the next sof, then two bands of frame 2, with new frame 0 held after reset so that the selector must wait for it |
+| `+test=key_cut` | key_cut | keyframe 0 cut right after its sof and keyframe 1 in band 49 by the next sof, then two bands of frame 2, whose pose is scaled by 1/32 with H20 at -2^-20 (see Exact projection depth), with new frame 0 held after reset so that the selector must wait for it |
 | `+test=new_cut` | new_cut | new frame 0 cut after row 135, new frame 1 inside row 799 and new frame 2 inside row 39 by the next sof, with every searched candidate accepted and keyframe 2 held at its sof so that the writer must wait for it in new frame 3 |
 
 Every reset is `RESET_MIN_CYCLES` long except one of `reset_in` and two of the random resets of
@@ -145,20 +145,33 @@ before the slots need them and the run takes about 27,000 cycles instead of 116,
 
 ## Exact projection depth
 
-The mapper forms A_2 = H20 u + H21 v + H22 in two multiplier passes: H21 v + H22 once per keyframe
-row, and H20 u added for each pixel. Each product is scaled by 256 and cut back to 20 fraction
-bits. The projection hides an error of a few units of 2^-20 in q2: recip keeps its top 15 bits,
-and the sampler weights positions in sixteenths of a pixel. Only the minimum-depth compare reads
-q2 to its last bit.
+The mapper forms each q_k = Hk0 u + Hk1 v + Hk2 in two multiplier passes: Hk1 v + Hk2 once per
+keyframe row, and Hk0 u added for each pixel. Each product is scaled by 256 and cut back to 20
+fraction bits, with x or y shifted up by 5 bits. A 1 in the lowest of those 5 bits adds
+floor(H/32) units of 2^-20 to the term, which is nothing for H from 0 to 31 units and one unit
+low for H from -32 to -1. The projection hides such errors in most poses: recip keeps the top 15
+bits of q2, X and Y are kept to 1/256 pixel, and the sampler weights positions in sixteenths of a
+pixel. Three runs place a result exactly on one of those edges.
 
-In `diagonal` H20 and E2 are 0 and H21 is -2^-20 (register value -1), so q2 = 1 - v 2^-20 in row
-v. The minimum depth is 1 - 14 x 2^-20, so row 15 alone is rejected, and each of its candidates
-counts 64 clipped steps in its tile's header. A row term one unit low rejects row 14 as well, and
-one unit high rejects no row. A mapper whose row pass sets bit 0 of the 5 zero bits below y in the
-multiplier's operand (`idf_mapper.sv`, phase 2) makes the row term floor(H21/32) units too large,
-which is one unit low for any H21 from -32 to -1. On a copy of the RTL with that change, outside
-the repository, the bench built as `signoff` builds it failed `+test=diagonal` with 55 errors,
-in tile headers (clipped counts) and in beats of row 14 pixels.
+- q2, row pass (H21): in frame 0 of `diagonal` H20 and E2 are 0 and H21 is -2^-20 (register
+  value -1), so q2 = 1 - v 2^-20 in row v. The minimum depth is 1 - 14 x 2^-20, so row 15 alone
+  is rejected, and each of its candidates counts 64 clipped steps in its tile's header. A row term
+  one unit low rejects row 14 as well, and one unit high rejects no row.
+- q0, row pass (H01): the same frame has H01 = -2^-4 (register value -65,536), a shear of 1/16
+  pixel a row. With q2 between 1 - 32 x 2^-20 and 1, the projection gives X = q0 >> 12 (1/256
+  pixel) exactly. For a candidate without prior variance the depth interval is the whole range,
+  1/4 to 4, where E0 d is a whole number of sixteenths of a pixel, so q0 is a multiple of 2^16 at
+  both ends of the segment, and each sample of its 45 degree walk lies on a sixteenth of a pixel.
+  A q0 one unit low moves every sample of every such candidate to the previous sixteenth.
+- q2, pixel pass (H20): frame 2 of `key_cut` scales its homography and translation by 1/32 and has
+  H20 = -2^-20, so q2 = 2^-5 - u 2^-20 lies between 2^14 and 2^15 units. recip then takes all of
+  q2's bits into its mantissa, one unit of q2 moves its quotient by about one, and X and Y move by
+  several 1/256 pixel on the right half of the frame.
+
+Each of the three faults was written into a copy of the RTL outside the repository (rtl/idf_mapper.sv,
+bit 0 of the zero bits below y or x in the multiplier operand of the pass), and
+`signoff run signoff/idf_top.toml --only bench` was run on that copy. The runs and their results
+are in `runs/seventeenth_pass.rst`.
 
 ## Frames cut short
 
