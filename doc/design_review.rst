@@ -134,8 +134,8 @@ Surviving mutants
 -----------------
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic, at each level.
-The top's draw on the current RTL (sign-off's RTL groups on the tree of d468b0f, with the same
-five survivors as the CI of 5a84a4e) catches 26 of 30 and 19 of 20, and the
+The top's draw on the current RTL (sign-off's RTL groups in CI on a clean clone of 86a99a8, with
+the same five survivors as the CI of 5a84a4e) catches 26 of 30 and 19 of 20, and the
 partition's draw in core-19's sign-off 29 of 30 and 15 of 20. The survivors were traced by hand
 and by monitors bound to a copy of the RTL outside the bench, and the table gives each finding.
 Where legal traffic can expose a survivor, a case does, and the mutated copy was seen to fail

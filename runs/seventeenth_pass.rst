@@ -61,3 +61,9 @@ copy and on an unchanged copy:
 The unchanged copy's bench check noted 127 s for all runs (beside the partition's flow). The H10
 fault is seen in one run by 5 errors only: ``steep`` is the one case with H10 outside 0 to 31
 units (1/64), and its error of 512 units moves Y by 1/8 of its last bit.
+
+CI on a clean clone of 86a99a8, with an empty home folder and 4 threads, passed in 30 min 5 s
+beside the partition's flow: bench 15 of 15, coverage 99.64% of lines and 98.83% of branches,
+mutants 26 of 30 and 19 of 20 with the same five survivors as before, the partition's flow to
+placement with the floorplan check and its test, the hand-off test and the early checks of both
+levels.

@@ -64,8 +64,8 @@ models and their power estimates, so those are estimates.
 | Gather latency | at most 7 cycles | 6 by construction, RTL assertion on the top's 4 internal stages | bench | eb8f02e |
 | Throughput | 127.5 candidates per kcycle at three lanes (170 x 3/4) | 128.88 | bench (workload run) | 6867d5e |
 | Cells | about 120,000 in all | 102,961 per partition and 68,917 at the top synthesized, an estimate that the corrected plan (200,000 and 135,000) allows; 115,603 routed in the partition, 117,071 after repair at global routing at the top | core-22, core-19, top-36 | 6867d5e; e583407 |
-| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (`signoff --only lock,design,bench,mutants,coverage` on the tree of d468b0f, the same five survivors as the CI of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-19's sign-off run) | signoff's RTL groups, core-19 | d468b0f; 0798668 |
-| Coverage | 90% of lines and branches | 99.64% of lines, 98.83% of branches | signoff's RTL groups on the tree of d468b0f | d468b0f |
+| Mutants | 85% of 30, 70% of 20 | top's draw 26 of 30, 19 of 20 (`signoff --only lock,design,bench,mutants,coverage` in CI on a clean clone of 86a99a8, the same five survivors as the CI of 5a84a4e); partition's draw 29 of 30, 15 of 20 (core-19's sign-off run) | signoff's RTL groups, core-19 | 86a99a8; 0798668 |
+| Coverage | 90% of lines and branches | 99.64% of lines, 98.83% of branches | signoff's RTL groups in CI on a clean clone of 86a99a8 | 86a99a8 |
 
 ## Closed and open
 
