@@ -67,3 +67,69 @@ beside the partition's flow: bench 15 of 15, coverage 99.64% of lines and 98.83%
 mutants 26 of 30 and 19 of 20 with the same five survivors as before, the partition's flow to
 placement with the floorplan check and its test, the hand-off test and the early checks of both
 levels.
+
+Core-23 and top-37
+------------------
+
+Both were built in a clean clone of 34ff984, whose RTL, constraints and flow are those of
+86a99a8 (the two commits between them change cases and records only), with the flow's own
+targets. The partition ran at 6 threads up to its tree stage, which repeated core-21 and core-22 to
+the figure (110,697 cells placed at -28.0 ps, TNS -3,799 ps; 114,907 cells at -3.5 ps with +5.4 ps
+of hold at FF after the tree's repair), and its tree-stage views were written from that database
+for the top. Since a stage's stamp holds its thread count, the partition's run to its final stage
+at 8 threads built it once more from the floorplan, with the same figures at placement, the tree
+stage and its global routes (-68.2 ps before and -29.9 ps after their repair, +4.3 ps of hold at
+FF, 0 overflow). A later run of either level must keep its thread count (6 for the top, 8 for the
+partition) to go on from the saved stages.
+
+Top-37 ran at 6 threads on core-23's tree-stage views. It repeats top-35 and top-36 through the
+tree stage and differs from top-36 at its first global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own timing)
+     - Top-36
+     - Top-37
+   * - placement
+     - -45.7 ps, TNS -0.77 ns, 111,958 cells
+     - -45.7 ps, TNS -0.77 ns, 111,958 cells
+   * - after the tree's repair
+     - +2.5 ps, TNS 0, hold FF +4.8 ps, 114,238 cells
+     - +2.5 ps, TNS 0, hold FF +4.8 ps, 114,238 cells
+   * - first global route
+     - -22.7 ps, TNS -0.62 ns, hold FF -16.3 ps, 0 overflow
+     - -24.9 ps, TNS -0.65 ns, hold FF -15.6 ps, 0 overflow (77 min, M6 the fullest at 24.5%)
+   * - first repair round: slew, setup, hold
+     - -38.8, +2.9, +2.9 ps; hold FF +5.1 ps after the hold step
+     - -70.0, -3.1, -3.1 ps; hold FF -27.6, -27.6, +6.4 ps; 116,978 cells
+   * - second repair round: slew, setup, hold
+     - +2.9, +16.2, +16.2 ps; hold FF +5.1 ps; 117,071 cells
+     - -3.1, -2.1, -2.1 ps; hold FF +6.4 ps; TNS -2.1 ps; 117,001 cells
+
+The floorplan check on top-37's placed database passes all 30 items (119 scan pins on the south
+edge, 11 chains of up to 1,171 flops, all 12,871 scan flops on a chain, channels of 10.37 um).
+After the second round one endpoint fails setup on the flow's estimate, the second register of
+the reset synchronizer (``u_reset.stage[1]``, -2.1 ps), and hold at FF is met by +6.4 ps.
+
+Core-23's detailed route (8 threads, beside top-37's global routes and repair rounds) ended with 0
+violations in 1 h 39 min at a peak of 31.7 GB. On sign-off's extraction its ECO starts at -15.7 ps
+and ends at +5.1 ps of setup at SS and +4.5 ps of hold at FF with 138 Vt swaps (115,671 cells),
+the figures of core-22. Its final stage and GDS were written, and its views for the top's ECO and
+sign-off from its final database.
+
+Top-37's detailed route was not started: it needs about 34 GB and does not fit beside the
+partition's detailed route, and once that route ended it could not have finished within the build
+session. No whole sign-off run was made of core-23 or of the top in this pass.
+
+Left open
+---------
+
+- A whole sign-off run of core-23 to its verdict (core-22's stopped after 16 passing checks).
+- Top-37's detailed route from its saved second repair round, its ECO with the hold step at SS and
+  FF, its final stage and GDS, the floorplan check on its final database, its whole sign-off run
+  and flat timing across both levels on budget version 2, with the per-port table beside
+  ``ports_budget_v1.rst``.
+- The one setup miss of top-37 on the flow's estimate after its repair rounds (-2.1 ps into
+  ``u_reset.stage[1]``), which the ECO on sign-off's extraction is to take up; why top-37's first
+  round's slew step cost 70.0 ps where top-36's cost 38.8 ps has not been read.

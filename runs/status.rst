@@ -6,8 +6,11 @@ frame pairing, the partition's tile buffers). The partition is signed off on the
 core-19 is SIGNOFF PASS in its whole run recorded at 0798668, and core-21, the same inputs built
 again from synthesis, is SIGNOFF PASS with the same recorded figures. The top on the current RTL
 is not yet routed: top-36 (the flow of 831798e, on core-22's views) meets setup by +16.2 ps at SS
-and hold by +5.1 ps at FF on its global routes after the two repair rounds, the first top on the current RTL to do so,
-and its detailed route, ECO and sign-off run are still to come. Top-25b (routed, sign-off's timing
+and hold by +5.1 ps at FF on its global routes after the two repair rounds, the first top on the
+current RTL to do so, and top-37, the same inputs built again on core-23's views, misses setup
+there by 2.1 ps at one endpoint and meets hold by +6.4 ps. The detailed route, ECO and sign-off
+run of the top are still to come, and so is a sign-off verdict for core-23, whose final views the
+top's ECO and sign-off read. Top-25b (routed, sign-off's timing
 groups only) is of older RTL and lacks all five mends of the thirteenth pass. Each open item stands
 in ``signoff/pending`` with its figure.
 
@@ -15,6 +18,8 @@ Runs and commits
 ----------------
 
 The figures of the README come from the runs named in its table, whose records are in this folder.
+Core-23 and top-37 are core-22 and top-36 built again from synthesis in a clean clone of 34ff984,
+whose RTL, constraints and flow are those of 86a99a8 (``seventeenth_pass.rst``).
 Core-21 and core-22 are core-19 built again from synthesis, in clean clones of a929d34 and
 831798e, and top-36 is top-35 built again, with the top RTL of e583407, the flow of 831798e and
 core-22's tree-stage views (``sixteenth_pass.rst``). Top-34 has the same RTL, the flow of a929d34

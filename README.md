@@ -13,21 +13,28 @@ chip needs to place and connect the block.
 <img src="runs/idf_core19_routed.png" alt="Routed partition idf_core, run core-19" width="480">
 
 *Core-19, the partition on the current RTL, after its final stage (0 router violations, SIGNOFF
-PASS). The top on the current RTL, top-36, is placed (`runs/idf_top36_place.png`) and globally routed with timing met on the flow's estimate, and not yet detail-routed.
-The last finished top layout, top-25b, has older RTL (`runs/idf_top25b_routed.png`).*
+PASS). The top on the current RTL is placed (top-36, `runs/idf_top36_place.png`; top-37 repeats
+its placement) and globally routed, and not yet detail-routed. The last finished top layout,
+top-25b, has older RTL (`runs/idf_top25b_routed.png`).*
 
 The partition `idf_core` is signed off on the current RTL. Core-19's whole sign-off run, recorded
 at 0798668, is SIGNOFF PASS, and core-21, the same inputs built again from synthesis, is SIGNOFF
 PASS in a whole run from a clean clone of fc35b99 with the same 16 recorded figures. Core-22, the
 same inputs built once more (831798e), has core-20's detailed route rather than core-21's (+5.1 ps
 of setup and +4.5 ps of hold at FF after its ECO, flow), and its views are the ones that the top
-uses; its sign-off run passed its first 16 checks and did not finish.
+uses; its sign-off run passed its first 16 checks and did not finish. Core-23 (`runs/seventeenth_pass.rst`),
+the same inputs built once more from synthesis in a clean clone of 34ff984, repeats core-22 to the
+figure (0 router violations, +5.1 ps of setup at SS and +4.5 ps of hold at FF after its ECO on
+sign-off's extraction); it has its final stage and no sign-off run yet.
 
-The top `idf_top`, and so the design, is not signed off. Top-36, the top on the current RTL with the flow of 831798e, is placed with every
-scan pin on the south edge (the floorplan check passes all 30 items on the placed database) and
-meets setup by +16.2 ps at SS and hold by +5.1 ps at FF on the flow's own global-route estimate
-after its two repair rounds, with 0 overflow. Its detailed route was started and stopped in its first pass, so it has no ECO,
-sign-off run or flat timing yet. The last finished top
+The top `idf_top`, and so the design, is not signed off. Top-36 and top-37, the top on the
+current RTL with the flow of 831798e (unchanged in function since), are placed with every scan pin
+on the south edge (the floorplan check passes all 30 items on each placed database). After the two
+repair rounds at global routing, with 0 overflow, top-36 meets setup by +16.2 ps at SS and hold by
++5.1 ps at FF on the flow's own estimate, and top-37, built again at 6 threads on core-23's
+tree-stage views, misses setup at one endpoint by 2.1 ps (the reset synchronizer) and meets hold
+by +6.4 ps. Neither has been detail-routed, so neither has an ECO, a sign-off run or flat timing
+yet. The last finished top
 layout is top-25b (top RTL of 1d4d93d, floorplan and ECO of c0267ab and earlier, core-12's views),
 and it lacks all five mends made since: the keyframe cut short (4470b7e, e583407), the new frame
 cut short (4470b7e, e583407), the partition's tiles at any rate (c651d74, 6867d5e), every scan pin
@@ -41,7 +48,9 @@ Core-19, core-21 and core-22 have the partition RTL of 6867d5e, the partition's 
 and the ECO of 589f27d; core-19's sign-off was recorded at 0798668 and core-21's whole run was made
 from a clean clone of fc35b99. Top-36 has the top RTL of e583407 and the flow of 831798e (the flow
 at 64840ea differs from it in comments only), and was placed and taken through the tree stage on
-core-22's tree-stage views (`runs/sixteenth_pass.rst`). The older top figures come from top-25b
+core-22's tree-stage views (`runs/sixteenth_pass.rst`). Core-23 and top-37 are the same inputs
+built again in a clean clone of 34ff984, whose RTL, constraints and flow are those of 86a99a8
+(`runs/seventeenth_pass.rst`). The older top figures come from top-25b
 (top RTL of 1d4d93d, core-12's views, routed, sign-off's timing groups only) and top-17 (top RTL
 of eb8f02e, core-9's views, whole sign-off run recorded at 22818f5). The top's sign-off figures
 rest on the partition's abstract and timing views, and the IR figures on the typical-only SRAM
@@ -49,11 +58,11 @@ models and their power estimates, so those are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 926 ps (1.08 GHz) | partition +5.1 ps at SS (signoff); top on the current RTL +16.2 ps at SS on the flow's global-route estimate after repair (top-36, not detail-routed); older top +5.2 ps at SS after the ECO (sign-off's timing groups, top-25b) | core-19, core-21, top-36, top-25b | 0798668, fc35b99; e583407 with 831798e; 1d4d93d with c0267ab |
+| Clock | 926 ps (1.08 GHz) | partition +5.1 ps at SS (signoff); top on the current RTL +16.2 ps (top-36) and -2.1 ps at one endpoint (top-37, built again) at SS on the flow's global-route estimate after repair, neither detail-routed; older top +5.2 ps at SS after the ECO (sign-off's timing groups, top-25b) | core-19, core-21, top-36, top-37, top-25b | 0798668, fc35b99; e583407 with 831798e (top-37: clone of 34ff984); 1d4d93d with c0267ab |
 | Placement slack with scan | within about -46 ps | partition -28.0 ps; top -45.7 ps, TNS -0.77 ns (flow) | core-22, top-36 | 6867d5e with 5abeb62; e583407 with 831798e |
 | Sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (core-19) and 28 (core-21, the same 16 figures) | core-19, core-21 | 0798668; fc35b99 |
 | Sign-off of the top | SIGNOFF PASS | not run on the current RTL; the last whole run, on top-17, was SIGNOFF FAIL | top-17 | eb8f02e, recorded at 22818f5 |
-| Hold | SS, TT, FF | partition +3.3 ps worst over SS, TT and FF (signoff); top on the current RTL +5.1 ps at FF on the flow's global-route estimate (top-36, not detail-routed); top-25b -4.0 ps at SS in shift and -2.0 ps at FF (sign-off's timing groups, missed, before the ECO's hold step took SS) | core-19, top-36, top-25b | 0798668; e583407 with 831798e; 1d4d93d |
+| Hold | SS, TT, FF | partition +3.3 ps worst over SS, TT and FF (signoff); top on the current RTL +5.1 ps (top-36) and +6.4 ps (top-37) at FF on the flow's global-route estimate, neither detail-routed; top-25b -4.0 ps at SS in shift and -2.0 ps at FF (sign-off's timing groups, missed, before the ECO's hold step took SS) | core-19, top-36, top-37, top-25b | 0798668; e583407 with 831798e; 1d4d93d |
 | Port budgets | pix 330 ps, dma 480 ps | in the SDC; flat timing of both levels on the partition's budget v1 (top-17 with core-9, `runs/ports_budget_v1.rst`); budget v2 derived, flat timing on it not run | top-17 | b25d772 (table); fb20720 (v2) |
 | Scan chains | at most 1,200 flops, scan on the south edge | partition 12 of up to 1,177, shifted through in simulation on core-19's final netlist; top 11 of its own of up to 1,171 flops for 12,871 flops, all 119 scan pins on the south edge (floorplan check of the placed top-36) | core-19, top-36 | 5abeb62; e583407 with 831798e |
 | SLVT share | at most 25% | partition 10.0% (core-19, own clock report on sign-off's extraction), top 1.6% (top-17) | core-19, top-17 | 5abeb62; eb8f02e |
@@ -83,12 +92,14 @@ Closed on the current RTL:
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
-- the top on the current RTL: top-36 meets timing on its global routes (flow estimate) and
-  has not been detail-routed, taken through its ECO with the hold step at SS and FF, or signed off
-  (rows `idf_top:slack`, `idf_top:electrical` and `idf_top:levels`); core-22, whose final views
-  the top's ECO and sign-off read, has the inputs of core-21 and no sign-off verdict of its own;
+- the top on the current RTL: top-37 is globally routed (-2.1 ps of setup at SS at one endpoint
+  and +6.4 ps of hold at FF, flow estimate) and has not been detail-routed, taken through its ECO
+  with the hold step at SS and FF, or signed off (rows `idf_top:slack`, `idf_top:electrical` and
+  `idf_top:levels`); core-23, whose final views the top's ECO and sign-off read, has the inputs of
+  core-21 (SIGNOFF PASS) and no sign-off verdict of its own, and neither had core-22;
 - the repair's buffers on nets that cross a partition stand at the partition's west edge, up to 96
-  um off their nets (322 of top-36's first round's 1,997 new cells stand more than 20 um off), and
+  um off their nets (322 of top-36's first round's 1,997 new cells stand more than 20 um off; not
+  measured on top-37), and
   sign-off has not yet judged their slew;
 - the five mends are in the sources and pass the project's own tests, and none is yet met in a
   finished top layout;
@@ -131,7 +142,8 @@ reason starts with `tool:` would mark a fault of `signoff` itself, and there is 
 | `python3 model/make_cases.py` | regenerates the testbench cases from the reference model (`--check` compares the committed ones) |
 
 Results go to `build/`, which can be a link to a folder elsewhere. A stage is rebuilt when the
-content of its inputs changes. `signoff/idf_top_power.toml` is committed, because sign-off reads
+content of its inputs or its thread count (`NUM_THREADS`, `ROUTE_THREADS` for detailed routing)
+changes, since a run repeats exactly only at a fixed thread count. `signoff/idf_top_power.toml` is committed, because sign-off reads
 it before the top is built, and is written again when the outline or the chip grid changes.
 
 ## Layout of the repository
